@@ -1,0 +1,131 @@
+=========================
+Oyapock-LAD design review
+=========================
+
+1 Result
+========
+
+The plan was reviewed before design work by reading it against the
+requirements, without running anything. Concrete cases were worked through
+it: area and pin counts against the floorplan, timing budgets across the
+boundary between partition and top, clocks, resets, power and the lookup
+protocol. A second reading of the plan found five more cases (D1 to D5).
+Each case below held for the plan as first written. The table gives the
+failing case, its severity, the fix now in the specification or the reason
+for none, and the test or run that covers it.
+
+2 Cases
+=======
+
+The cases of the first reading are listed first.
+
+==== =================================== ========= ================================== ===============================
+id   failing case                        severity  fix                                covered by
+==== =================================== ========= ================================== ===============================
+R1   All eight ports present a request   serious   Lookups are slotted. Each port     Block bench, all ports in
+     in one cycle. Two lookup lanes                has one slot in every four-cycle   phase; ``FIGURE
+     take two a cycle, so the last                 frame and holds its request until  decision_cycles`` in the
+     decision comes at cycle 11, over              then.                              workload run
+     the limit of 8.
+R2   Two lookups on one flowlet word a   serious   A request whose word was given     Pipeline model; block bench,
+     few cycles apart. The later one               out in the two cycles before       two ports on one word at
+     reads before the earlier write-               waits for its next slot. From      distances 1 to 4
+     back, and its whole-word write                three cycles on, the read takes
+     restores the old entry or the                 the queued write-back.
+     other entry of the word.
+R3   ``EB_DEPTH`` of 6 gives a skew      serious   Depth 8 to 12 only. Pointers step  Lane offset run at four
+     tolerance of 2, below the four                through a cyclic Gray sequence of  blocks of skew; pointer unit
+     blocks of the required run. At 10             ``2 x EB_DEPTH`` codes.            test at depths 8 to 12
+     or 12 a plain Gray count changes
+     three bits at the wrap.
+R4   A frame decided as spilled has no   serious   Every frame leaves on the egress   Partition bench spill run with
+     data path out, because the spill              stream with the spill flag. A      credits exhausted
+     port carries no data.                         descriptor spends one credit, and
+                                                   without credit the frame carries
+                                                   the drop flag and is counted.
+R5   A spilled flow is re-picked onto a  serious   The entry records spill at its     Block bench spill run with a
+     faster member after an idle gap,              pick. A rate-class change applies  rate-class change; pipeline
+     or its member's rate class is                 from the next pick. A spilled      model
+     raised, and its next frame                    entry expires only after
+     overtakes the frames still in the             ``GAP_LONG``.
+     store path.
+R6   A member-map write finds no free    serious   The whole 64-bit word is staged    Block bench member-failure run
+     cycle during lookups, and a                   and written to both copies in one  with map writes in traffic;
+     32-bit write exposes a half-                  cycle without a grant, or after 16 pipeline model
+     updated group.                                cycles in a forced cycle.
+R7   A lane reset alone clears its Gray  serious   The reset state crosses to the     Reset runs of both benches,
+     pointer with several bits                     other side before the pointer      each alone in mid-traffic and
+     changing at once. The core reads              moves. The core holds its read     from a random start; four-state
+     stale slots and keeps lock. A core            pointer on the write pointer and   reset simulation
+     reset fails the same way in the               discards, and the port realigns.
+     other direction.
+R8   A core reset while an AXI read      serious   The CSR domain sees the core       Block bench reset run with an
+     waits leaves ``rvalid`` low for               reset. An access under way ends    access under way and one in
+     ever. A CSR reset alone delivers a            with SLVERR. After a CSR reset the the first cycle after each
+     stale response to the next read.              slave drains and discards stale    reset
+                                                   responses.
+R9   A lane loses lock in mid-frame.     serious   Loss of lock ends the frame with   Partition bench lock-loss run
+     The frame never ends and the next             its error bit and is counted.
+     frame's first beat follows it.                Reads are discarded until the port
+                                                   is realigned.
+R10  The packet buffer sends a word in   minor     The pass-through stages have no    Block bench pass-through run
+     the first cycle after its reset,              reset. The packet buffer holds the
+     and a synchronized reset of the               control bits low in its reset.
+     stages clears it.
+R11  With the pass-through bus in a      serious   Each partition keeps a feed-over   Floorplan checker in CI;
+     band of its own the top's area is             corridor about 24 um high on M4    first placement record
+     about 24,800 um2 for 8,420 um2 of             and M6 along its north edge, and
+     cells and macros, 34% against the             the bus runs through it.
+     target of 52%.
+R12  The macros put 37 mW into the       serious   Bumps are modelled over their      IR drop run of the first full
+     central block. With point sources             pads, and the M8 and M9 strap      pass
+     at a 40 um pitch the drop reaches             pitch is halved over the central
+     4.1%.                                         block. The shares of 2.0% and 1.0%
+                                                   stay.
+R13  530 bus pins on one edge within a   minor     Bus pins on M4 and M6 in the end   Floorplan checker in CI (pin
+     24 um band on M4 alone need more              strips.                            sides and layers)
+     than its 500 slots.
+R14  The locked cell counts are twice    serious,  Not adopted. The planned count is  Cell counts at first synthesis
+     the planned sizes, so an oversized  as raised an estimate that synthesis         in the run table
+     level could pass the size check.              settings move by half.
+                                                   ``EB_DEPTH`` is set from the first
+                                                   count.
+R15  The bound of 1,000 lookups per      minor     The workload uses deficit idle     Workload run
+     1,000 cycles lies below the                   count and leaves out the start-up.
+     offered 1,016.                                The bound stays, because the bench
+                                                   marker interval lowers the ideal.
+==== =================================== ========= ================================== ===============================
+
+The cases of the second reading follow.
+
+==== =================================== ========= ================================== ===============================
+id   failing case                        severity  fix                                covered by
+==== =================================== ========= ================================== ===============================
+D1   One flow at line rate on a port.    serious   Write-backs wait in a queue of     Block bench, one flow per port
+     The write-back of each lookup                 four words per bank and go in      alone and sharing a bank with
+     meets the read of the port's next             cycles without a read, and a read  its slot partner; engine unit
+     slot on the same bank, so the port            of a queued word takes it. The odd test at saturation
+     gets one lookup in 8 cycles                   ports change slot partner every
+     against a need of one in 7.875.               frame, so two flows on one bank
+     Two slot partners on one bank                 share a slot one frame in four.
+     share one lookup per frame.
+D2   Flows of two LAG groups share a     serious   The entry holds its group. A frame Block bench, two groups on one
+     flow index. One group's frame                 of another group takes the plain   flow index; pipeline model
+     re-picks the other group's entry,             hash pick, leaves a busy entry
+     and a flow moves in mid-burst.                unchanged and takes over an
+                                                   expired one.
+D3   A spilled flow whose member fails   serious   Re-pick at once on member failure. Block bench spill run with a
+     keeps sending. Read one way it is             A spilled entry keeps its spill    member failure; pipeline model
+     never moved off the dead member;              bit until ``GAP_LONG`` has passed.
+     read the other way its new frames
+     overtake those in the store path.
+D4   A lane that stops without a reset   serious   The core detects elastic-buffer    Partition bench lock-loss run
+     leaves the port waiting for it, the           overflow from the pointers and     with a stopped lane
+     frame open and the other lanes'               treats it as loss of lock.
+     buffers overwritten.
+D5   After a core reset alone no         serious   The spill port has a restart       Partition bench spill run
+     initial credit count is right,                output. On it the packet buffer    around a core reset; message
+     because credits of the old count              cancels its grants and grants its  model
+     are still in flight.                          free slots afresh to a count that
+                                                   starts at zero.
+==== =================================== ========= ================================== ===============================
