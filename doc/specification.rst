@@ -1,0 +1,255 @@
+=========================
+Oyapock-LAD specification
+=========================
+
+1 Design
+========
+
+Oyapock-LAD is the link-aggregation distributor behind the eight stacking
+ports of a stacking Ethernet switch, in the ASAP7 kit at a core clock of
+1.171875 GHz. Each stacking port brings four 25.78125 Gb/s 64b/66b lanes from
+the SerDes, 100 Gb/s in all. A port partition aligns and decodes the lanes into
+a 128-bit frame stream, parses the first 64 bytes of each frame and hashes its
+flow. The top looks the flow up in a flowlet table of 4,096 entries, keeps the
+flow on its member or picks one anew after an idle gap or a member failure, and
+returns a 16-bit decision. The partition releases every frame to the egress
+crossbar with its decision on the first beat. A flow whose member is slower
+than 100 Gb/s is marked for the store path, and each of its frames is announced
+to the packet buffer by a credit-based spill request. A 528-bit packet-buffer
+bus crosses the block through two pipeline stages of its own.
+
+The block is hierarchical, with two hardened levels that are signed off
+separately.
+
+=============== ============== =========== ================= ===========================================
+level           module         instances   planned cells     macros
+=============== ============== =========== ================= ===========================================
+port partition  ``lad_port``   8           24,000 each       none
+top             ``oyapock_lad`` 1          16,000 own        8 x ``fakeram_256x64``, 2 x ``fakeram7_128x64``
+=============== ============== =========== ================= ===========================================
+
+What is seen at the ports and registers is given in the Oyapock-LAD interface
+and register map, which is part of this specification. The units of each level
+are described in the chapters "Port partition", "Lookup path" and
+"Configuration and clocks of the top", and the protocol models in "Protocol
+models".
+
+2 Rates
+=======
+
+The rates below set the clocks and the lookup capacity. A lane carries
+25.78125 Gb/s, or 390.625 million 66-bit blocks a second, and four lanes carry
+100 Gb/s of payload. The core clock is three times the block rate of one lane,
+so the core can read a lane on demand and needs no idle insertion or deletion.
+A lane clock that runs faster than the far end delivers a cycle with ``valid``
+low.
+
+=================================================== ===================
+quantity                                            value
+=================================================== ===================
+block rate of one lane                              390.625 M/s
+core cycles per lane block                          3
+frame of 64 bytes with preamble and mean gap of 12  84 bytes, 6.72 ns
+core cycles per such frame                          7.875
+lookups offered by one port at line rate            0.127 a cycle
+lookups offered by eight ports                      1.016 a cycle
+lookup capacity, two lanes                          2 a cycle
+slots of one port                                   0.25 a cycle
+=================================================== ===================
+
+Frames start only at a block boundary, so a 64-byte frame with its start block
+and terminate block takes ten or eleven blocks, which deficit idle count keeps
+at 10.5 on average.
+
+3 Lookup slots and decision latency
+===================================
+
+Lookups are slotted, so that no request waits for a lane. Time is divided into
+frames of four core cycles. In slot ``s`` of frame ``f`` lane 0 serves port
+``2s`` and lane 1 serves port ``2((s - f) mod 4) + 1``. Every port has one slot
+in each frame, so a conflict-free request waits at most three cycles (even
+ports) or four cycles (odd ports) for its slot. The odd ports change partner
+every frame, so that two flows on one bank share a slot in only one frame of
+four.
+
+The decision latency counts from the cycle in which the partition presents its
+request in its slot to the cycle in which the decision stands on
+``pP_eg_decision``. It is 8 core cycles without a bank conflict, planned as
+below. The crossbar and the timer compare cannot take another stage.
+
+===== ======================================================================
+cycle stage
+===== ======================================================================
+0     request on the partition's output register
+1     port slice register above the partition
+2     lane grant, bank, word and queue checks, SRAM and member-map address at
+      the macro pins
+3     SRAM read (about 0.22 ns clock to output, typical view), entry and
+      bypass select, registered
+4     parity, timer compare, member liveness, registered
+5     pick and rate check, decision and write-back registered
+6     decision to the port slice register, write-back to the bank queue
+7     decision on ``dec_*`` at the partition pins
+8     decision on the egress register with the frame's first beat
+===== ======================================================================
+
+The banks are single-ported and have no write mask, so every lookup writes its
+whole word back. The rules that keep every read on the latest data, the queue
+of write-backs and the conflict rules are given in the interface specification,
+sections 4.2 and 7.
+
+4 Memories
+==========
+
+All memories are the kit's macros behind the wrappers ``lad_sram_256x64`` and
+``lad_sram_128x64``. ``fakeram7_128x64`` ships no simulation model, and the
+kit's model of ``fakeram_256x64`` ORs a write into the old word, so the project
+keeps its own models of both. The macros have a typical-corner Liberty view
+only. They take a 10% derate, and every figure that rests on them is an
+estimate.
+
+================== ================= ====== ============== ====================
+use                macro             count  size (um)      power for IR (mW)
+================== ================= ====== ============== ====================
+flowlet banks      ``fakeram_256x64``  8    16.72 x 42.0   4.0 each
+member-map copies  ``fakeram7_128x64`` 2    16.72 x 21.6   2.5 each
+================== ================= ====== ============== ====================
+
+5 Clocks, resets and modes
+==========================
+
+The clock names below are the SDC names.
+
+=================== ======================= ============ =========== ==============================
+clock               source                  period (ps)  setup unc.  domain
+=================== ======================= ============ =========== ==============================
+``core_clk``        port ``core_clk``       853.333      25          partitions and top
+``csr_clk``         ``core_clk`` gated      1706.667     50          top's AXI4-Lite slave
+                    every second cycle
+``pbuf_clk``        port ``pbuf_clk``       1000         30          pass-through stages
+``pP_laneL_clk``    one port a lane         2559.7       75          write side of one elastic
+(``laneL_clk`` in                                                    buffer
+the partition)
+=================== ======================= ============ =========== ==============================
+
+The lane period is that of 390.625 MHz plus 100 ppm. Hold uncertainty is 10 ps
+on every clock. The lane clocks are asynchronous to each other and to the core,
+and ``pbuf_clk`` is asynchronous to all. ``csr_clk`` is synchronous to
+``core_clk``, and the partitions have no CSR-clock registers. There are two
+modes: ``func``, and ``shift``, in which every clock runs at 5 ns with
+``test_mode`` and ``scan_en`` at 1.
+
+Every clock domain but the pass-through domain has its own active-low reset,
+asserted asynchronously and released synchronously by ``lad_reset_sync``. All
+other flip-flops use a synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous one. What each reset alone does and its minimum length are given
+in the interface specification, section 6.
+
+The crossings are the 64 Gray pointer buses (a write pointer and a read pointer
+for each of the 32 lanes), the elastic-buffer words that they qualify, the reset
+states that cross between each lane and the core, and the resets. Every
+crossing and asynchronous input is bounded by ``set_max_delay`` of at most
+0.5 ns, which is the source-to-synchronizer limit of the Gray pointers. The bits
+of one Gray pointer must reach their first synchronizer within 120 ps of each
+other.
+
+6 Floorplan
+===========
+
+The outline is a rectangle of about 2.5:1 with the long edges north and south.
+The partitions stand abutted in one row along the south edge, four west of a
+central block (mirrored) and four east of it. The top's own area is the central
+block, a band along the north edge, a strip along the south edge and narrow
+strips at the west and east ends. Data flows north: lanes enter each partition
+on its south edge, and lookups, egress, spill and register pins leave its north
+edge.
+
+The 528-bit pass-through bus needs about 20 um of M4 and M6, which the top's
+own area cannot give at its utilization target. Each partition therefore keeps
+a feed-over corridor about 24 um high along its north edge, in which it routes
+no signal on M4 or M6 and places no M6 strap. The bus enters the west edge
+within the corridor's height, crosses P0 to P3, meets its two stages in the
+north part of the central block, and leaves the east edge after crossing P4 to
+P7. Its pins are on M4 and M6 in the end strips.
+
+The central block holds the ten macros in three columns, two facing one logic
+spine and the third facing a spine of its own. Macros are placed R0 or MY only,
+flush along their non-pin edges, with room on the pin side for about five hold
+buffers an input.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+7 Power
+=======
+
+Power comes from bumps over the block, 40 um apart on each rail. Each bump is
+modelled as points over its 16 um pad on the M9 straps. The top's grid is M8
+and M9 straps joined to its own rows by M2, M5 and M6 and to each partition's
+M6 straps. Over the central block, where the macros alone draw 37 mW, the M8
+and M9 strap pitch is halved. The partitions' grid is M1 and M2 rails with M5
+and M6 straps, and their supply pins are on M6 outside the corridor.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add: 2.0% for the top and 1.0% for a partition, at the SS corner
+with 4 mW per 256x64 macro and 2.5 mW per 128x64 macro.
+
+8 Timing budgets
+================
+
+All targets are at SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at
+FF. The block's port budgets are the specification's limits for the top.
+
+================================ ============ ================== ==================
+interface                        clock        input (max, min)   output (max, min)
+================================ ============ ================== ==================
+lanes                            own lane     1.0 ns, 0.15 ns    none
+egress, spill, ``csr_phase``     core         0.4 ns, 0.0 ns     0.4 ns, 0.0 ns
+AXI4-Lite                        CSR          0.7 ns, 0.0 ns     0.7 ns, 0.0 ns
+pass-through                     pbuf         0.45 ns, 0.0 ns    0.45 ns, 0.0 ns
+every port in ``shift``          its clock    1.5 ns, 0.0 ns     1.5 ns, 0.0 ns
+================================ ============ ================== ==================
+
+Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. The
+partition's budgets are derived from these by taking out the top's own path
+from each block port to the partition pin, as given in the partition's
+constraints.
+
+Clock-tree targets are 80 ps of skew within each lane clock and within
+``csr_clk``, and 100 ps for ``core_clk`` across all partitions and the top.
+Insertion delay is at most 350 ps for a lane clock from the partition pin,
+595 ps for ``core_clk`` from the block pin and 420 ps for ``csr_clk``. The top
+delivers ``core_clk`` to every partition pin with equal delay, and the
+partition's own tree takes the rest of the 595 ps.
+
+9 Test
+======
+
+Scan chains are stitched per clock domain, so no chain needs a lockup latch,
+and no chain ends on a synchronizer's first stage. The partition has one chain
+a lane domain and four on the core clock. The top has its own core, CSR and
+pass-through chains, and brings each partition's chains to its own ports. Scan
+ports stand in the RTL of both levels, and the shift mode is timed at 200 MHz
+on every domain.
+
+10 Verification
+===============
+
+This specification, the interface specification and a Python reference model
+(``model/``) come before the RTL. Each level has a self-checking bench written
+from them, ``lad_port_tb`` and ``oyapock_lad_tb``. The block bench's workload
+run carries back-to-back 64-byte frames on all eight ports at line rate, with
+the mean gap of 12 bytes kept by deficit idle count, and prints two figures
+that the specification bounds. The figures leave out the start-up before all
+ports are aligned.
+
+=============================== ======================================================= =================
+figure                          meaning                                                 bound
+=============================== ======================================================= =================
+``lookups_per_kcycle``          lookups completed per 1,000 core cycles                 at least 1,000
+``decision_cycles``             longest decision latency of a lookup without conflict   at most 8
+=============================== ======================================================= =================
+
+The lookup engine's capacity of two lookups a cycle is shown by a saturating
+test of the lookup path at unit level, since the ports cannot offer more than
+about one a cycle. The request-decision exchange and the flowlet pipeline are
+checked in Murphi before their RTL.
