@@ -1,0 +1,254 @@
+# ---------------------------------------------------------------------------
+# lad_lookup.py : reference model of the flowlet lookup decision
+# ---------------------------------------------------------------------------
+
+from dataclasses import dataclass, field
+
+TABLE_ENTRIES = 4096
+GROUPS = 128
+MEMBERS = 8
+TIME_MASK = 0xFFFF
+
+# Decision bits
+DEC_SPILL = 1 << 10
+DEC_DROP = 1 << 11
+DEC_REPICK = 1 << 12
+DEC_NONE = 1 << 13
+DEC_PARITY = 1 << 14
+DEC_WAITED = 1 << 15
+
+# Register reset values
+TIMER_TICK_RESET = 63
+GAP_RESET = 16
+GAP_LONG_RESET = 256
+
+
+# ---------------------------------------------------------------------------
+# Member map word
+# ---------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Member:
+    port: int
+    rate: int
+    live: bool
+
+    @property
+    def slow(self):
+        return self.rate < 2
+
+    def encode(self):
+        return (self.port & 0x1F) | ((self.rate & 3) << 5) | (int(self.live) << 7)
+
+
+def member_byte(word, index):
+    byte = (word >> (8 * index)) & 0xFF
+    return Member(port=byte & 0x1F, rate=(byte >> 5) & 3, live=bool(byte >> 7))
+
+
+def map_word(members):
+    word = 0
+    for index, member in enumerate(members):
+        word |= member.encode() << (8 * index)
+    return word
+
+
+def live_mask(word):
+    mask = 0
+    for index in range(MEMBERS):
+        if member_byte(word, index).live:
+            mask |= 1 << index
+    return mask
+
+
+# ---------------------------------------------------------------------------
+# Pick
+# ---------------------------------------------------------------------------
+
+def pick(live, member_hash):
+    """Member index for an 8-bit live mask and a 16-bit hash, None if no member is live."""
+    ones = [index for index in range(MEMBERS) if (live >> index) & 1]
+    if not ones:
+        return None
+    rank = ((member_hash & 0xFFFF) * len(ones)) >> 16
+    return ones[rank]
+
+
+# ---------------------------------------------------------------------------
+# Flowlet entry
+# ---------------------------------------------------------------------------
+
+def parity_of(value):
+    return bin(value).count("1") & 1
+
+
+@dataclass
+class Entry:
+    member: int = 0
+    time: int = 0
+    group: int = 0
+    valid: bool = False
+    spill: bool = False
+
+    def encode(self):
+        body = ((self.member & 7)
+                | ((self.time & TIME_MASK) << 3)
+                | ((self.group & 0x7F) << 19)
+                | (int(self.valid) << 26)
+                | (int(self.spill) << 27))
+        return body | (parity_of(body) << 28)
+
+
+def decode_entry(word):
+    """Entry fields and whether bits 28 to 0 hold even parity."""
+    entry = Entry(member=word & 7,
+                  time=(word >> 3) & TIME_MASK,
+                  group=(word >> 19) & 0x7F,
+                  valid=bool((word >> 26) & 1),
+                  spill=bool((word >> 27) & 1))
+    return entry, parity_of(word & 0x1FFFFFFF) == 0
+
+
+def flowlet_location(flow_index):
+    """Bank, word and entry half of a 12-bit flow index."""
+    return flow_index & 7, (flow_index >> 3) & 0xFF, (flow_index >> 11) & 1
+
+
+def age(now, time):
+    return (now - time) & TIME_MASK
+
+
+def expired(entry, now, gap, gap_long):
+    limit = gap_long if entry.spill else gap
+    return age(now, entry.time) > limit
+
+
+# ---------------------------------------------------------------------------
+# One lookup
+# ---------------------------------------------------------------------------
+
+OUTCOME_KEEP = "keep"
+OUTCOME_MEMBER_DOWN = "member_down"
+OUTCOME_EXPIRED = "expired"
+OUTCOME_FOREIGN = "foreign"
+OUTCOME_NEW = "new"
+OUTCOME_NONE = "none"
+
+
+@dataclass
+class Result:
+    decision: int
+    entry_word: int
+    outcome: str
+    parity_error: bool
+
+    @property
+    def member(self):
+        return (self.decision >> 5) & 7
+
+
+def decision_word(member_index, member, spill, repick, parity_error):
+    word = (member.port & 0x1F) | (member_index << 5) | ((member.rate & 3) << 8)
+    if spill:
+        word |= DEC_SPILL
+    if repick:
+        word |= DEC_REPICK
+    if parity_error:
+        word |= DEC_PARITY
+    return word
+
+
+def lookup(entry_word, group, member_hash, group_map, now, gap=GAP_RESET, gap_long=GAP_LONG_RESET):
+    """Decision (drop and waited bits 0) and the entry written back."""
+    entry, parity_ok = decode_entry(entry_word)
+    valid = entry.valid and parity_ok
+    live = live_mask(group_map)
+    stale = valid and expired(entry, now, gap, gap_long)
+
+    if valid and entry.group == group and not stale and (live >> entry.member) & 1:
+        kept = Entry(entry.member, now, group, True, entry.spill)
+        member = member_byte(group_map, entry.member)
+        decision = decision_word(entry.member, member, entry.spill, False, False)
+        return Result(decision, kept.encode(), OUTCOME_KEEP, False)
+
+    chosen = pick(live, member_hash)
+    if chosen is None:
+        decision = DEC_NONE | (0 if parity_ok else DEC_PARITY)
+        return Result(decision, entry_word, OUTCOME_NONE, not parity_ok)
+
+    member = member_byte(group_map, chosen)
+    parity_error = not parity_ok
+
+    if valid and entry.group == group and not stale:
+        spill = entry.spill or member.slow
+        outcome = OUTCOME_MEMBER_DOWN
+        written = Entry(chosen, now, group, True, spill).encode()
+    elif valid and entry.group == group:
+        spill = member.slow
+        outcome = OUTCOME_EXPIRED
+        written = Entry(chosen, now, group, True, spill).encode()
+    elif valid and not stale:
+        spill = member.slow
+        outcome = OUTCOME_FOREIGN
+        written = entry_word
+    else:
+        spill = member.slow
+        outcome = OUTCOME_NEW
+        written = Entry(chosen, now, group, True, spill).encode()
+
+    decision = decision_word(chosen, member, spill, True, parity_error)
+    return Result(decision, written, outcome, parity_error)
+
+
+# ---------------------------------------------------------------------------
+# Sequential model in decision order
+# ---------------------------------------------------------------------------
+
+@dataclass
+class Counters:
+    lookups: int = 0
+    repicks: int = 0
+    parity_errors: int = 0
+
+
+@dataclass
+class LookupModel:
+    gap: int = GAP_RESET
+    gap_long: int = GAP_LONG_RESET
+    table: list = field(default_factory=lambda: [0] * TABLE_ENTRIES)
+    member_map: list = field(default_factory=lambda: [0] * GROUPS)
+    counters: Counters = field(default_factory=Counters)
+
+    def write_map(self, group, word):
+        self.member_map[group & 0x7F] = word & 0xFFFFFFFFFFFFFFFF
+
+    def scrub(self, flow_index, now):
+        """Background scrub of one entry: an expired entry is made not valid."""
+        entry, parity_ok = decode_entry(self.table[flow_index])
+        if entry.valid and parity_ok and expired(entry, now, self.gap, self.gap_long):
+            entry.valid = False
+            self.table[flow_index] = entry.encode()
+
+    def lookup(self, flow_index, group, member_hash, now, waited=False):
+        result = lookup(self.table[flow_index], group, member_hash, self.member_map[group & 0x7F],
+                        now & TIME_MASK, self.gap, self.gap_long)
+        self.table[flow_index] = result.entry_word
+        self.counters.lookups += 1
+        if result.decision & DEC_REPICK:
+            self.counters.repicks += 1
+        if result.parity_error:
+            self.counters.parity_errors += 1
+        if waited:
+            result.decision |= DEC_WAITED
+        return result
+
+    def run(self, requests):
+        """Decisions for (flow_index, group, member_hash, now) tuples in decision order."""
+        return [self.lookup(*request).decision for request in requests]
+
+
+def egress_decision(decision, credit_available):
+    """Decision as it leaves the port: a spilled frame without credit gets the drop bit."""
+    if decision & DEC_SPILL and not credit_available:
+        return decision | DEC_DROP
+    return decision
