@@ -1,0 +1,94 @@
+# ============================================================================
+# oyapock_lad.mk : top implementation stages through placement
+# ============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+TOP_BUILD     := build/oyapock_lad
+TOP_FLOW      := flow/oyapock_lad
+TOP_SDC       := constraints/oyapock_lad_func.sdc
+TOP_RTL       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PORT_RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lad_port.json"))["files"]))')
+TOP_ORFS      := $(TOP_BUILD)/orfs/results/asap7/oyapock_lad/base
+TOP_ABSTRACT  := $(TOP_BUILD)/abstract
+
+# The placed partition gives the views once it exists, else its planned size.
+PARTITION_DB  ?= $(firstword $(wildcard build/lad_port/6_final.odb build/lad_port/5_route.odb \
+                   build/lad_port/4_cts.odb build/lad_port/3_place.odb build/lad_port/place.odb))
+PARTITION_SDC ?= constraints/lad_port_func.sdc
+
+TOP_ENV       := BUILD_DIR=$(abspath $(TOP_BUILD)) FLOW_DIR=$(abspath $(TOP_FLOW)) \
+                 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=$(abspath $(TOP_SDC))
+TOP_OPENROAD  := $(TOP_ENV) openroad -no_init -no_splash -exit -threads 4
+TOP_COMMON    := $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP_ABSTRACT)/lad_port.lef $(TOP_ABSTRACT)/lad_port.lib
+
+# Yosys maps flops to DFFHQx4, which has no scan twin; the platform resets
+# DONT_USE_CELLS, so it is given on the command line.
+TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: synth abstract floorplan pdn taps scan place detail
+
+synth:     $(TOP_BUILD)/1_synth.v
+abstract:  $(TOP_ABSTRACT)/lad_port.lef
+floorplan: $(TOP_BUILD)/floorplan.odb
+pdn:       $(TOP_BUILD)/pdn.odb
+taps:      $(TOP_BUILD)/taps.odb
+scan:      $(TOP_BUILD)/scan.odb
+place:     $(TOP_BUILD)/place.odb
+detail:    $(TOP_BUILD)/detail.odb
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_SDC)
+	mkdir -p $(TOP_BUILD)/logs
+	rm -f $(TOP_ORFS)/1_*
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+	  WORK_HOME=$(abspath $(TOP_BUILD)/orfs) NUM_CORES=4 \
+	  VERILOG_FILES="$(abspath $(TOP_RTL))" DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	  $(abspath $(TOP_ORFS))/1_2_yosys.v > $(TOP_BUILD)/logs/synth.log 2>&1
+	cp $(TOP_ORFS)/1_2_yosys.v $@
+	cp $(TOP_BUILD)/orfs/reports/asap7/oyapock_lad/base/synth_stat.txt $(TOP_BUILD)/logs/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+ifneq ($(PARTITION_DB),)
+$(TOP_ABSTRACT)/lad_port.lef $(TOP_ABSTRACT)/lad_port.lib: $(PARTITION_DB) $(TOP_FLOW)/partition_views.tcl
+	mkdir -p $(TOP_ABSTRACT) $(TOP_BUILD)/logs
+	$(TOP_ENV) PARTITION_DB=$(abspath $(PARTITION_DB)) PARTITION_SDC=$(abspath $(PARTITION_SDC)) \
+	  openroad -no_init -no_splash -exit -threads 4 $(TOP_FLOW)/partition_views.tcl > $(TOP_BUILD)/logs/abstract.log 2>&1
+	echo "placed $(PARTITION_DB)" > $(TOP_ABSTRACT)/source.txt
+else
+$(TOP_ABSTRACT)/lad_port.lef $(TOP_ABSTRACT)/lad_port.lib: $(PORT_RTL) $(TOP_FLOW)/planned_partition.py
+	mkdir -p $(TOP_ABSTRACT)
+	yosys -q -p "read_liberty -lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
+	  read_slang --top lad_port --compat=vcs $(PORT_RTL); blackbox lad_port; \
+	  hierarchy -top lad_port; write_json $(TOP_ABSTRACT)/lad_port_ports.json"
+	python3 $(TOP_FLOW)/planned_partition.py $(TOP_ABSTRACT)/lad_port_ports.json \
+	  $(TOP_ABSTRACT)/lad_port.lef $(TOP_ABSTRACT)/lad_port.lib
+	echo "planned" > $(TOP_ABSTRACT)/source.txt
+endif
+
+# ----------------------------------------------------------------------------
+# Physical stages
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl > $(TOP_BUILD)/logs/floorplan.log 2>&1
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl > $(TOP_BUILD)/logs/pdn.log 2>&1
+
+$(TOP_BUILD)/taps.odb: $(TOP_BUILD)/pdn.odb $(TOP_FLOW)/taps.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) $(TOP_FLOW)/taps.tcl > $(TOP_BUILD)/logs/taps.log 2>&1
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/taps.odb $(TOP_FLOW)/scan.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl > $(TOP_BUILD)/logs/scan.log 2>&1
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/logs/place.log 2>&1
+
+$(TOP_BUILD)/detail.odb: $(TOP_BUILD)/place.odb $(TOP_FLOW)/detail.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) $(TOP_FLOW)/detail.tcl > $(TOP_BUILD)/logs/detail.log 2>&1

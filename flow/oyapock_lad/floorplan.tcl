@@ -1,0 +1,238 @@
+# ============================================================================
+# floorplan.tcl : top outline, partitions, macros and pins
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_physical_views
+read_timing_views
+read_verilog $build/1_synth.v
+link_design oyapock_lad
+read_sdc $::env(SDC_FILE)
+
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set micron [$block getDefUnits]
+
+proc um {value} { return [expr {double($value) / $::micron}] }
+proc dbu {value} { return [expr {round($value * $::micron)}] }
+proc snap {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] }
+
+# ----------------------------------------------------------------------------
+# Objects by query
+# ----------------------------------------------------------------------------
+
+set partitions {}
+set memories   {}
+set cell_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] eq "lad_port"} {
+    lappend partitions $inst
+  } elseif {[$master isBlock]} {
+    lappend memories $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+proc by_name {insts} {
+  set named {}
+  foreach inst $insts { dict set named [$inst getName] $inst }
+  return [lmap name [lsort -dictionary [dict keys $named]] { dict get $named $name }]
+}
+
+set partitions [by_name $partitions]
+if {[llength $partitions] != 8} {
+  error "expected eight lad_port instances, found [llength $partitions]"
+}
+
+# Table banks and member-map copies, each in name order
+set banks  {}
+set copies {}
+foreach inst [by_name $memories] {
+  set master [$inst getMaster]
+  if {[$master getHeight] > [dbu 30]} { lappend banks $inst } else { lappend copies $inst }
+}
+
+set memory_area 0.0
+foreach inst $memories {
+  set master [$inst getMaster]
+  set memory_area [expr {$memory_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set site_width   0.054
+set row_height   0.270
+set pin_grid     0.048
+set utilization  0.52
+set north_band   12.0
+set south_strip  4.0
+set end_strip    3.0
+set corridor     24.0
+
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width  [um [$partition_master getWidth]]
+set partition_height [um [$partition_master getHeight]]
+set partition_step   [snap $partition_width $pin_grid]
+
+set memory_width [um [[[lindex $banks 0] getMaster] getWidth]]
+set column_width [expr {3 * $memory_width}]
+
+# Top-level area at the target, then the central block that supplies it
+set own_area [expr {($cell_area + $memory_area) / $utilization}]
+set south_strip [snap $south_strip $row_height]
+set die_height [snap [expr {$south_strip + $partition_height + $north_band}] $row_height]
+set north_band [expr {$die_height - $south_strip - $partition_height}]
+set partition_area [expr {8 * $partition_width * $partition_height}]
+set central_width [expr {($own_area + $partition_area) / $die_height - 2 * $end_strip - 8 * $partition_step}]
+
+# The three columns need at least 4 um of spine on each pin side.
+set central_width [expr {max($central_width, $column_width + 12.0)}]
+set central_width [snap $central_width $pin_grid]
+set end_strip [snap $end_strip $pin_grid]
+set die_width [snap [expr {2 * $end_strip + 8 * $partition_step + $central_width}] $pin_grid]
+
+# One row is left out at the bottom and the top, so that the outer rails lie
+# inside the die.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# P0 to P3 are mirrored so that every partition has its lookup pins at the
+# corner nearest the central block.
+set partition_y $south_strip
+set central_x0  [expr {$end_strip + 4 * $partition_step}]
+set central_x1  [expr {$central_x0 + $central_width}]
+set index 0
+foreach inst $partitions {
+  if {$index < 4} {
+    set x [expr {$end_strip + $index * $partition_step}]
+    set orient MY
+  } else {
+    set x [expr {$central_x1 + ($index - 4) * $partition_step}]
+    set orient R0
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  incr index
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Columns A and B face spine 1, which holds the crossbar and both lookup lanes.
+# Column C stands back to back with B and faces spine 2 at the east end.
+# The member-map copies are read by the lanes alone, so they go mid-height in
+# column B, nearest the engines' registers. Banks fill the rest in index order.
+set spine_width [expr {$central_width - $column_width}]
+set spine_one   [expr {2.0 * $spine_width / 3.0}]
+set column_x(A) $central_x0
+set column_x(B) [expr {$central_x0 + $memory_width + $spine_one}]
+set column_x(C) [expr {$column_x(B) + $memory_width}]
+set column_orient(A) MY
+set column_orient(B) R0
+set column_orient(C) MY
+
+set columns(A) [lrange $banks 0 2]
+set columns(B) [concat [lrange $banks 3 3] $copies [lrange $banks 4 4]]
+set columns(C) [lrange $banks 5 end]
+
+foreach column {A B C} {
+  set y $partition_y
+  foreach inst $columns($column) {
+    place_macro -macro_name [$inst getName] -location [list $column_x($column) $y] \
+      -orientation $column_orient($column) -exact
+    $inst setPlacementStatus FIRM
+    set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+  }
+  if {$y > $partition_y + $partition_height} {
+    error "column $column is [expr {$y - $partition_y}] um high, above the partition height"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Rows, halos and blockages
+# ----------------------------------------------------------------------------
+
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+
+# Keep hold buffers room on every macro pin side: at most half of the 4 um
+# strip in front of the pins is filled by the placer.
+foreach inst $memories {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 [expr {[$box xMin] - [dbu 5.0]}]
+    set x1 [expr {[$box xMin] - [dbu 1.0]}]
+  } else {
+    set x0 [expr {[$box xMax] + [dbu 1.0]}]
+    set x1 [expr {[$box xMax] + [dbu 5.0]}]
+  }
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setMaxDensity 50.0
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc edge_range {low high} {
+  return "[format %.3f $low]-[format %.3f $high]"
+}
+
+set corridor_y0 [expr {$partition_y + $partition_height - $corridor}]
+set corridor_y1 [expr {$partition_y + $partition_height}]
+set pass_region [edge_range $corridor_y0 $corridor_y1]
+
+# Pass-through bus in the end strips, within the corridor height
+set_io_pin_constraint -region left:$pass_region  -pin_names [concat [get_ports pt_in*] [get_ports pbuf_clk]]
+set_io_pin_constraint -region right:$pass_region -pin_names [get_ports pt_out*]
+
+# Lanes below and egress above their own partition
+for {set port 0} {$port < 8} {incr port} {
+  set box [[lindex $partitions $port] getBBox]
+  set region [edge_range [um [$box xMin]] [um [$box xMax]]]
+  set_io_pin_constraint -region bottom:$region -pin_names [get_ports p${port}_lane*]
+  set_io_pin_constraint -region top:$region -pin_names [get_ports "p${port}_eg_* p${port}_sp_*"]
+}
+
+# Configuration, clock, resets and test over the central block
+set north_ports [get_ports "axi_* csr_phase core_clk core_rst_n csr_rst_n scan_* test_mode"]
+set_io_pin_constraint -region top:[edge_range $central_x0 $central_x1] -pin_names $north_ports
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set own_total [expr {$die_width * $die_height - $partition_area}]
+set report [open $reports/floorplan.rpt w]
+foreach {label value} [list \
+    "die width (um)"              $die_width \
+    "die height (um)"             $die_height \
+    "aspect ratio"                [expr {$die_width / $die_height}] \
+    "partition (um)"              "$partition_width x $partition_height" \
+    "central block width (um)"    $central_width \
+    "north band (um)"             $north_band \
+    "south strip (um)"            $south_strip \
+    "end strips (um)"             $end_strip \
+    "standard cells (um2)"        $cell_area \
+    "macros (um2)"                $memory_area \
+    "top own area (um2)"          $own_total \
+    "top utilization"             [expr {($cell_area + $memory_area) / $own_total}]] {
+  if {[string is double -strict $value]} { set value [format %.3f $value] }
+  puts $report [format "%-28s %s" $label $value]
+}
+close $report
+puts [exec cat $reports/floorplan.rpt]
+
+save_stage floorplan

@@ -1,0 +1,148 @@
+# ============================================================================
+# pdn.tcl : top power grid and bump source points
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage floorplan
+
+set block  [ord::get_db_block]
+set micron [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Central block extent
+# ----------------------------------------------------------------------------
+
+# The macros mark the central block, where the strap pitch is halved.
+set central_x0 1e9
+set central_x1 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "lad_port"} {
+    set box [$inst getBBox]
+    set central_x0 [expr {min($central_x0, [$box xMin] / double($micron))}]
+    set central_x1 [expr {max($central_x1, [$box xMax] / double($micron))}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Top grid
+# ----------------------------------------------------------------------------
+
+set strap_pitch 10.8
+set strap_width 1.6
+
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+set half_pitch  [expr {$strap_pitch / 2.0}]
+
+# M8 runs east-west across partitions and central block alike, so it takes the
+# central block's halved pitch everywhere.
+add_pdn_stripe -grid top -layer M8 -width 0.8 -pitch $half_pitch -offset 1.35
+add_pdn_stripe -grid top -layer M9 -width $strap_width -pitch $strap_pitch -offset 2.7
+
+# A second M9 set, a quarter pitch east of the first, over the central block
+set central_from [expr {ceil(($central_x0 - 2.7) / $strap_pitch) * $strap_pitch + 2.7 + $strap_pitch / 4.0}]
+set central_count [expr {int(($central_x1 - $central_from) / $strap_pitch) + 1}]
+add_pdn_stripe -grid top -layer M9 -width $strap_width -pitch $strap_pitch \
+  -offset $central_from -number_of_straps $central_count
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Cut pitches keep the stacked vias above M6 within the V6 and V8 spacing.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------------
+
+# M5 straps pick up the macros' M4 rails and rise to the M8 straps.
+define_pdn_grid -name memory -voltage_domains CORE -macro \
+  -cells {fakeram_256x64 fakeram7_128x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M8} -cut_pitch {0.08 0.08}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Each partition's M6 supply straps are joined straight to the M9 straps.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells {lad_port} -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch {0.08 0.08}
+
+# Over a partition the top draws nothing below M7, so the corridor stays free
+# for the pass-through bus. The blockages hold only while the grid is built.
+set blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lad_port"} continue
+  set box [$inst getBBox]
+  foreach layer {M5 M6} {
+    lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+pdngen
+
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+# ----------------------------------------------------------------------------
+# Bump source points
+# ----------------------------------------------------------------------------
+
+# Bumps stand 40 um apart on each rail, with VSS offset by half a pitch in
+# both directions. Each bump feeds every M9 strap of its rail under its 16 um pad.
+set bump_pitch 40.0
+set pad_size   16.0
+set die        [$block getDieArea]
+set die_width  [expr {[$die xMax] / double($micron)}]
+set die_height [expr {[$die yMax] / double($micron)}]
+
+set sources [open $reports/power_sources.toml w]
+puts $sources "\[power.sources\]"
+foreach net {VDD VSS} start {10.0 30.0} {
+  set strap_x {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    }
+  }
+  set strap_x [lsort -unique -real $strap_x]
+  set points {}
+  for {set y $start} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+    for {set x $start} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+      foreach strap $strap_x {
+        if {abs($strap - $x) <= $pad_size / 2.0} {
+          foreach dy {-6.0 0.0 6.0} {
+            set point_y [expr {$y + $dy}]
+            if {$point_y > 0 && $point_y < $die_height} {
+              lappend points [format {["M9", %.3f, %.3f]} $strap $point_y]
+            }
+          }
+        }
+      }
+    }
+  }
+  puts $sources "$net = \[\n  [join $points ",\n  "]\n\]"
+  puts "$net: [llength $points] source points"
+}
+close $sources
+
+save_stage pdn
