@@ -258,26 +258,27 @@ module lad_csr (
   // ==========================================================================
 
   logic        take;
-  logic        top_write;
+  logic [15:0] top_write_select;
   logic [3:0]  top_index;
   logic [31:0] top_read_data;
   logic [2:0]  bus_port;
   logic        bus_write;
 
-  // The front holds the request fields steady from the edge that raises
-  // request, so they are sampled here one core cycle later without a
-  // synchronizer. Everything the access needs later is copied at that point,
-  // because a CSR reset may clear the fields while the access goes on.
+  // The request fields change only on CSR edges, and an access is always
+  // taken at the core edge halfway through the CSR cycle that raised request.
+  // The fields are therefore steady here and at the next core edge, which
+  // applies a top register write. Everything needed later is copied, because
+  // a CSR reset may clear the fields while the access goes on.
   assign take      = core == CORE_IDLE && request;
   assign top_index = request_address[5:2];
-  assign top_write = take && request_kind == KIND_TOP && request_write;
   assign core_busy = core != CORE_IDLE;
   assign core_done = core == CORE_DONE;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core          <= CORE_IDLE;
-      response_data <= '0;
+      core             <= CORE_IDLE;
+      top_write_select <= '0;
+      response_data    <= '0;
       bus_port      <= '0;
       bus_write     <= 1'b0;
       reg_valid     <= '0;
@@ -288,6 +289,7 @@ module lad_csr (
       map_wr_group  <= '0;
       map_wr_data   <= '0;
     end else begin
+      top_write_select <= '0;
       case (core)
 
         CORE_IDLE: begin
@@ -311,7 +313,9 @@ module lad_csr (
               end
               default: begin
                 core <= CORE_DONE;
-                if (!request_write) begin
+                if (request_write) begin
+                  top_write_select <= 16'd1 << top_index;
+                end else begin
                   response_data <= top_read_data;
                 end
               end
@@ -350,47 +354,64 @@ module lad_csr (
   // Core domain: top registers
   // ==========================================================================
 
-  logic [1:0]  lookups_event;
-  logic [1:0]  conflicts_event;
-  logic [1:0]  repicks_event;
-  logic [1:0]  parity_errors_event;
-  logic        map_forced_event;
-  logic [1:0]  latency_valid;
-  logic [15:0] latency_cycles;
-  logic [7:0]  latency0;
-  logic [7:0]  latency1;
-  logic [7:0]  latency_larger;
-  logic [31:0] lookups;
-  logic [31:0] conflicts;
-  logic [31:0] repicks;
-  logic [31:0] parity_errors;
-  logic [31:0] map_forced;
-  logic [7:0]  max_latency;
+  localparam int COUNTERS = 5;
+  localparam logic [3:0] COUNTER_INDEX [COUNTERS] = '{
+    INDEX_LOOKUPS, INDEX_CONFLICTS, INDEX_REPICKS, INDEX_PARITY_ERRORS, INDEX_MAP_FORCED
+  };
 
-  function automatic logic [31:0] count_up(input logic [31:0] count, input logic [1:0] events);
-    logic [32:0] sum;
-    sum = {1'b0, count} + {31'd0, events};
-    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
-  endfunction
+  logic [COUNTERS-1:0][1:0]  counter_event;
+  logic [COUNTERS-1:0][31:0] counter;
+  logic [COUNTERS-1:0]       upper_full;
+  logic [COUNTERS-1:0]       counter_clear;
+  logic [1:0]                latency_valid;
+  logic [15:0]               latency_cycles;
+  logic [7:0]                latency0;
+  logic [7:0]                latency1;
+  logic [7:0]                latency_larger;
+  logic [7:0]                max_latency;
 
   // Event inputs
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      lookups_event       <= '0;
-      conflicts_event     <= '0;
-      repicks_event       <= '0;
-      parity_errors_event <= '0;
-      map_forced_event    <= 1'b0;
-      latency_valid       <= '0;
-      latency_cycles      <= '0;
+      counter_event  <= '0;
+      latency_valid  <= '0;
+      latency_cycles <= '0;
     end else begin
-      lookups_event       <= ev_lookups;
-      conflicts_event     <= ev_conflicts;
-      repicks_event       <= ev_repicks;
-      parity_errors_event <= ev_parity_errors;
-      map_forced_event    <= ev_map_forced;
-      latency_valid       <= lat_valid;
-      latency_cycles      <= lat_cycles;
+      counter_event  <= {{1'b0, ev_map_forced}, ev_parity_errors, ev_repicks, ev_conflicts, ev_lookups};
+      latency_valid  <= lat_valid;
+      latency_cycles <= lat_cycles;
+    end
+  end
+
+  // Counters
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_clear[i] = top_write_select[COUNTER_INDEX[i]];
+    end
+  end
+
+  // Each counter is split at bit 16 and keeps a flag for an all-ones upper
+  // half, so that the saturation test waits only for the lower carry.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      counter    <= '0;
+      upper_full <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        logic [16:0] lower_sum;
+        lower_sum = {1'b0, counter[i][15:0]} + {15'd0, counter_event[i]};
+        if (counter_clear[i]) begin
+          counter[i]    <= '0;
+          upper_full[i] <= 1'b0;
+        end else if (lower_sum[16] && upper_full[i]) begin
+          counter[i]    <= 32'hFFFF_FFFF;
+        end else if (lower_sum[16]) begin
+          counter[i]    <= {counter[i][31:16] + 16'd1, lower_sum[15:0]};
+          upper_full[i] <= counter[i][31:16] == 16'hFFFE;
+        end else begin
+          counter[i][15:0] <= lower_sum[15:0];
+        end
+      end
     end
   end
 
@@ -399,42 +420,27 @@ module lad_csr (
   assign latency1       = latency_valid[1] ? latency_cycles[15:8] : 8'd0;
   assign latency_larger = (latency1 > latency0) ? latency1 : latency0;
 
-  // Configuration and counters
+  // Configuration and latency
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cfg_timer_tick <= 16'd63;
       cfg_gap        <= 16'd16;
       cfg_gap_long   <= 16'd256;
-      lookups        <= '0;
-      conflicts      <= '0;
-      repicks        <= '0;
-      parity_errors  <= '0;
-      map_forced     <= '0;
       max_latency    <= '0;
     end else begin
-      lookups       <= count_up(lookups, lookups_event);
-      conflicts     <= count_up(conflicts, conflicts_event);
-      repicks       <= count_up(repicks, repicks_event);
-      parity_errors <= count_up(parity_errors, parity_errors_event);
-      map_forced    <= count_up(map_forced, {1'b0, map_forced_event});
-      if (latency_larger > max_latency) begin
+      if (top_write_select[INDEX_MAX_LATENCY]) begin
+        max_latency <= '0;
+      end else if (latency_larger > max_latency) begin
         max_latency <= latency_larger;
       end
-
-      // A write clears a counter outright, and events of that cycle are lost
-      if (top_write) begin
-        case (top_index)
-          INDEX_TIMER_TICK:    cfg_timer_tick <= request_data[15:0];
-          INDEX_GAP:           cfg_gap        <= request_data[15:0];
-          INDEX_GAP_LONG:      cfg_gap_long   <= request_data[15:0];
-          INDEX_LOOKUPS:       lookups        <= '0;
-          INDEX_CONFLICTS:     conflicts      <= '0;
-          INDEX_REPICKS:       repicks        <= '0;
-          INDEX_MAX_LATENCY:   max_latency    <= '0;
-          INDEX_PARITY_ERRORS: parity_errors  <= '0;
-          INDEX_MAP_FORCED:    map_forced     <= '0;
-          default:             ;
-        endcase
+      if (top_write_select[INDEX_TIMER_TICK]) begin
+        cfg_timer_tick <= request_data[15:0];
+      end
+      if (top_write_select[INDEX_GAP]) begin
+        cfg_gap <= request_data[15:0];
+      end
+      if (top_write_select[INDEX_GAP_LONG]) begin
+        cfg_gap_long <= request_data[15:0];
       end
     end
   end
@@ -448,12 +454,12 @@ module lad_csr (
       INDEX_GAP:           top_read_data = {16'd0, cfg_gap};
       INDEX_GAP_LONG:      top_read_data = {16'd0, cfg_gap_long};
       INDEX_TIMER:         top_read_data = {16'd0, timer_now};
-      INDEX_LOOKUPS:       top_read_data = lookups;
-      INDEX_CONFLICTS:     top_read_data = conflicts;
-      INDEX_REPICKS:       top_read_data = repicks;
+      INDEX_LOOKUPS:       top_read_data = counter[0];
+      INDEX_CONFLICTS:     top_read_data = counter[1];
+      INDEX_REPICKS:       top_read_data = counter[2];
       INDEX_MAX_LATENCY:   top_read_data = {24'd0, max_latency};
-      INDEX_PARITY_ERRORS: top_read_data = parity_errors;
-      INDEX_MAP_FORCED:    top_read_data = map_forced;
+      INDEX_PARITY_ERRORS: top_read_data = counter[3];
+      INDEX_MAP_FORCED:    top_read_data = counter[4];
       default:             top_read_data = '0;
     endcase
   end

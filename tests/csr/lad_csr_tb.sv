@@ -534,6 +534,18 @@ module lad_csr_tb;
     check(bus_accesses == 0 && map_commits == 0, "top registers stay off the buses");
   endtask
 
+  // Loads the LOOKUPS counter, then feeds it three cycles of events
+  task automatic preset_lookups(input logic [31:0] value, input logic [1:0] events);
+    @(negedge core_clk);
+    force dut.counter[0] = value;
+    @(negedge core_clk);
+    release dut.counter[0];
+    ev_lookups = events;
+    repeat (3) @(negedge core_clk);
+    ev_lookups = 2'd0;
+    core_cycles(4);
+  endtask
+
   task automatic test_counters();
     clear_expected();
     event_cycles = 300;
@@ -597,17 +609,18 @@ module lad_csr_tb;
     expect_write(CONFLICTS, 32'd0, OKAY, "clear CONFLICTS alone");
     expect_read(LOOKUPS, 32'd1, OKAY, "LOOKUPS kept across another clear");
 
-    // Saturation, from a preset near the top of the range
-    @(negedge core_clk);
-    force dut.lookups = 32'hFFFF_FFFD;
-    @(negedge core_clk);
-    release dut.lookups;
-    ev_lookups = 2'd2;
-    repeat (3) @(negedge core_clk);
-    ev_lookups = 2'd0;
-    core_cycles(4);
+    // Carries into the upper half and saturation, from presets near each
+    // boundary; the all-ones flag of the upper half is left to the design
+    preset_lookups(32'h0000_FFFF, 2'd1);
+    expect_read(LOOKUPS, 32'h0001_0002, OKAY, "LOOKUPS carries into bit 16");
+    preset_lookups(32'hFFFE_FFFF, 2'd2);
+    expect_read(LOOKUPS, 32'hFFFF_0005, OKAY, "LOOKUPS carries into an all-ones upper half");
+    preset_lookups(32'hFFFF_FFFD, 2'd2);
     expect_read(LOOKUPS, 32'hFFFF_FFFF, OKAY, "LOOKUPS stops at 0xFFFFFFFF");
     expect_write(LOOKUPS, 32'd0, OKAY, "clear saturated LOOKUPS");
+    preset_lookups(32'h0000_FFFE, 2'd2);
+    expect_read(LOOKUPS, 32'h0001_0004, OKAY, "LOOKUPS counts on after a clear of a full counter");
+    expect_write(LOOKUPS, 32'd0, OKAY, "clear LOOKUPS after the carry checks");
   endtask
 
   task automatic test_port_windows();
