@@ -243,6 +243,7 @@ module lad_port_tb;
     int frame;
     bit damaged;
     bit exposed;
+    bit stamped;
   } sent_t;
 
   sent_t sent[$];
@@ -256,19 +257,30 @@ module lad_port_tb;
   int    traffic_next  = 0;
   bit    damage_next   = 1'b0;
 
+  // Frames that repeat in a set are told apart by their sequence number in
+  // the last four bytes. The parser never reads them: they lie beyond byte
+  // 63, or beyond the key of the workload set's IPv4 frames.
   task automatic queue_frame(input int set, input int frame, input bit damaged);
     logic [7:0] bytes[$];
     sent_t      entry;
-    for (int position = 0; position < frame_length(set, frame); position++) begin
-      bytes.push_back(frame_byte(set, frame, position));
-    end
-    u_source.send_frame(bytes);
     entry.set     = set;
     entry.frame   = frame;
     entry.damaged = damaged;
     entry.exposed = window_open;
+    entry.stamped = (set == SET_WORKLOAD) || (frame_length(set, frame) >= 68);
     sent.push_back(entry);
+    for (int position = 0; position < frame_length(set, frame); position++) begin
+      bytes.push_back(expected_byte(sent.size() - 1, position));
+    end
+    u_source.send_frame(bytes);
   endtask
+
+  function automatic logic [7:0] expected_byte(input int entry, input int position);
+    int          length   = frame_length(sent[entry].set, sent[entry].frame);
+    logic [31:0] number   = 32'(entry);
+    if (sent[entry].stamped && position >= length - 4) return number[8*(length-1-position) +: 8];
+    return frame_byte(sent[entry].set, sent[entry].frame, position);
+  endfunction
 
   // ==========================================================================
   // Stand-in for the top: slots, requests and decisions
@@ -449,11 +461,12 @@ module lad_port_tb;
         request.egress_cycle    = 0;
         request.lowest_credit   = 99;
 
-        // Tags count up, and restart from 0 after alignment
+        // Tags count up. Inside a window a realignment restarts them and
+        // frames cut before their lookup may leave gaps.
         if (last_tag < 0) begin
           if (lkup_tag != 4'd0) fail($sformatf("first tag after reset is %0d", lkup_tag));
-        end else if (int'(lkup_tag) != (last_tag + 1) % 16) begin
-          if (!(window_open && lkup_tag == 4'd0)) fail($sformatf("tag %0d follows tag %0d", lkup_tag, last_tag));
+        end else if (int'(lkup_tag) != (last_tag + 1) % 16 && !window_open) begin
+          fail($sformatf("tag %0d follows tag %0d", lkup_tag, last_tag));
         end
         last_tag = int'(lkup_tag);
 
@@ -601,7 +614,7 @@ module lad_port_tb;
   function automatic void link_decision();
     logic [15:0] wanted = rx_decision & ~(16'h1 << BIT_DROP);
     int          found  = -1;
-    for (int index = next_request; index < requests.size() && index < next_request + 64; index++) begin
+    for (int index = next_request; index < requests.size() && index < next_request + 256; index++) begin
       if (index < next_due && requests[index].decision == wanted) begin
         found = index;
         break;
@@ -643,7 +656,7 @@ module lad_port_tb;
     if (count > rx_bytes.size()) return 1'b0;
     if (count > frame_length(sent[entry].set, sent[entry].frame)) return 1'b0;
     for (int position = 0; position < count; position++) begin
-      if (rx_bytes[position] != frame_byte(sent[entry].set, sent[entry].frame, position)) return 1'b0;
+      if (rx_bytes[position] != expected_byte(entry, position)) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -657,7 +670,7 @@ module lad_port_tb;
     int          group;
 
     checked = cut ? ((rx_bytes.size() - 1) / 16) * 16 : rx_bytes.size();
-    for (int entry = next_frame; entry < sent.size() && entry < next_frame + 64; entry++) begin
+    for (int entry = next_frame; entry < sent.size(); entry++) begin
       if (bytes_match(entry, checked)
           && (cut || rx_bytes.size() == frame_length(sent[entry].set, sent[entry].frame))) begin
         found = entry;
@@ -866,11 +879,18 @@ module lad_port_tb;
     for (int index = next_request; index < requests.size(); index++) requests[index].exposed = 1'b1;
   endtask
 
-  // Close the window once the port is aligned and traffic has flowed again
+  // Close the window once the port is aligned and traffic has flowed again,
+  // then ask for frames sent after it to come out
   task automatic close_window(input string when);
+    int received;
     wait_aligned(20000, when);
     wait_cycles(800);
     window_open = 1'b0;
+    if (traffic_on) begin
+      received = received_frames;
+      wait_cycles(400);
+      if (received_frames == received) fail($sformatf("no frame left the port in 400 cycles %s", when));
+    end
   endtask
 
   // Let every frame sent leave, then check that none is missing
