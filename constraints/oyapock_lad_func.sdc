@@ -33,8 +33,12 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Sign-off holds the test inputs at their functional values. The flow leaves
+# them free so that the scan shift paths are repaired for hold as well.
+if {[info exists ::SIGNOFF_MODE]} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -124,6 +128,15 @@ for {set chain 0} {$chain < 71} {incr chain} {
   set_input_delay  {*}[at_mean_arrival $clock] -min   0.0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}[at_mean_arrival $clock] -max 400.0 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}[at_mean_arrival $clock] -min   0.0 [get_ports "scan_out\[$chain\]"]
+}
+
+# The scan enable and test mode reach every domain, so they carry every clock.
+set test_inputs [get_ports "scan_en test_mode"]
+set_input_delay {*}[at_mean_arrival core_clk] -max 400.0 $test_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min   0.0 $test_inputs
+foreach clock [concat csr_clk pbuf_clk [lmap lane_clock $lane_clocks { get_name $lane_clock }]] {
+  set_input_delay {*}[at_mean_arrival $clock] -max 400.0 $test_inputs -add_delay
+  set_input_delay {*}[at_mean_arrival $clock] -min   0.0 $test_inputs -add_delay
 }
 
 # ----------------------------------------------------------------------------

@@ -25,16 +25,24 @@ TOP_COMMON    := $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP_ABSTRACT)/lad_port.lef $
 # DONT_USE_CELLS, so it is given on the command line.
 TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: synth abstract floorplan pdn taps scan place detail
+TOP_STAGES    := synth abstract floorplan pdn taps scan place detail
 
-synth:     $(TOP_BUILD)/1_synth.v
-abstract:  $(TOP_ABSTRACT)/lad_port.lef
-floorplan: $(TOP_BUILD)/floorplan.odb
-pdn:       $(TOP_BUILD)/pdn.odb
-taps:      $(TOP_BUILD)/taps.odb
-scan:      $(TOP_BUILD)/scan.odb
-place:     $(TOP_BUILD)/place.odb
-detail:    $(TOP_BUILD)/detail.odb
+oyapock_lad-synth:     $(TOP_BUILD)/1_synth.v
+oyapock_lad-abstract:  $(TOP_ABSTRACT)/lad_port.lef
+oyapock_lad-floorplan: $(TOP_BUILD)/floorplan.odb
+oyapock_lad-pdn:       $(TOP_BUILD)/pdn.odb
+oyapock_lad-taps:      $(TOP_BUILD)/taps.odb
+oyapock_lad-scan:      $(TOP_BUILD)/scan.odb
+oyapock_lad-place:     $(TOP_BUILD)/place.odb
+oyapock_lad-detail:    $(TOP_BUILD)/detail.odb
+.PHONY: $(TOP_STAGES:%=oyapock_lad-%)
+
+# The partition's fragment uses the same stage names, so the short names are
+# only given when this file is run on its own.
+ifeq ($(firstword $(MAKEFILE_LIST)),flow/oyapock_lad.mk)
+$(TOP_STAGES): %: oyapock_lad-%
+.PHONY: $(TOP_STAGES)
+endif
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -90,8 +90,11 @@ set north_band [expr {$die_height - $south_strip - $partition_height}]
 set partition_area [expr {8 * $partition_width * $partition_height}]
 set central_width [expr {($own_area + $partition_area) / $die_height - 2 * $end_strip - 8 * $partition_step}]
 
-# The three columns need at least 4 um of spine on each pin side.
-set central_width [expr {max($central_width, $column_width + 12.0)}]
+# Spine 1 holds two 5 um pin-side strips and the crossbar between them, and
+# spine 2 one strip and the logic in front of it.
+set spine_one_min 16.0
+set spine_two_min 8.0
+set central_width [expr {max($central_width, $column_width + $spine_one_min + $spine_two_min)}]
 set central_width [snap $central_width $pin_grid]
 set end_strip [snap $end_strip $pin_grid]
 set die_width [snap [expr {2 * $end_strip + 8 * $partition_step + $central_width}] $pin_grid]
@@ -134,7 +137,7 @@ foreach inst $partitions {
 # The member-map copies are read by the lanes alone, so they go mid-height in
 # column B, nearest the engines' registers. Banks fill the rest in index order.
 set spine_width [expr {$central_width - $column_width}]
-set spine_one   [expr {2.0 * $spine_width / 3.0}]
+set spine_one   [expr {max($spine_one_min, 2.0 * $spine_width / 3.0)}]
 set column_x(A) $central_x0
 set column_x(B) [expr {$central_x0 + $memory_width + $spine_one}]
 set column_x(C) [expr {$column_x(B) + $memory_width}]
@@ -160,13 +163,14 @@ foreach column {A B C} {
 }
 
 # ----------------------------------------------------------------------------
-# Rows, halos and blockages
+# Halos and blockages
 # ----------------------------------------------------------------------------
 
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+# Rows under the partitions and macros are cut with a 1 um halo when the taps
+# are placed.
 
-# Keep hold buffers room on every macro pin side: at most half of the 4 um
-# strip in front of the pins is filled by the placer.
+# Keep room for hold buffers on every macro pin side: global placement fills
+# at most half of the 4 um strip in front of the pins.
 foreach inst $memories {
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {

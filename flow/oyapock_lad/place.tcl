@@ -1,0 +1,111 @@
+# ============================================================================
+# place.tcl : global placement, scan stitching and repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage scan
+set_parasitics
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -density 0.62 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains follow the clock domains, so none needs a lockup latch: 64 to 67 on
+# core_clk, 68 on the gated CSR clock and 69, 70 on pbuf_clk.
+set core_net  [[$block findBTerm core_clk] getNet]
+set pbuf_net  [[$block findBTerm pbuf_clk] getNet]
+set domains   [dict create core {} csr {} pbuf {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq $core_net} {
+    dict lappend domains core $inst
+  } elseif {$clock_net eq $pbuf_net} {
+    dict lappend domains pbuf $inst
+  } else {
+    dict lappend domains csr $inst
+  }
+}
+
+# Serpentine order over 10 um columns, which keeps each hop short
+proc stitch_order {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set column [expr {int($x / 10000)}]
+    set height [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $height $inst]
+  }
+  return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]] { lindex $item 2 }]
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc stitch_chain {block chain insts} {
+  # The last flop must not be the first stage of a synchronizer.
+  if {[llength $insts] > 1 && [string match *meta* [[lindex $insts end] getName]]} {
+    set insts [concat [lrange $insts 0 end-2] [lindex $insts end] [lindex $insts end-1]]
+  }
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach inst $insts {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_q_[$inst getName]"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The RTL ties the top's scan outputs low; the chain's last flop drives them.
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  $bterm disconnect
+  $bterm connect $previous
+  puts "chain $chain: [llength $insts] flops"
+}
+
+set chain 64
+foreach {domain count} {core 4 csr 1 pbuf 2} {
+  set ordered [stitch_order [dict get $domains $domain]]
+  set length  [expr {int(ceil([llength $ordered] / double($count)))}]
+  for {set part 0} {$part < $count} {incr part} {
+    stitch_chain $block $chain [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+    incr chain
+  }
+}
+
+# Tie cells left without a load after the scan outputs were taken over
+foreach inst [$block getInsts] {
+  if {![string match TIELO* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm L] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+save_stage place
