@@ -200,7 +200,13 @@ module lad_csr (
           request_write   <= front == FRONT_WRITE;
           request_address <= address[10:2];
           request_data    <= axi_wdata;
-          request_kind    <= port_hit ? KIND_PORT : (map_hit ? KIND_COMMIT : KIND_TOP);
+          if (port_hit) begin
+            request_kind <= KIND_PORT;
+          end else if (map_hit) begin
+            request_kind <= KIND_COMMIT;
+          end else begin
+            request_kind <= KIND_TOP;
+          end
           slave_error     <= access_bad;
           axi_rdata       <= '0;
           if (access_bad) begin
@@ -355,9 +361,6 @@ module lad_csr (
   // ==========================================================================
 
   localparam int COUNTERS = 5;
-  localparam logic [3:0] COUNTER_INDEX [COUNTERS] = '{
-    INDEX_LOOKUPS, INDEX_CONFLICTS, INDEX_REPICKS, INDEX_PARITY_ERRORS, INDEX_MAP_FORCED
-  };
 
   logic [COUNTERS-1:0][1:0]  counter_event;
   logic [COUNTERS-1:0][31:0] counter;
@@ -384,33 +387,35 @@ module lad_csr (
   end
 
   // Counters
-  always_comb begin
-    for (int i = 0; i < COUNTERS; i++) begin
-      counter_clear[i] = top_write_select[COUNTER_INDEX[i]];
-    end
-  end
+  assign counter_clear = {
+    top_write_select[INDEX_MAP_FORCED],
+    top_write_select[INDEX_PARITY_ERRORS],
+    top_write_select[INDEX_REPICKS],
+    top_write_select[INDEX_CONFLICTS],
+    top_write_select[INDEX_LOOKUPS]
+  };
 
   // Each counter is split at bit 16 and keeps a flag for an all-ones upper
   // half, so that the saturation test waits only for the lower carry.
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      counter    <= '0;
-      upper_full <= '0;
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        logic [16:0] lower_sum;
-        lower_sum = {1'b0, counter[i][15:0]} + {15'd0, counter_event[i]};
-        if (counter_clear[i]) begin
-          counter[i]    <= '0;
-          upper_full[i] <= 1'b0;
-        end else if (lower_sum[16] && upper_full[i]) begin
-          counter[i]    <= 32'hFFFF_FFFF;
-        end else if (lower_sum[16]) begin
-          counter[i]    <= {counter[i][31:16] + 16'd1, lower_sum[15:0]};
-          upper_full[i] <= counter[i][31:16] == 16'hFFFE;
-        end else begin
-          counter[i][15:0] <= lower_sum[15:0];
-        end
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic [16:0] lower_sum;
+
+    assign lower_sum = {1'b0, counter[i][15:0]} + {15'd0, counter_event[i]};
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        counter[i]    <= '0;
+        upper_full[i] <= 1'b0;
+      end else if (counter_clear[i]) begin
+        counter[i]    <= '0;
+        upper_full[i] <= 1'b0;
+      end else if (lower_sum[16] && upper_full[i]) begin
+        counter[i]    <= 32'hFFFF_FFFF;
+      end else if (lower_sum[16]) begin
+        counter[i]    <= {counter[i][31:16] + 16'd1, lower_sum[15:0]};
+        upper_full[i] <= counter[i][31:16] == 16'hFFFE;
+      end else begin
+        counter[i][15:0] <= lower_sum[15:0];
       end
     end
   end

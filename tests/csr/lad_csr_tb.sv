@@ -266,7 +266,7 @@ module lad_csr_tb;
 
   always @(posedge csr_clk) begin
     csr_edges++;
-    if (csr_edges > 1 && core_edges - last_csr_edge < 2) begin
+    if (phase_known && csr_edges > 1 && core_edges - last_csr_edge < 2) begin
       spacing_errors++;
     end
     last_csr_edge = core_edges;
@@ -492,6 +492,12 @@ module lad_csr_tb;
   endfunction
 
   task automatic test_reset_values();
+    core_cycles(4);
+    check(!$isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid,
+                       axi_bresp, axi_rresp, axi_rdata, reg_valid, reg_write, reg_addr,
+                       reg_wdata, map_wr_req, map_wr_group, map_wr_data, cfg_timer_tick,
+                       cfg_gap, cfg_gap_long, csr_phase}),
+          "no output unknown after reset");
     check(cfg_timer_tick == 16'd63 && cfg_gap == 16'd16 && cfg_gap_long == 16'd256,
           "reset values on cfg outputs");
     expect_read(ID,            32'h4C41_4401, OKAY, "reset ID");
@@ -534,10 +540,13 @@ module lad_csr_tb;
     check(bus_accesses == 0 && map_commits == 0, "top registers stay off the buses");
   endtask
 
+  logic [31:0] preset_value;
+
   // Loads the LOOKUPS counter, then feeds it three cycles of events
   task automatic preset_lookups(input logic [31:0] value, input logic [1:0] events);
     @(negedge core_clk);
-    force dut.counter[0] = value;
+    preset_value = value;
+    force dut.counter[0] = preset_value;
     @(negedge core_clk);
     release dut.counter[0];
     ev_lookups = events;
