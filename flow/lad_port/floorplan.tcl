@@ -1,0 +1,77 @@
+# ============================================================================
+# floorplan.tcl : partition outline, corridor and pins
+# ============================================================================
+
+foreach file [glob flow/common/*.tcl] { source $file }
+read_settings $::env(SETTINGS)
+open_stage $::env(BUILD_DIR)/synth.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Sized from the synthesized cell area with every flop that scan will replace
+# counted at its scan twin's area, so that the placed design starts at the
+# utilization target.
+set scan_master [$db findMaster [setting SCAN_FLOP]]
+set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($micron * $micron)}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+    if {[string match DFFHQNx* [$master getName]]} {
+        set area $scan_area
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+set core_area [expr {$cell_area / ([setting CORE_UTILIZATION] / 100.0)}]
+set aspect [setting CORE_ASPECT_RATIO]
+set width_step 0.432
+set height_step 0.54
+set width [expr {$width_step * round(sqrt($core_area / $aspect) / $width_step)}]
+set height [expr {$height_step * round($width * $aspect / $height_step)}]
+puts [format "Outline: %.3f x %.3f um for %.1f um2 of cells (%.1f%%)" \
+    $width $height $cell_area [expr {100.0 * $cell_area / ($width * $height)}]]
+
+# One row of margin north and south keeps the outer rails and their vias
+# inside the die.
+set row_margin 0.27
+initialize_floorplan -die_area [list 0 0 $width [expr {$height + 2 * $row_margin}]] \
+    -core_area [list 0 $row_margin $width [expr {$height + $row_margin}]] -site asap7sc7p5t
+set height [expr {$height + 2 * $row_margin}]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Feed-over corridor
+# ----------------------------------------------------------------------------
+
+# The top routes its pass-through bus over the partition's north strip on
+# these layers, so the partition routes no signal there. Cells are still
+# placed in the strip and wired on the other layers.
+set corridor_bottom [expr {$height - [setting CORRIDOR_HEIGHT]}]
+foreach name [setting CORRIDOR_LAYERS] {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $name] \
+        0 [expr {round($corridor_bottom * $micron)}] \
+        [expr {round($width * $micron)}] [expr {round($height * $micron)}]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set edge_margin 0.5
+set placed [constrain_edge bottom [setting SOUTH_GROUPS] $edge_margin [expr {$width - $edge_margin}]]
+lappend placed {*}[constrain_edge top [setting NORTH_GROUPS] $edge_margin [expr {$width - $edge_margin}]]
+check_all_pins_constrained $placed
+
+set pin_layers [setting PIN_LAYERS]
+# Every pin lies on the north or south edge, so the horizontal layer is unused.
+place_pins -hor_layers M4 -ver_layers $pin_layers \
+    -corner_avoidance $edge_margin -min_distance 2 -min_distance_in_tracks
+
+save_stage floorplan
