@@ -737,9 +737,14 @@ module lad_port_tb;
     requests[found].descriptor_seen = 1'b1;
   endfunction
 
-  // A spilled frame that left without drop must have sent its descriptor
+  // A spilled frame that left without drop must have sent its descriptor.
+  // A frame may find the count at 0 any time from its decision to its first
+  // beat, so the lowest count over that time is kept.
   function automatic void spill_sweep();
     for (int index = next_spill; index < next_due && index < next_spill + 256; index++) begin
+      if (requests[index].decision[BIT_SPILL] && !requests[index].egress_seen && credits < requests[index].lowest_credit) begin
+        requests[index].lowest_credit = credits;
+      end
       if (requests[index].decision[BIT_SPILL] && requests[index].egress_seen && !requests[index].drop_seen
           && !requests[index].descriptor_seen && int'(cycle) > requests[index].egress_cycle + 32) begin
         fail($sformatf("spilled frame of tag %0d left without descriptor or drop", requests[index].tag));
