@@ -221,8 +221,8 @@ module lad_decoder (
     if (take_second) begin
       next_state = second_step.state;
       if (first_step.out.beat) begin
-        result.eop   = second_step.out.close;
-        result.error = second_step.out.close_error;
+        result.eop   = first_step.out.eop | second_step.out.close;
+        result.error = first_step.out.error | second_step.out.close_error;
       end else if (!first_step.out.close) begin
         result = second_step.out;
       end
