@@ -347,6 +347,7 @@ module lad_port_tb;
   int credits          = 0;
   int credit_history[4] = '{default: 0};
   int credit_errors    = 0;
+  int credit_and_spill = 0;
   int credit_policy    = 0;
   int credit_rate      = 0;
 
@@ -535,6 +536,7 @@ module lad_port_tb;
           if (credits == 31) credit_errors++;
           else credits++;
         end
+        2'b11: credit_and_spill++;
         default: ;
       endcase
     end
@@ -1221,6 +1223,8 @@ module lad_port_tb;
     wait_cycles(3000);
     credit_policy = 0;
     drain("spill");
+    $display("RESULT spill credits_with_descriptor %0d", credit_and_spill);
+    if (credit_and_spill == 0) fail("no credit came in the cycle of a descriptor");
     wait_cycles(50);
     check_status("spill traffic");
 
