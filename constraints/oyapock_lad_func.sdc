@@ -33,12 +33,11 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Sign-off holds the test inputs at their functional values. The flow leaves
-# them free so that the scan shift paths are repaired for hold as well.
-if {[info exists ::SIGNOFF_MODE]} {
-  set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
-}
+# The test inputs are held in the flow as well as at sign-off. Left free,
+# scan_en would be timed between every pair of unrelated clocks. Shift paths
+# are timed in the shift mode.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -130,20 +129,21 @@ for {set chain 0} {$chain < 71} {incr chain} {
   set_output_delay {*}[at_mean_arrival $clock] -min   0.0 [get_ports "scan_out\[$chain\]"]
 }
 
-# The scan enable and test mode reach every domain, so they carry every clock.
-set test_inputs [get_ports "scan_en test_mode"]
-set_input_delay {*}[at_mean_arrival core_clk] -max 400.0 $test_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min   0.0 $test_inputs
-foreach clock [concat csr_clk pbuf_clk [lmap lane_clock $lane_clocks { get_name $lane_clock }]] {
-  set_input_delay {*}[at_mean_arrival $clock] -max 400.0 $test_inputs -add_delay
-  set_input_delay {*}[at_mean_arrival $clock] -min   0.0 $test_inputs -add_delay
-}
-
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
 set resets [get_ports "core_rst_n csr_rst_n p*_lane*_rst_n"]
+
+# Each reset is referred to its own domain's clock, so that no input is left
+# without a delay. The bound below replaces its recovery check.
+set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival csr_clk]  0.0 [get_ports csr_rst_n]
+foreach port {0 1 2 3 4 5 6 7} {
+  foreach lane {0 1 2 3} {
+    set_input_delay {*}[at_mean_arrival p${port}_lane${lane}_clk] 0.0 [get_ports p${port}_lane${lane}_rst_n]
+  }
+}
 
 # Resets assert asynchronously and are released through lad_reset_sync in the
 # top and in each partition, so their paths are bounded like the Gray pointer

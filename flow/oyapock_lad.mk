@@ -13,7 +13,7 @@ TOP_ABSTRACT  := $(TOP_BUILD)/abstract
 
 # The placed partition gives the views once it exists, else its planned size.
 PARTITION_DB  ?= $(firstword $(wildcard build/lad_port/6_final.odb build/lad_port/5_route.odb \
-                   build/lad_port/4_cts.odb build/lad_port/3_place.odb build/lad_port/place.odb))
+                   build/lad_port/4_cts.odb build/lad_port/detail.odb build/lad_port/place.odb))
 PARTITION_SDC ?= constraints/lad_port_func.sdc
 
 TOP_ENV       := BUILD_DIR=$(abspath $(TOP_BUILD)) FLOW_DIR=$(abspath $(TOP_FLOW)) \
@@ -48,7 +48,7 @@ endif
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_SDC)
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_FLOW)/config.mk
 	mkdir -p $(TOP_BUILD)/logs
 	rm -f $(TOP_ORFS)/1_*
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
@@ -92,7 +92,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMO
 $(TOP_BUILD)/taps.odb: $(TOP_BUILD)/pdn.odb $(TOP_FLOW)/taps.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) $(TOP_FLOW)/taps.tcl > $(TOP_BUILD)/logs/taps.log 2>&1
 
-$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/taps.odb $(TOP_FLOW)/scan.tcl $(TOP_COMMON)
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/taps.odb $(TOP_FLOW)/scan.tcl flow/common/scan.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl > $(TOP_BUILD)/logs/scan.log 2>&1
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON)

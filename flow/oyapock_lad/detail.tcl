@@ -59,6 +59,35 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/placed_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
 check_setup -verbose > $reports/placed_check_setup.rpt
-report_design_area > $reports/placed_area.rpt
+
+# ----------------------------------------------------------------------------
+# Utilization of the top's own area
+# ----------------------------------------------------------------------------
+
+set block  [ord::get_db_block]
+set micron [expr {double([$block getDefUnits])}]
+set cell_area 0.0
+set memory_area 0.0
+set partition_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
+  if {[$master getName] eq "lad_port"} {
+    set partition_area [expr {$partition_area + $area}]
+  } elseif {[$master isBlock]} {
+    set memory_area [expr {$memory_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set die [$block getDieArea]
+set own_area [expr {[$die dx] * [$die dy] / $micron / $micron - $partition_area}]
+set area_report [open $reports/placed_area.rpt w]
+puts $area_report [format "%-28s %12.1f" "standard cells (um2)" $cell_area]
+puts $area_report [format "%-28s %12.1f" "SRAM macros (um2)" $memory_area]
+puts $area_report [format "%-28s %12.1f" "top own area (um2)" $own_area]
+puts $area_report [format "%-28s %12.1f" "utilization (%)" [expr {100.0 * ($cell_area + $memory_area) / $own_area}]]
+close $area_report
+puts [exec cat $reports/placed_area.rpt]
 
 save_stage detail

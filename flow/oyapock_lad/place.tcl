@@ -13,6 +13,10 @@ set block [ord::get_db_block]
 # Global placement
 # ----------------------------------------------------------------------------
 
+# One tie cell per load, placed beside it, so that no tie net spans the block
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
+
 global_placement -density 0.62 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
@@ -65,7 +69,9 @@ proc stitch_chain {block chain insts} {
   }
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach inst $insts {
-    [$inst findITerm SI] connect $previous
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_q_[$inst getName]"]
@@ -101,11 +107,21 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Port buffers and electrical repair
+# Port buffers and repair
 # ----------------------------------------------------------------------------
 
+# The test inputs are released while ports and nets are buffered, because the
+# resizer leaves a net under case analysis as it is and scan_en drives every
+# scan flop.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 buffer_ports
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+repair_timing -setup -setup_margin 0
 repair_design
 
 save_stage place
