@@ -880,6 +880,22 @@ module lad_port_tb;
     if (status[7:0] != 8'hFF) fail($sformatf("aligned with STATUS %h", status));
   endtask
 
+  // Poll STATUS until the planned loss of alignment is seen
+  task automatic wait_unaligned(input int limit, input string when);
+    logic [31:0] status;
+    int          waited = 0;
+    forever begin
+      reg_read_word(REG_STATUS, status);
+      if (!status[8]) break;
+      wait_cycles(10);
+      waited += 14;
+      if (waited > limit) begin
+        fail($sformatf("port still aligned %0d cycles %s", waited, when));
+        break;
+      end
+    end
+  endtask
+
   task automatic open_window();
     window_open = 1'b1;
     for (int entry = next_frame; entry < sent.size(); entry++) sent[entry].exposed = 1'b1;
@@ -890,6 +906,7 @@ module lad_port_tb;
   // then ask for frames sent after it to come out
   task automatic close_window(input string when);
     int received;
+    wait_unaligned(4000, when);
     wait_aligned(20000, when);
     wait_cycles(800);
     window_open = 1'b0;
