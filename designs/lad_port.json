@@ -84,7 +84,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ppm",
+      "+test=parse +port=3",
+      "+test=parse +port=6 +seed=2",
+      "+test=lane_reset +port=4",
+      "+test=core_reset +port=1",
+      "+test=lock_loss +port=2",
+      "+test=spill +port=5",
+      "+test=egress_stall +port=6",
+      "+test=regs +port=7"
     ]
   },
   "spec": "doc/specification.rst",

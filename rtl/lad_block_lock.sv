@@ -98,7 +98,7 @@ module lad_block_lock (
         invalid_count <= '0;
       end else begin
         header_count  <= header_count + 1'b1;
-        invalid_count <= invalid_count + 7'(~header_valid);
+        invalid_count <= invalid_count + {6'd0, !header_valid};
       end
     end
   end
