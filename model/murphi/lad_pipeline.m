@@ -1,0 +1,588 @@
+-------------------------------------------------------------------------------
+-- lad_pipeline.m      Flowlet lookup pipeline, cycle by cycle
+-------------------------------------------------------------------------------
+
+const
+  PORT_COUNT  : 2;
+  WORD_COUNT  : 1;
+  QUEUE_DEPTH : 2;
+  MAP_FORCE   : 2;
+  RETRY_LIMIT : 3;
+
+type
+  port_t   : 0 .. PORT_COUNT - 1;
+  word_t   : 0 .. WORD_COUNT - 1;
+  entry_t  : 0 .. 1;
+  group_t  : 0 .. 1;
+  member_t : 0 .. 1;
+  age_t    : 0 .. 2;
+  phase_t  : 0 .. 15;
+  stage_t  : 1 .. 4;
+  queue_t  : 0 .. QUEUE_DEPTH;
+  choice_t : 0 .. 3 * WORD_COUNT;
+
+  -- Age 0 is within GAP, 1 beyond GAP, 2 beyond GAP_LONG
+  flowlet_t : record
+    valid  : boolean;
+    member : member_t;
+    group  : group_t;
+    spill  : boolean;
+    age    : age_t;
+  end;
+
+  data_t : array [entry_t] of flowlet_t;
+
+  map_word_t : record
+    live : array [member_t] of boolean;
+  end;
+
+  map_t : array [group_t] of map_word_t;
+
+  operation_kind_t : enum { operation_lookup, operation_scrub };
+
+  operation_t : record
+    active : boolean;
+    kind   : operation_kind_t;
+    port   : port_t;
+    word   : word_t;
+    entry  : entry_t;
+    group  : group_t;
+    data   : data_t;
+    map    : map_word_t;
+  end;
+
+  request_t : record
+    word   : word_t;
+    entry  : entry_t;
+    group  : group_t;
+  end;
+
+  queue_item_t : record
+    word : word_t;
+    data : data_t;
+  end;
+
+  flow_t : record
+    owned  : boolean;
+    member : member_t;
+    spill  : boolean;
+    age    : age_t;
+  end;
+
+var
+  phase          : phase_t;
+  sram           : array [word_t] of data_t;
+  queue          : array [0 .. QUEUE_DEPTH - 1] of queue_item_t;
+  queue_count    : queue_t;
+  stage          : array [stage_t] of operation_t;
+  map_copy       : array [0 .. 1] of map_t;
+  staged         : boolean;
+  staged_group   : group_t;
+  staged_word    : map_word_t;
+  staged_wait    : 0 .. MAP_FORCE;
+  scrub_due      : boolean;
+  scrub_word     : word_t;
+
+  held           : array [port_t] of boolean;
+  held_request   : array [port_t] of request_t;
+  presented_last : array [port_t] of boolean;
+  stopped        : boolean;
+  retries        : array [port_t] of 0 .. RETRY_LIMIT + 1;
+
+  ghost_data     : array [word_t] of data_t;
+  ghost_map      : map_t;
+  ghost_flow     : array [word_t] of array [entry_t] of array [group_t] of flow_t;
+
+-------------------------------------------------------------------------------
+-- Helpers
+-------------------------------------------------------------------------------
+
+procedure clear_flowlet(var f : flowlet_t);
+begin
+  f.valid  := false;
+  f.member := 0;
+  f.group  := 0;
+  f.spill  := false;
+  f.age    := 0;
+end;
+
+procedure clear_flow(var f : flow_t);
+begin
+  f.owned  := false;
+  f.member := 0;
+  f.spill  := false;
+  f.age    := 0;
+end;
+
+procedure clear_operation(var o : operation_t);
+begin
+  o.active := false;
+  undefine o.kind;
+  undefine o.port;
+  undefine o.word;
+  undefine o.entry;
+  undefine o.group;
+  undefine o.data;
+  undefine o.map;
+end;
+
+function expired(f : flowlet_t) : boolean;
+begin
+  return f.spill ? f.age = 2 : f.age >= 1;
+end;
+
+function flow_expired(f : flow_t) : boolean;
+begin
+  return f.spill ? f.age = 2 : f.age >= 1;
+end;
+
+function age_up(a : age_t) : age_t;
+begin
+  return a = 2 ? 2 : a + 1;
+end;
+
+procedure age_data(var d : data_t);
+begin
+  for e : entry_t do
+    if d[e].valid then
+      d[e].age := age_up(d[e].age);
+    end;
+  end;
+end;
+
+-- Model port 2, when present, stands for block port 3
+function block_port(p : port_t) : 0 .. 7;
+begin
+  return p = 2 ? 3 : p;
+end;
+
+-- Lane 0 serves port 2s and lane 1 port 2((s - f) mod 4) + 1
+function has_slot(p : port_t) : boolean;
+var s : 0 .. 3;
+var f : 0 .. 3;
+begin
+  s := phase % 4;
+  f := phase / 4;
+  if block_port(p) % 2 = 0 then
+    return block_port(p) = 2 * s;
+  else
+    return block_port(p) = 2 * ((s + 4 - f) % 4) + 1;
+  end;
+end;
+
+function has_slot_next(p : port_t) : boolean;
+var s : 0 .. 3;
+var f : 0 .. 3;
+begin
+  s := (phase + 1) % 4;
+  f := ((phase + 1) % 16) / 4;
+  if block_port(p) % 2 = 0 then
+    return block_port(p) = 2 * s;
+  else
+    return block_port(p) = 2 * ((s + 4 - f) % 4) + 1;
+  end;
+end;
+
+function port_on_lane(lane : 0 .. 1) : 0 .. PORT_COUNT;
+begin
+  for p : port_t do
+    if has_slot(p) & block_port(p) % 2 = lane then
+      return p;
+    end;
+  end;
+  return PORT_COUNT;
+end;
+
+function given_recently(w : word_t) : boolean;
+begin
+  return (stage[1].active & stage[1].word = w)
+       | (stage[2].active & stage[2].word = w);
+end;
+
+-- Every write-back still to come counts against the queue
+function queue_full() : boolean;
+var n : 0 .. QUEUE_DEPTH + 4;
+begin
+  n := queue_count;
+  for k : stage_t do
+    if stage[k].active then
+      n := n + 1;
+    end;
+  end;
+  return n >= QUEUE_DEPTH;
+end;
+
+-- Member 1 has a rate class below 100 Gb/s in both groups
+function slow(m : member_t) : boolean;
+begin
+  return m = 1;
+end;
+
+function pick_count(m : map_word_t) : 0 .. 2;
+begin
+  return (m.live[0] ? 1 : 0) + (m.live[1] ? 1 : 0);
+end;
+
+-- With two live members the hash picks; a flow's hash bit is entry xor group
+function pick(m : map_word_t; e : entry_t; g : group_t) : member_t;
+begin
+  if pick_count(m) = 2 then
+    return (e + g) % 2;
+  elsif m.live[0] then
+    return 0;
+  else
+    return 1;
+  end;
+end;
+
+-------------------------------------------------------------------------------
+-- Flowlet engine and scrub, stage 3
+-------------------------------------------------------------------------------
+
+procedure engine(var o : operation_t);
+var old      : flowlet_t;
+var flow     : flow_t;
+var member   : member_t;
+var spill    : boolean;
+var none     : boolean;
+var own      : boolean;
+begin
+  assert o.data = ghost_data[o.word] "write-back would restore an old word";
+
+  if o.kind = operation_scrub then
+    for e : entry_t do
+      if o.data[e].valid & expired(o.data[e]) then
+        assert !(ghost_flow[o.word][e][o.data[e].group].owned
+                 & !flow_expired(ghost_flow[o.word][e][o.data[e].group]))
+               "scrub cleared a live flow";
+        clear_flow(ghost_flow[o.word][e][o.data[e].group]);
+        clear_flowlet(o.data[e]);
+      end;
+    end;
+    return;
+  end;
+
+  old  := o.data[o.entry];
+  none := pick_count(o.map) = 0;
+  own  := true;
+
+  if old.valid & old.group = o.group & !expired(old) & o.map.live[old.member] then
+    member := old.member;
+    spill  := old.spill;
+  elsif old.valid & old.group = o.group & !expired(old) then
+    member := pick(o.map, o.entry, o.group);
+    spill  := old.spill | slow(member);
+  elsif old.valid & old.group != o.group & !expired(old) then
+    member := pick(o.map, o.entry, o.group);
+    spill  := slow(member);
+    own    := false;
+  else
+    member := pick(o.map, o.entry, o.group);
+    spill  := slow(member);
+  end;
+
+  -- Order checks against the flow's own history
+  flow := ghost_flow[o.word][o.entry][o.group];
+  if flow.owned & !flow_expired(flow) & o.map.live[flow.member] then
+    assert member = flow.member & spill = flow.spill "flow moved off a live member";
+  end;
+  if flow.owned & flow.spill & flow.age < 2 & !none then
+    assert spill "spill lost before GAP_LONG";
+  end;
+
+  if none | !own then
+    return;
+  end;
+
+  if old.valid & old.group != o.group then
+    clear_flow(ghost_flow[o.word][o.entry][old.group]);
+  end;
+  o.data[o.entry].valid  := true;
+  o.data[o.entry].member := member;
+  o.data[o.entry].group  := o.group;
+  o.data[o.entry].spill  := spill;
+  o.data[o.entry].age    := 0;
+  ghost_flow[o.word][o.entry][o.group].owned  := true;
+  ghost_flow[o.word][o.entry][o.group].member := member;
+  ghost_flow[o.word][o.entry][o.group].spill  := spill;
+  ghost_flow[o.word][o.entry][o.group].age    := 0;
+end;
+
+-------------------------------------------------------------------------------
+-- Reset state, after initialization
+-------------------------------------------------------------------------------
+
+startstate
+  phase := 0;
+  for w : word_t do
+    for e : entry_t do
+      clear_flowlet(sram[w][e]);
+      clear_flowlet(ghost_data[w][e]);
+      for g : group_t do
+        clear_flow(ghost_flow[w][e][g]);
+      end;
+    end;
+  end;
+  undefine queue;
+  queue_count := 0;
+  for k : stage_t do
+    clear_operation(stage[k]);
+  end;
+  for g : group_t do
+    for m : member_t do
+      ghost_map[g].live[m] := true;
+    end;
+  end;
+  map_copy[0] := ghost_map;
+  map_copy[1] := ghost_map;
+  staged := false;
+  undefine staged_group;
+  undefine staged_word;
+  staged_wait := 0;
+  scrub_due   := false;
+  scrub_word  := 0;
+  for p : port_t do
+    held[p] := false;
+    undefine held_request[p];
+    presented_last[p] := false;
+    retries[p]        := 0;
+  end;
+  stopped := false;
+end;
+
+-------------------------------------------------------------------------------
+-- Environment
+-------------------------------------------------------------------------------
+
+rule "timer tick"
+  true
+==>
+begin
+  for w : word_t do
+    age_data(sram[w]);
+    age_data(ghost_data[w]);
+    for e : entry_t do
+      for g : group_t do
+        if ghost_flow[w][e][g].owned then
+          ghost_flow[w][e][g].age := age_up(ghost_flow[w][e][g].age);
+        end;
+      end;
+    end;
+  end;
+  for i := 0 to QUEUE_DEPTH - 1 do
+    if i < queue_count then
+      age_data(queue[i].data);
+    end;
+  end;
+  for k : stage_t do
+    if stage[k].active then
+      age_data(stage[k].data);
+    end;
+  end;
+end;
+
+-- Only group 0 is rewritten, so group 1 keeps both members live
+ruleset g : 0 .. 0; m : member_t do
+  rule "member map write staged"
+    !staged
+  ==>
+  begin
+    staged       := true;
+    staged_group := g;
+    staged_word  := ghost_map[g];
+    staged_word.live[m] := !staged_word.live[m];
+    staged_wait := 0;
+  end;
+end;
+
+rule "traffic stops"
+  !stopped
+==>
+begin
+  stopped := true;
+end;
+
+-------------------------------------------------------------------------------
+-- One core cycle
+-------------------------------------------------------------------------------
+
+-- A choice of 0 presents nothing new. Choices 1 to 3 in each word are the
+-- flows (entry 0, group 0), (entry 1, group 0) and (entry 0, group 1).
+-- A port that presented in the cycle before has lkup_ready at 0, because its
+-- wait is not known when the next request would be transferred.
+ruleset choice0 : choice_t; choice1 : choice_t do
+  rule "core cycle"
+    forall lane : 0 .. 1 do
+      (lane = 0 ? choice0 : choice1) = 0
+      | (port_on_lane(lane) < PORT_COUNT & !stopped
+         & !held[port_on_lane(lane)]
+         & !presented_last[port_on_lane(lane)])
+    end
+  ==>
+  var granted   : operation_t;
+  var forced    : boolean;
+  var p         : 0 .. PORT_COUNT;
+  var choice    : choice_t;
+  var request   : request_t;
+  var presented : boolean;
+  var lookup    : boolean;
+  begin
+    clear_operation(granted);
+    lookup := false;
+    for q : port_t do
+      presented_last[q] := false;
+    end;
+    forced := staged & staged_wait = MAP_FORCE;
+    if phase % 16 = 0 then
+      scrub_due := true;
+    end;
+
+    -- Grant, lane 0 first
+    for lane := 0 to 1 do
+      p := port_on_lane(lane);
+      choice := lane = 0 ? choice0 : choice1;
+      if p < PORT_COUNT then
+        presented := false;
+        if held[p] then
+          request   := held_request[p];
+          presented := true;
+        elsif choice > 0 then
+          request.word  := (choice - 1) / 3;
+          request.entry := (choice - 1) % 3 = 1 ? 1 : 0;
+          request.group := (choice - 1) % 3 = 2 ? 1 : 0;
+          presented := true;
+        end;
+        assert !(held[p] & choice > 0) "newer request overtakes a waiting one";
+        if has_slot_next(p) then
+          presented_last[p] := presented;
+        end;
+
+        if presented then
+          if !forced & !granted.active & !given_recently(request.word)
+             & !queue_full() then
+            granted.active := true;
+            lookup         := true;
+            granted.kind   := operation_lookup;
+            granted.port   := p;
+            granted.word   := request.word;
+            granted.entry  := request.entry;
+            granted.group  := request.group;
+            granted.map    := map_copy[lane][request.group];
+            assert granted.map = ghost_map[request.group] "map copies differ";
+            held[p] := false;
+            undefine held_request[p];
+            retries[p] := 0;
+          else
+            held[p] := true;
+            held_request[p] := request;
+            if stopped then
+              retries[p] := retries[p] + 1;
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    -- Scrub takes a free bank
+    if scrub_due & !granted.active & !given_recently(scrub_word)
+       & !queue_full() then
+      granted.active := true;
+      granted.kind   := operation_scrub;
+      granted.word   := scrub_word;
+      scrub_due      := false;
+      scrub_word     := (scrub_word + 1) % WORD_COUNT;
+    end;
+
+    -- Write-back reaches the bank
+    if stage[4].active then
+      if queue_count = QUEUE_DEPTH & !granted.active then
+        sram[queue[0].word] := queue[0].data;
+        for i := 0 to QUEUE_DEPTH - 2 do
+          queue[i] := queue[i + 1];
+        end;
+        queue_count := queue_count - 1;
+        undefine queue[queue_count];
+      end;
+      assert queue_count < QUEUE_DEPTH "write queue overflow";
+      queue[queue_count].word := stage[4].word;
+      queue[queue_count].data := stage[4].data;
+      queue_count := queue_count + 1;
+      ghost_data[stage[4].word] := stage[4].data;
+    end;
+
+    -- Bypass in the cycle the SRAM data comes out
+    if stage[1].active then
+      for i := 0 to QUEUE_DEPTH - 1 do
+        if i < queue_count then
+          if queue[i].word = stage[1].word then
+            stage[1].data := queue[i].data;
+          end;
+        end;
+      end;
+      assert stage[1].data = ghost_data[stage[1].word] "read missed the latest write";
+    end;
+
+    -- Bank read
+    if granted.active then
+      granted.data := sram[granted.word];
+    end;
+
+    -- Member-map write in a cycle without a grant
+    if staged then
+      if !lookup then
+        ghost_map[staged_group] := staged_word;
+        map_copy[0][staged_group] := staged_word;
+        map_copy[1][staged_group] := staged_word;
+        staged := false;
+        undefine staged_group;
+        undefine staged_word;
+        staged_wait := 0;
+      else
+        staged_wait := staged_wait + 1;
+      end;
+    end;
+
+    -- Queue drain in a cycle without a read
+    if !granted.active & queue_count > 0 then
+      sram[queue[0].word] := queue[0].data;
+      for i := 0 to QUEUE_DEPTH - 2 do
+        if i + 1 < queue_count then
+          queue[i] := queue[i + 1];
+        end;
+      end;
+      queue_count := queue_count - 1;
+      undefine queue[queue_count];
+    end;
+
+    if stage[3].active then
+      engine(stage[3]);
+    end;
+
+    stage[4] := stage[3];
+    stage[3] := stage[2];
+    stage[2] := stage[1];
+    stage[1] := granted;
+    if !granted.active then
+      clear_operation(stage[1]);
+    end;
+
+    phase := (phase + 1) % 16;
+  end;
+end;
+
+-------------------------------------------------------------------------------
+-- Properties
+-------------------------------------------------------------------------------
+
+invariant "request decided within bounded slots"
+  forall p : port_t do
+    retries[p] <= RETRY_LIMIT
+  end;
+
+invariant "map copies equal"
+  map_copy[0] = ghost_map & map_copy[1] = ghost_map;
+
+liveness "pipeline drains"
+  forall p : port_t do !held[p] end
+  & forall k : stage_t do !stage[k].active end
+  & queue_count = 0;
