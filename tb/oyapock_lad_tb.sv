@@ -1,0 +1,1398 @@
+// ============================================================================
+// oyapock_lad_tb.sv : self-checking block testbench of oyapock_lad
+// ============================================================================
+
+`define ON_SOURCE(PORT, CALL) \
+  case (PORT) \
+    0: g_port[0].u_source.CALL; \
+    1: g_port[1].u_source.CALL; \
+    2: g_port[2].u_source.CALL; \
+    3: g_port[3].u_source.CALL; \
+    4: g_port[4].u_source.CALL; \
+    5: g_port[5].u_source.CALL; \
+    6: g_port[6].u_source.CALL; \
+    default: g_port[7].u_source.CALL; \
+  endcase
+
+module oyapock_lad_tb;
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam logic [15:0] REG_ID            = 16'h0000;
+  localparam logic [15:0] REG_STATUS        = 16'h0004;
+  localparam logic [15:0] REG_TIMER_TICK    = 16'h0008;
+  localparam logic [15:0] REG_GAP           = 16'h000C;
+  localparam logic [15:0] REG_GAP_LONG      = 16'h0010;
+  localparam logic [15:0] REG_TIMER         = 16'h0014;
+  localparam logic [15:0] REG_LOOKUPS       = 16'h0018;
+  localparam logic [15:0] REG_CONFLICTS     = 16'h001C;
+  localparam logic [15:0] REG_REPICKS       = 16'h0020;
+  localparam logic [15:0] REG_MAX_LATENCY   = 16'h0024;
+  localparam logic [15:0] REG_PARITY_ERRORS = 16'h0028;
+  localparam logic [15:0] REG_MAP_FORCED    = 16'h002C;
+  localparam logic [15:0] REG_MAP_GROUP     = 16'h0040;
+  localparam logic [15:0] REG_MAP_DATA_LO   = 16'h0044;
+  localparam logic [15:0] REG_MAP_DATA_HI   = 16'h0048;
+
+  localparam logic [7:0] PORT_CTRL           = 8'h00;
+  localparam logic [7:0] PORT_AM_INTERVAL    = 8'h04;
+  localparam logic [7:0] PORT_STATUS         = 8'h08;
+  localparam logic [7:0] PORT_LANE_MAP       = 8'h0C;
+  localparam logic [7:0] PORT_FRAMES         = 8'h10;
+  localparam logic [7:0] PORT_ERROR_FRAMES   = 8'h14;
+  localparam logic [7:0] PORT_SPILLS         = 8'h18;
+  localparam logic [7:0] PORT_SPILL_DROPS    = 8'h1C;
+  localparam logic [7:0] PORT_REALIGNS       = 8'h20;
+  localparam logic [7:0] PORT_HOLD_OVERFLOWS = 8'h24;
+  localparam logic [7:0] PORT_CREDIT_ERRORS  = 8'h28;
+
+  localparam logic [31:0] BLOCK_ID = 32'h4C41_4401;
+
+  // --------------------------------------------------------------------------
+  // Bench settings
+  // --------------------------------------------------------------------------
+
+  // Flow sets of tests/cases/lookup_flows.hex
+  localparam int FLOW_WORKLOAD    = 0;
+  localparam int FLOW_PHASE       = 256;
+  localparam int FLOW_SAME_BANK   = 264;
+  localparam int FLOW_WORD_PAIRS  = 272;
+  localparam int FLOW_GROUP_PAIRS = 288;
+  localparam int FLOW_SPILL       = 292;
+  localparam int FLOW_MEMBER      = 300;
+
+  localparam int DEFAULT_GROUP_BASE = 16;
+  localparam int SPILL_GROUP        = 7;
+
+  // Short timer and marker settings so that scenarios fit in a short run
+  localparam int AM_INTERVAL   = 192;
+  localparam int TIMER_TICK    = 15;
+  localparam int GAP_TICKS     = 32;
+  localparam int GAP_LONG_TICKS = 96;
+  localparam int TICK_CYCLES   = TIMER_TICK + 1;
+
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int CSR_RESET_CYCLES  = 16;
+  localparam int LANE_RESET_CYCLES = 8;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+
+  real  period_ns      = 0.853333;
+  real  pbuf_period_ns = 1.0;
+  logic core_clk       = 1'b0;
+  logic pbuf_clk       = 1'b0;
+  logic core_rst_n     = 1'b0;
+  logic csr_rst_n      = 1'b0;
+  logic csr_phase;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0 * 1ns) core_clk = ~core_clk;
+  end
+
+  initial forever #(pbuf_period_ns / 2.0 * 1ns) pbuf_clk = ~pbuf_clk;
+
+  longint cycle = 0;
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // --------------------------------------------------------------------------
+  // Block ports
+  // --------------------------------------------------------------------------
+
+  logic [7:0][3:0]        lane_clk;
+  logic [7:0][3:0]        lane_rst_n;
+  logic [7:0][3:0][65:0]  lane_block;
+  logic [7:0][3:0]        lane_valid;
+
+  logic [7:0][127:0]      eg_data;
+  logic [7:0]             eg_valid;
+  logic [7:0]             eg_ready;
+  logic [7:0]             eg_sop;
+  logic [7:0]             eg_eop;
+  logic [7:0][3:0]        eg_empty;
+  logic [7:0]             eg_error;
+  logic [7:0][15:0]       eg_decision;
+  logic [7:0]             sp_valid;
+  logic [7:0][23:0]       sp_desc;
+  logic [7:0]             sp_credit;
+  logic [7:0]             sp_restart;
+
+  logic [15:0]  axi_awaddr;
+  logic [2:0]   axi_awprot;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [15:0]  axi_araddr;
+  logic [2:0]   axi_arprot;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rvalid;
+  logic         axi_rready;
+
+  logic [527:0] pt_in;
+  logic [527:0] pt_out;
+  logic [70:0]  scan_out;
+
+  // --------------------------------------------------------------------------
+  // Block under test
+  // --------------------------------------------------------------------------
+
+  oyapock_lad dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .csr_rst_n      (csr_rst_n),
+    .pbuf_clk       (pbuf_clk),
+    .csr_phase      (csr_phase),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out),
+
+    // Port 0
+    .p0_lane0_clk    (lane_clk[0][0]),
+    .p0_lane0_rst_n  (lane_rst_n[0][0]),
+    .p0_lane0_block  (lane_block[0][0]),
+    .p0_lane0_valid  (lane_valid[0][0]),
+    .p0_lane1_clk    (lane_clk[0][1]),
+    .p0_lane1_rst_n  (lane_rst_n[0][1]),
+    .p0_lane1_block  (lane_block[0][1]),
+    .p0_lane1_valid  (lane_valid[0][1]),
+    .p0_lane2_clk    (lane_clk[0][2]),
+    .p0_lane2_rst_n  (lane_rst_n[0][2]),
+    .p0_lane2_block  (lane_block[0][2]),
+    .p0_lane2_valid  (lane_valid[0][2]),
+    .p0_lane3_clk    (lane_clk[0][3]),
+    .p0_lane3_rst_n  (lane_rst_n[0][3]),
+    .p0_lane3_block  (lane_block[0][3]),
+    .p0_lane3_valid  (lane_valid[0][3]),
+    .p0_eg_data      (eg_data[0]),
+    .p0_eg_valid     (eg_valid[0]),
+    .p0_eg_ready     (eg_ready[0]),
+    .p0_eg_sop       (eg_sop[0]),
+    .p0_eg_eop       (eg_eop[0]),
+    .p0_eg_empty     (eg_empty[0]),
+    .p0_eg_error     (eg_error[0]),
+    .p0_eg_decision  (eg_decision[0]),
+    .p0_sp_valid     (sp_valid[0]),
+    .p0_sp_desc      (sp_desc[0]),
+    .p0_sp_credit    (sp_credit[0]),
+    .p0_sp_restart   (sp_restart[0]),
+
+    // Port 1
+    .p1_lane0_clk    (lane_clk[1][0]),
+    .p1_lane0_rst_n  (lane_rst_n[1][0]),
+    .p1_lane0_block  (lane_block[1][0]),
+    .p1_lane0_valid  (lane_valid[1][0]),
+    .p1_lane1_clk    (lane_clk[1][1]),
+    .p1_lane1_rst_n  (lane_rst_n[1][1]),
+    .p1_lane1_block  (lane_block[1][1]),
+    .p1_lane1_valid  (lane_valid[1][1]),
+    .p1_lane2_clk    (lane_clk[1][2]),
+    .p1_lane2_rst_n  (lane_rst_n[1][2]),
+    .p1_lane2_block  (lane_block[1][2]),
+    .p1_lane2_valid  (lane_valid[1][2]),
+    .p1_lane3_clk    (lane_clk[1][3]),
+    .p1_lane3_rst_n  (lane_rst_n[1][3]),
+    .p1_lane3_block  (lane_block[1][3]),
+    .p1_lane3_valid  (lane_valid[1][3]),
+    .p1_eg_data      (eg_data[1]),
+    .p1_eg_valid     (eg_valid[1]),
+    .p1_eg_ready     (eg_ready[1]),
+    .p1_eg_sop       (eg_sop[1]),
+    .p1_eg_eop       (eg_eop[1]),
+    .p1_eg_empty     (eg_empty[1]),
+    .p1_eg_error     (eg_error[1]),
+    .p1_eg_decision  (eg_decision[1]),
+    .p1_sp_valid     (sp_valid[1]),
+    .p1_sp_desc      (sp_desc[1]),
+    .p1_sp_credit    (sp_credit[1]),
+    .p1_sp_restart   (sp_restart[1]),
+
+    // Port 2
+    .p2_lane0_clk    (lane_clk[2][0]),
+    .p2_lane0_rst_n  (lane_rst_n[2][0]),
+    .p2_lane0_block  (lane_block[2][0]),
+    .p2_lane0_valid  (lane_valid[2][0]),
+    .p2_lane1_clk    (lane_clk[2][1]),
+    .p2_lane1_rst_n  (lane_rst_n[2][1]),
+    .p2_lane1_block  (lane_block[2][1]),
+    .p2_lane1_valid  (lane_valid[2][1]),
+    .p2_lane2_clk    (lane_clk[2][2]),
+    .p2_lane2_rst_n  (lane_rst_n[2][2]),
+    .p2_lane2_block  (lane_block[2][2]),
+    .p2_lane2_valid  (lane_valid[2][2]),
+    .p2_lane3_clk    (lane_clk[2][3]),
+    .p2_lane3_rst_n  (lane_rst_n[2][3]),
+    .p2_lane3_block  (lane_block[2][3]),
+    .p2_lane3_valid  (lane_valid[2][3]),
+    .p2_eg_data      (eg_data[2]),
+    .p2_eg_valid     (eg_valid[2]),
+    .p2_eg_ready     (eg_ready[2]),
+    .p2_eg_sop       (eg_sop[2]),
+    .p2_eg_eop       (eg_eop[2]),
+    .p2_eg_empty     (eg_empty[2]),
+    .p2_eg_error     (eg_error[2]),
+    .p2_eg_decision  (eg_decision[2]),
+    .p2_sp_valid     (sp_valid[2]),
+    .p2_sp_desc      (sp_desc[2]),
+    .p2_sp_credit    (sp_credit[2]),
+    .p2_sp_restart   (sp_restart[2]),
+
+    // Port 3
+    .p3_lane0_clk    (lane_clk[3][0]),
+    .p3_lane0_rst_n  (lane_rst_n[3][0]),
+    .p3_lane0_block  (lane_block[3][0]),
+    .p3_lane0_valid  (lane_valid[3][0]),
+    .p3_lane1_clk    (lane_clk[3][1]),
+    .p3_lane1_rst_n  (lane_rst_n[3][1]),
+    .p3_lane1_block  (lane_block[3][1]),
+    .p3_lane1_valid  (lane_valid[3][1]),
+    .p3_lane2_clk    (lane_clk[3][2]),
+    .p3_lane2_rst_n  (lane_rst_n[3][2]),
+    .p3_lane2_block  (lane_block[3][2]),
+    .p3_lane2_valid  (lane_valid[3][2]),
+    .p3_lane3_clk    (lane_clk[3][3]),
+    .p3_lane3_rst_n  (lane_rst_n[3][3]),
+    .p3_lane3_block  (lane_block[3][3]),
+    .p3_lane3_valid  (lane_valid[3][3]),
+    .p3_eg_data      (eg_data[3]),
+    .p3_eg_valid     (eg_valid[3]),
+    .p3_eg_ready     (eg_ready[3]),
+    .p3_eg_sop       (eg_sop[3]),
+    .p3_eg_eop       (eg_eop[3]),
+    .p3_eg_empty     (eg_empty[3]),
+    .p3_eg_error     (eg_error[3]),
+    .p3_eg_decision  (eg_decision[3]),
+    .p3_sp_valid     (sp_valid[3]),
+    .p3_sp_desc      (sp_desc[3]),
+    .p3_sp_credit    (sp_credit[3]),
+    .p3_sp_restart   (sp_restart[3]),
+
+    // Port 4
+    .p4_lane0_clk    (lane_clk[4][0]),
+    .p4_lane0_rst_n  (lane_rst_n[4][0]),
+    .p4_lane0_block  (lane_block[4][0]),
+    .p4_lane0_valid  (lane_valid[4][0]),
+    .p4_lane1_clk    (lane_clk[4][1]),
+    .p4_lane1_rst_n  (lane_rst_n[4][1]),
+    .p4_lane1_block  (lane_block[4][1]),
+    .p4_lane1_valid  (lane_valid[4][1]),
+    .p4_lane2_clk    (lane_clk[4][2]),
+    .p4_lane2_rst_n  (lane_rst_n[4][2]),
+    .p4_lane2_block  (lane_block[4][2]),
+    .p4_lane2_valid  (lane_valid[4][2]),
+    .p4_lane3_clk    (lane_clk[4][3]),
+    .p4_lane3_rst_n  (lane_rst_n[4][3]),
+    .p4_lane3_block  (lane_block[4][3]),
+    .p4_lane3_valid  (lane_valid[4][3]),
+    .p4_eg_data      (eg_data[4]),
+    .p4_eg_valid     (eg_valid[4]),
+    .p4_eg_ready     (eg_ready[4]),
+    .p4_eg_sop       (eg_sop[4]),
+    .p4_eg_eop       (eg_eop[4]),
+    .p4_eg_empty     (eg_empty[4]),
+    .p4_eg_error     (eg_error[4]),
+    .p4_eg_decision  (eg_decision[4]),
+    .p4_sp_valid     (sp_valid[4]),
+    .p4_sp_desc      (sp_desc[4]),
+    .p4_sp_credit    (sp_credit[4]),
+    .p4_sp_restart   (sp_restart[4]),
+
+    // Port 5
+    .p5_lane0_clk    (lane_clk[5][0]),
+    .p5_lane0_rst_n  (lane_rst_n[5][0]),
+    .p5_lane0_block  (lane_block[5][0]),
+    .p5_lane0_valid  (lane_valid[5][0]),
+    .p5_lane1_clk    (lane_clk[5][1]),
+    .p5_lane1_rst_n  (lane_rst_n[5][1]),
+    .p5_lane1_block  (lane_block[5][1]),
+    .p5_lane1_valid  (lane_valid[5][1]),
+    .p5_lane2_clk    (lane_clk[5][2]),
+    .p5_lane2_rst_n  (lane_rst_n[5][2]),
+    .p5_lane2_block  (lane_block[5][2]),
+    .p5_lane2_valid  (lane_valid[5][2]),
+    .p5_lane3_clk    (lane_clk[5][3]),
+    .p5_lane3_rst_n  (lane_rst_n[5][3]),
+    .p5_lane3_block  (lane_block[5][3]),
+    .p5_lane3_valid  (lane_valid[5][3]),
+    .p5_eg_data      (eg_data[5]),
+    .p5_eg_valid     (eg_valid[5]),
+    .p5_eg_ready     (eg_ready[5]),
+    .p5_eg_sop       (eg_sop[5]),
+    .p5_eg_eop       (eg_eop[5]),
+    .p5_eg_empty     (eg_empty[5]),
+    .p5_eg_error     (eg_error[5]),
+    .p5_eg_decision  (eg_decision[5]),
+    .p5_sp_valid     (sp_valid[5]),
+    .p5_sp_desc      (sp_desc[5]),
+    .p5_sp_credit    (sp_credit[5]),
+    .p5_sp_restart   (sp_restart[5]),
+
+    // Port 6
+    .p6_lane0_clk    (lane_clk[6][0]),
+    .p6_lane0_rst_n  (lane_rst_n[6][0]),
+    .p6_lane0_block  (lane_block[6][0]),
+    .p6_lane0_valid  (lane_valid[6][0]),
+    .p6_lane1_clk    (lane_clk[6][1]),
+    .p6_lane1_rst_n  (lane_rst_n[6][1]),
+    .p6_lane1_block  (lane_block[6][1]),
+    .p6_lane1_valid  (lane_valid[6][1]),
+    .p6_lane2_clk    (lane_clk[6][2]),
+    .p6_lane2_rst_n  (lane_rst_n[6][2]),
+    .p6_lane2_block  (lane_block[6][2]),
+    .p6_lane2_valid  (lane_valid[6][2]),
+    .p6_lane3_clk    (lane_clk[6][3]),
+    .p6_lane3_rst_n  (lane_rst_n[6][3]),
+    .p6_lane3_block  (lane_block[6][3]),
+    .p6_lane3_valid  (lane_valid[6][3]),
+    .p6_eg_data      (eg_data[6]),
+    .p6_eg_valid     (eg_valid[6]),
+    .p6_eg_ready     (eg_ready[6]),
+    .p6_eg_sop       (eg_sop[6]),
+    .p6_eg_eop       (eg_eop[6]),
+    .p6_eg_empty     (eg_empty[6]),
+    .p6_eg_error     (eg_error[6]),
+    .p6_eg_decision  (eg_decision[6]),
+    .p6_sp_valid     (sp_valid[6]),
+    .p6_sp_desc      (sp_desc[6]),
+    .p6_sp_credit    (sp_credit[6]),
+    .p6_sp_restart   (sp_restart[6]),
+
+    // Port 7
+    .p7_lane0_clk    (lane_clk[7][0]),
+    .p7_lane0_rst_n  (lane_rst_n[7][0]),
+    .p7_lane0_block  (lane_block[7][0]),
+    .p7_lane0_valid  (lane_valid[7][0]),
+    .p7_lane1_clk    (lane_clk[7][1]),
+    .p7_lane1_rst_n  (lane_rst_n[7][1]),
+    .p7_lane1_block  (lane_block[7][1]),
+    .p7_lane1_valid  (lane_valid[7][1]),
+    .p7_lane2_clk    (lane_clk[7][2]),
+    .p7_lane2_rst_n  (lane_rst_n[7][2]),
+    .p7_lane2_block  (lane_block[7][2]),
+    .p7_lane2_valid  (lane_valid[7][2]),
+    .p7_lane3_clk    (lane_clk[7][3]),
+    .p7_lane3_rst_n  (lane_rst_n[7][3]),
+    .p7_lane3_block  (lane_block[7][3]),
+    .p7_lane3_valid  (lane_valid[7][3]),
+    .p7_eg_data      (eg_data[7]),
+    .p7_eg_valid     (eg_valid[7]),
+    .p7_eg_ready     (eg_ready[7]),
+    .p7_eg_sop       (eg_sop[7]),
+    .p7_eg_eop       (eg_eop[7]),
+    .p7_eg_empty     (eg_empty[7]),
+    .p7_eg_error     (eg_error[7]),
+    .p7_eg_decision  (eg_decision[7]),
+    .p7_sp_valid     (sp_valid[7]),
+    .p7_sp_desc      (sp_desc[7]),
+    .p7_sp_credit    (sp_credit[7]),
+    .p7_sp_restart   (sp_restart[7]),
+
+    .axi_awaddr      (axi_awaddr),
+    .axi_awprot      (axi_awprot),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_bresp       (axi_bresp),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_araddr      (axi_araddr),
+    .axi_arprot      (axi_arprot),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .pt_in          (pt_in),
+    .pt_out         (pt_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bench parts
+  // --------------------------------------------------------------------------
+
+  oyapock_axi_master u_axi (
+    .core_clk    (core_clk),
+    .csr_phase   (csr_phase),
+    .csr_rst_n   (csr_rst_n),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awprot  (axi_awprot),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_araddr  (axi_araddr),
+    .axi_arprot  (axi_arprot),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready)
+  );
+
+  oyapock_scoreboard u_scoreboard (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .eg_valid    (eg_valid),
+    .eg_ready    (eg_ready),
+    .eg_data     (eg_data),
+    .eg_sop      (eg_sop),
+    .eg_eop      (eg_eop),
+    .eg_empty    (eg_empty),
+    .eg_error    (eg_error),
+    .eg_decision (eg_decision),
+    .sp_valid    (sp_valid),
+    .sp_desc     (sp_desc)
+  );
+
+  oyapock_spill_model u_spill (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .sp_valid   (sp_valid),
+    .sp_restart (sp_restart),
+    .sp_credit  (sp_credit)
+  );
+
+  oyapock_pass_through_check u_pass_through (
+    .pbuf_clk (pbuf_clk),
+    .pt_in    (pt_in),
+    .pt_out   (pt_out)
+  );
+
+  // Lane sources and traffic feeders
+  bit feed_on    [8] = '{default: 1'b0};
+  int feed_first [8] = '{default: 0};
+  int feed_count [8] = '{default: 1};
+  int feed_length[8] = '{default: 64};
+  int feed_sent  [8] = '{default: 0};
+
+  for (genvar port = 0; port < 8; port++) begin : g_port
+    lad_lane_source u_source (
+      .lane_clk   (lane_clk[port]),
+      .lane_rst_n (lane_rst_n[port]),
+      .lane_block (lane_block[port]),
+      .lane_valid (lane_valid[port])
+    );
+
+    // Keep a few frames queued, so the lanes send back to back
+    always @(negedge core_clk) begin
+      if (feed_on[port] && u_source.frames_waiting() < 2) begin
+        send(port, feed_first[port] + $urandom_range(feed_count[port] - 1), feed_length[port]);
+        feed_sent[port]++;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Run control
+  // --------------------------------------------------------------------------
+
+  string  test_name  = "workload";
+  int     seed       = 1;
+  int     bench_errors = 0;
+  longint watchdog_ns = 60000;
+
+  task automatic fail(input string text);
+    bench_errors++;
+    $error("%s", text);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic logic [15:0] port_register(input int port, input logic [7:0] offset);
+    return 16'h1000 + 16'(port) * 16'h0100 + 16'(offset);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Frames
+  // --------------------------------------------------------------------------
+
+  task automatic send(input int port, input int flow, input int length);
+    int         id;
+    logic [7:0] bytes[$];
+    id = u_scoreboard.new_frame(port, flow, length);
+    for (int position = 0; position < length; position++) bytes.push_back(u_scoreboard.frame_byte(id, position));
+    u_scoreboard.expect_frame(port, id);
+    `ON_SOURCE(port, send_frame(bytes))
+  endtask
+
+  function automatic int waiting_on(input int port);
+    int count;
+    case (port)
+      0: count = g_port[0].u_source.frames_waiting();
+      1: count = g_port[1].u_source.frames_waiting();
+      2: count = g_port[2].u_source.frames_waiting();
+      3: count = g_port[3].u_source.frames_waiting();
+      4: count = g_port[4].u_source.frames_waiting();
+      5: count = g_port[5].u_source.frames_waiting();
+      6: count = g_port[6].u_source.frames_waiting();
+      default: count = g_port[7].u_source.frames_waiting();
+    endcase
+    return count;
+  endfunction
+
+  // Send one frame and wait for it on egress; the decision is returned
+  task automatic send_and_wait(input int port, input int flow, output logic [15:0] decision);
+    int count_before;
+    int waited;
+    count_before = u_scoreboard.frames_received[port];
+    send(port, flow, 64);
+    waited = 0;
+    while (u_scoreboard.frames_received[port] == count_before && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 3000) fail($sformatf("bench: frame of flow %0d on port %0d never left", flow, port));
+    decision = u_scoreboard.last_decision[port];
+  endtask
+
+  task automatic feed(input int port, input int first, input int count, input int length);
+    feed_first[port]  = first;
+    feed_count[port]  = count;
+    feed_length[port] = length;
+    feed_on[port]     = 1'b1;
+  endtask
+
+  task automatic stop_feeds();
+    for (int port = 0; port < 8; port++) feed_on[port] = 1'b0;
+  endtask
+
+  // Every queued frame has left, or the time is up
+  task automatic drain(input int limit);
+    int  waited;
+    bit  busy;
+    waited = 0;
+    do begin
+      busy = 1'b0;
+      for (int port = 0; port < 8; port++) begin
+        if (waiting_on(port) != 0 || u_scoreboard.expected_frames[port].size() != 0) busy = 1'b1;
+      end
+      wait_cycles(8);
+      waited += 8;
+    end while (busy && waited < limit);
+    if (busy) begin
+      for (int port = 0; port < 8; port++) begin
+        if (u_scoreboard.expected_frames[port].size() != 0) begin
+          fail($sformatf("bench: port %0d still owes %0d frames", port, u_scoreboard.expected_frames[port].size()));
+        end
+      end
+    end
+  endtask
+
+  // Frames lost to a disturbance are written off once the lanes are idle
+  task automatic write_off(input int port);
+    int lost;
+    int waited;
+    waited = 0;
+    while (waiting_on(port) != 0 && waited < 4000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    wait_cycles(200);
+    lost = u_scoreboard.expected_frames[port].size();
+    u_scoreboard.frames_lost[port] += lost;
+    u_scoreboard.forget_port(port);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration
+  // --------------------------------------------------------------------------
+
+  function automatic logic [7:0] member_byte(input int port, input int rate, input bit live);
+    return {live, 2'(rate), 5'(port)};
+  endfunction
+
+  task automatic write_map(input int group, input logic [63:0] word);
+    u_axi.write(REG_MAP_GROUP, 32'(group));
+    u_axi.write(REG_MAP_DATA_LO, word[31:0]);
+    u_scoreboard.map_write_begin(group, word);
+    u_axi.write(REG_MAP_DATA_HI, word[63:32]);
+    u_scoreboard.map_write_end(group);
+  endtask
+
+  // Groups: 1 to 6, 8 and 9 all fast, the default groups half live, and the
+  // spill group on slow members only.
+  task automatic write_maps();
+    logic [63:0] word;
+    for (int group = 1; group <= 9; group++) begin
+      for (int member = 0; member < 8; member++) begin
+        word[8*member +: 8] = member_byte((group * 8 + member) % 32, 2 + (member & 1), 1'b1);
+      end
+      if (group == SPILL_GROUP) begin
+        word = '0;
+        word[7:0]  = member_byte(20, 0, 1'b1);
+        word[15:8] = member_byte(21, 1, 1'b1);
+      end
+      write_map(group, word);
+    end
+    for (int port = 0; port < 8; port++) begin
+      for (int member = 0; member < 8; member++) begin
+        word[8*member +: 8] = member_byte((port + member * 3) % 32, 3, ((8'h5A >> member) & 1) == 1 || member == port);
+      end
+      write_map(DEFAULT_GROUP_BASE + port, word);
+    end
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      u_axi.read(REG_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 200);
+    if (status[0] !== 1'b1) fail("bench: INIT_DONE never set");
+  endtask
+
+  task automatic configure();
+    logic [31:0] now;
+    u_axi.expect_read(REG_ID, 32'hFFFF_FFFF, BLOCK_ID, "ID");
+    wait_init();
+    for (int port = 0; port < 8; port++) begin
+      u_axi.write(port_register(port, PORT_AM_INTERVAL), AM_INTERVAL);
+      u_axi.write(port_register(port, PORT_CTRL), DEFAULT_GROUP_BASE + port);
+    end
+    u_axi.write(REG_GAP, GAP_TICKS);
+    u_axi.write(REG_GAP_LONG, GAP_LONG_TICKS);
+    u_scoreboard.set_gaps(GAP_TICKS, GAP_LONG_TICKS);
+    u_axi.write(REG_TIMER_TICK, TIMER_TICK);
+    write_maps();
+
+    // Timer calibration for the lookup model
+    u_axi.read(REG_TIMER, now);
+    u_scoreboard.set_timer(longint'(now[15:0]), u_scoreboard.cycle - 6, TICK_CYCLES);
+  endtask
+
+  task automatic wait_aligned(input logic [7:0] ports, input int limit);
+    logic [31:0] status;
+    logic [7:0]  aligned;
+    int          waited;
+    aligned = '0;
+    waited  = 0;
+    while ((aligned & ports) != ports && waited < limit) begin
+      for (int port = 0; port < 8; port++) begin
+        if (ports[port] && !aligned[port]) begin
+          u_axi.read(port_register(port, PORT_STATUS), status);
+          aligned[port] = status[8];
+        end
+      end
+      wait_cycles(32);
+      waited += 32;
+    end
+    if ((aligned & ports) != ports) begin
+      fail($sformatf("bench: ports 0x%02h not aligned after %0d cycles", ports & ~aligned, limit));
+    end
+  endtask
+
+  // Counters start from zero once the ports are aligned
+  task automatic clear_counters();
+    for (int port = 0; port < 8; port++) begin
+      foreach (port_counters[index]) u_axi.write(port_register(port, port_counters[index]), 0);
+    end
+    foreach (top_counters[index]) u_axi.write(top_counters[index], 0);
+    for (int port = 0; port < 8; port++) u_scoreboard.restart_tags(port);
+  endtask
+
+  logic [7:0]  port_counters[7] = '{PORT_FRAMES, PORT_ERROR_FRAMES, PORT_SPILLS, PORT_SPILL_DROPS,
+                                    PORT_REALIGNS, PORT_HOLD_OVERFLOWS, PORT_CREDIT_ERRORS};
+  logic [15:0] top_counters [6] = '{REG_LOOKUPS, REG_CONFLICTS, REG_REPICKS, REG_MAX_LATENCY,
+                                    REG_PARITY_ERRORS, REG_MAP_FORCED};
+
+  // Reset, configuration and alignment of every port
+  task automatic start_block(input logic [7:0] ports);
+    for (int port = 0; port < 8; port++) begin
+      `ON_SOURCE(port, set_am_interval(AM_INTERVAL))
+    end
+    wait_cycles(40);
+    csr_rst_n  = 1'b1;
+    core_rst_n = 1'b1;
+    configure();
+    wait_aligned(ports, 6000);
+    clear_counters();
+  endtask
+
+  // Counters against the scoreboard after a run without disturbance
+  task automatic check_counters(input logic [7:0] ports, input bit top);
+    logic [31:0] value;
+    int          frames;
+    int          repicks;
+    frames  = 0;
+    repicks = 0;
+    for (int port = 0; port < 8; port++) begin
+      frames  += u_scoreboard.frames_received[port];
+      repicks += u_scoreboard.repicks[port];
+      if (ports[port]) begin
+        u_axi.expect_read(port_register(port, PORT_FRAMES), '1, u_scoreboard.frames_received[port], "FRAMES");
+        u_axi.expect_read(port_register(port, PORT_ERROR_FRAMES), '1, 0, "ERROR_FRAMES");
+        u_axi.expect_read(port_register(port, PORT_SPILLS), '1, u_scoreboard.descriptors[port], "SPILLS");
+        u_axi.expect_read(port_register(port, PORT_SPILL_DROPS), '1, u_scoreboard.dropped[port], "SPILL_DROPS");
+        u_axi.expect_read(port_register(port, PORT_REALIGNS), '1, 0, "REALIGNS");
+        u_axi.expect_read(port_register(port, PORT_HOLD_OVERFLOWS), '1, 0, "HOLD_OVERFLOWS");
+      end
+    end
+    if (top) begin
+      u_axi.expect_read(REG_LOOKUPS, '1, frames, "LOOKUPS");
+      u_axi.expect_read(REG_REPICKS, '1, repicks, "REPICKS");
+    end
+    u_axi.expect_read(REG_PARITY_ERRORS, '1, 0, "PARITY_ERRORS");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Decision checks of the scenario tests
+  // --------------------------------------------------------------------------
+
+  task automatic expect_bits(input string step, input logic [15:0] decision, input logic [15:0] mask,
+                             input logic [15:0] value);
+    if ((decision & mask) !== (value & mask)) begin
+      fail($sformatf("bench: %s decision 0x%04h, expected 0x%04h under mask 0x%04h", step, decision,
+                     value, mask));
+    end
+  endtask
+
+  localparam logic [15:0] BIT_SPILL  = 16'h0400;
+  localparam logic [15:0] BIT_DROP   = 16'h0800;
+  localparam logic [15:0] BIT_REPICK = 16'h1000;
+  localparam logic [15:0] BIT_WAITED = 16'h8000;
+  localparam logic [15:0] MEMBER     = 16'h00E0;
+
+  // Access left under way across a reset, run beside the test
+  logic [31:0] side_data;
+  logic [1:0]  side_response;
+  bit          side_done;
+  bit          side_over;
+
+  task automatic side_read(input logic [15:0] address);
+    side_over = 1'b0;
+    fork
+      begin
+        u_axi.read_full(address, 1'b0, side_data, side_response, side_done);
+        side_over = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic side_write(input logic [15:0] address, input logic [31:0] data);
+    side_over = 1'b0;
+    fork
+      begin
+        u_axi.write_full(address, data, 4'hF, 1'b0, side_response, side_done);
+        side_over = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic side_wait();
+    int waited;
+    waited = 0;
+    while (!side_over && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!side_over) fail("bench: access under way at a reset never ended");
+  endtask
+
+  task automatic lane_reset_all(input bit asserted);
+    for (int port = 0; port < 8; port++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        `ON_SOURCE(port, set_lane_reset(lane, asserted))
+      end
+    end
+  endtask
+
+  // Wait for the AXI master's request to be taken
+  task automatic wait_request_taken(input bit write_access);
+    int waited;
+    waited = 0;
+    while (waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+      if (write_access && axi_awvalid && axi_awready && csr_phase) break;
+      if (!write_access && axi_arvalid && axi_arready && csr_phase) break;
+    end
+    @(negedge core_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+
+  // Eight ports at line rate: throughput and decision latency
+  task automatic test_workload();
+    longint      start;
+    longint      window;
+    logic [31:0] lookups;
+    logic [31:0] latency;
+    logic [31:0] conflicts;
+    for (int port = 0; port < 8; port++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        `ON_SOURCE(port, set_bit_offset(lane, $urandom_range(65)))
+      end
+    end
+    start_block(8'hFF);
+    for (int port = 0; port < 8; port++) feed(port, FLOW_WORKLOAD + 32 * port, 32, 64);
+    wait_cycles(800);
+
+    u_axi.write(REG_LOOKUPS, 0);
+    u_axi.write(REG_MAX_LATENCY, 0);
+    u_scoreboard.window_frames = 0;
+    u_scoreboard.counting      = 1'b1;
+    start = cycle;
+    wait_cycles(4000);
+    u_scoreboard.counting = 1'b0;
+    window = cycle - start;
+    u_axi.read(REG_LOOKUPS, lookups);
+    u_axi.read(REG_MAX_LATENCY, latency);
+    u_axi.read(REG_CONFLICTS, conflicts);
+    stop_feeds();
+    drain(3000);
+
+    $display("FIGURE lookups_per_kcycle %0d", (u_scoreboard.window_frames * 1000) / window);
+    $display("FIGURE decision_cycles %0d", latency[7:0]);
+    $display("workload: %0d egress frames in %0d cycles, LOOKUPS %0d from clear to read, CONFLICTS %0d",
+             u_scoreboard.window_frames, window, lookups, conflicts);
+    if (latency[7:0] == 0 || latency[7:0] > 8) fail($sformatf("bench: MAX_LATENCY %0d", latency[7:0]));
+    if ((u_scoreboard.window_frames * 1000) / window < 1000) fail("bench: fewer than 1,000 lookups per 1,000 cycles");
+    check_counters(8'hFF, 1'b0);
+  endtask
+
+  // All ports in phase on separate banks: no conflict, latency 8
+  task automatic test_phase();
+    logic [31:0] latency;
+    int          waits;
+    start_block(8'hFF);
+    u_axi.write(REG_MAX_LATENCY, 0);
+    for (int port = 0; port < 8; port++) feed(port, FLOW_PHASE + port, 1, 64);
+    wait_cycles(1500);
+    stop_feeds();
+    drain(2000);
+    u_axi.read(REG_MAX_LATENCY, latency);
+    waits = 0;
+    for (int port = 0; port < 8; port++) waits += u_scoreboard.waited[port];
+    $display("phase: MAX_LATENCY %0d, decisions with a wait %0d", latency[7:0], waits);
+    if (latency[7:0] != 8) fail($sformatf("bench: MAX_LATENCY %0d with all ports in phase", latency[7:0]));
+    if (waits != 0) fail("bench: decisions waited with every port on its own bank");
+    u_axi.expect_read(REG_CONFLICTS, '1, 0, "CONFLICTS");
+    check_counters(8'hFF, 1'b1);
+  endtask
+
+  // One flow a port at line rate, alone and on one bank with every partner
+  task automatic test_line_rate();
+    logic [31:0] conflicts;
+    start_block(8'hFF);
+    feed(0, FLOW_SAME_BANK, 1, 64);
+    wait_cycles(1200);
+    stop_feeds();
+    drain(2000);
+    u_axi.expect_read(REG_CONFLICTS, '1, 0, "CONFLICTS of one port");
+
+    for (int port = 0; port < 8; port++) feed(port, FLOW_SAME_BANK + port, 1, 64);
+    wait_cycles(2500);
+    stop_feeds();
+    drain(3000);
+    u_axi.read(REG_CONFLICTS, conflicts);
+    $display("line_rate: CONFLICTS %0d with all ports on bank 0", conflicts);
+    if (conflicts == 0) fail("bench: no conflict with every port on one bank");
+    check_counters(8'hFF, 1'b1);
+  endtask
+
+  // Two ports on one flowlet word at request distances of a few cycles
+  task automatic test_word();
+    int          first_port [8] = '{0, 0, 0, 0, 2, 4, 1, 6};
+    int          second_port[8] = '{2, 4, 6, 1, 3, 5, 3, 7};
+    int          distance_seen[9];
+    int          first_flow;
+    int          second_flow;
+    longint      apart;
+    logic [15:0] later;
+    int          distance;
+    start_block(8'hFF);
+    foreach (distance_seen[index]) distance_seen[index] = 0;
+    for (int pair = 0; pair < 8; pair++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        first_flow  = FLOW_WORD_PAIRS + 2 * pair;
+        second_flow = offset[0] ? first_flow : first_flow + 1;
+        send(first_port[pair], first_flow, 64);
+        wait_cycles(2 * offset);
+        send(second_port[pair], second_flow, 64);
+        wait_cycles(110);
+        apart = u_scoreboard.last_sop[second_port[pair]] - u_scoreboard.last_sop[first_port[pair]];
+        later = apart >= 0 ? u_scoreboard.last_decision[second_port[pair]]
+                           : u_scoreboard.last_decision[first_port[pair]];
+        if (apart < 0) apart = -apart;
+        if (apart <= 2) fail($sformatf("bench: lookups on one word %0d cycles apart", apart));
+        distance = later[15] ? int'(apart) - 4 : int'(apart);
+        if (distance >= 0 && distance <= 8) distance_seen[distance]++;
+
+        // Both entries again, to show neither write-back undid the other
+        send(first_port[pair], first_flow, 64);
+        wait_cycles(20);
+        send(second_port[pair], second_flow, 64);
+        wait_cycles(90);
+      end
+    end
+    drain(2000);
+    $display("word: request distances 0 to 8 seen %0d %0d %0d %0d %0d %0d %0d %0d %0d", distance_seen[0],
+             distance_seen[1], distance_seen[2], distance_seen[3], distance_seen[4], distance_seen[5],
+             distance_seen[6], distance_seen[7], distance_seen[8]);
+    for (int distance_wanted = 1; distance_wanted <= 4; distance_wanted++) begin
+      if (distance_seen[distance_wanted] == 0) fail($sformatf("bench: no pair at distance %0d", distance_wanted));
+    end
+    check_counters(8'hFF, 1'b1);
+  endtask
+
+  // Two groups on one flow index: the owner keeps its member
+  task automatic test_groups();
+    logic [15:0] owner;
+    logic [15:0] decision;
+    int          owner_flow;
+    int          guest_flow;
+    int          owner_port;
+    int          guest_port;
+    start_block(8'hFF);
+    for (int pair = 0; pair < 2; pair++) begin
+      owner_flow = FLOW_GROUP_PAIRS + 2 * pair;
+      guest_flow = owner_flow + 1;
+      owner_port = pair == 0 ? 0 : 2;
+      guest_port = pair == 0 ? 0 : 3;
+
+      send_and_wait(owner_port, owner_flow, owner);
+      expect_bits("owner's first frame", owner, BIT_REPICK, BIT_REPICK);
+      repeat (3) begin
+        send_and_wait(guest_port, guest_flow, decision);
+        expect_bits("guest on a fresh entry", decision, BIT_REPICK, BIT_REPICK);
+        send_and_wait(owner_port, owner_flow, decision);
+        expect_bits("owner after a guest", decision, BIT_REPICK | MEMBER, owner & MEMBER);
+      end
+
+      // Once idle past GAP the guest takes the entry
+      wait_cycles((GAP_TICKS + 8) * TICK_CYCLES);
+      send_and_wait(guest_port, guest_flow, decision);
+      expect_bits("guest on an expired entry", decision, BIT_REPICK, BIT_REPICK);
+      send_and_wait(guest_port, guest_flow, owner);
+      expect_bits("guest as the new owner", owner, BIT_REPICK, 16'h0);
+      send_and_wait(owner_port, owner_flow, decision);
+      expect_bits("old owner as a guest", decision, BIT_REPICK, BIT_REPICK);
+      send_and_wait(guest_port, guest_flow, decision);
+      expect_bits("new owner after a guest", decision, BIT_REPICK | MEMBER, owner & MEMBER);
+    end
+    drain(1000);
+    check_counters(8'hFF, 1'b1);
+  endtask
+
+  // Spill, drop without credit, rate change and member failure of a
+  // spilled flow
+  task automatic test_spill();
+    localparam int PORT = 2;
+    logic [15:0] decision;
+    logic [15:0] first;
+    logic [31:0] status;
+    logic [63:0] word;
+    int          slow_member;
+    int          fast_member;
+    u_spill.set_enabled(PORT, 1'b0);
+    u_spill.slots[PORT] = 3;
+    start_block(8'hFF);
+
+    // No credit: every spilled frame is dropped
+    u_scoreboard.drop_rule[PORT] = 1;
+    for (int flow = 0; flow < 6; flow++) begin
+      send_and_wait(PORT, FLOW_SPILL + 3 + (flow % 5), decision);
+      expect_bits("slow member", decision, BIT_SPILL | BIT_DROP, BIT_SPILL | BIT_DROP);
+    end
+
+    // Three credits: three descriptors, then drops again
+    u_spill.drain_cycles = 1000000;
+    u_spill.set_enabled(PORT, 1'b1);
+    wait_cycles(30);
+    u_axi.read(port_register(PORT, PORT_STATUS), status);
+    if (status[14:10] != 5'd3) fail($sformatf("bench: credit count %0d after three credits", status[14:10]));
+    u_scoreboard.drop_rule[PORT] = 2;
+    repeat (3) begin
+      send_and_wait(PORT, FLOW_SPILL, decision);
+      expect_bits("spill with credit", decision, BIT_SPILL | BIT_DROP, BIT_SPILL);
+    end
+    u_scoreboard.drop_rule[PORT] = 1;
+    repeat (2) begin
+      send_and_wait(PORT, FLOW_SPILL, decision);
+      expect_bits("spill after the credits", decision, BIT_SPILL | BIT_DROP, BIT_SPILL | BIT_DROP);
+    end
+    u_scoreboard.drop_rule[PORT] = 0;
+    if (u_scoreboard.descriptors[PORT] != 3) fail($sformatf("bench: %0d descriptors for three credits",
+                                                             u_scoreboard.descriptors[PORT]));
+
+    // A rate change waits for the flow's next pick
+    word = '0;
+    word[7:0] = member_byte(20, 2, 1'b1);
+    write_map(SPILL_GROUP, word);
+    send_and_wait(PORT, FLOW_SPILL + 1, decision);
+    expect_bits("fast member", decision, BIT_SPILL | BIT_REPICK, BIT_REPICK);
+    word[7:0] = member_byte(20, 0, 1'b1);
+    write_map(SPILL_GROUP, word);
+    send_and_wait(PORT, FLOW_SPILL + 1, decision);
+    expect_bits("rate lowered, same pick", decision, BIT_SPILL | BIT_REPICK, 16'h0);
+    wait_cycles((GAP_TICKS + 10) * TICK_CYCLES);
+    send_and_wait(PORT, FLOW_SPILL + 1, decision);
+    expect_bits("rate lowered, next pick", decision, BIT_SPILL | BIT_REPICK, BIT_SPILL | BIT_REPICK);
+
+    // A spilled flow whose member fails keeps its spill bit until GAP_LONG
+    slow_member = u_scoreboard.flow_member_hash(FLOW_SPILL + 2) < 16'h8000 ? 0 : 1;
+    fast_member = 1 - slow_member;
+    word = '0;
+    word[8*slow_member +: 8] = member_byte(22, 1, 1'b1);
+    word[8*fast_member +: 8] = member_byte(23, 3, 1'b1);
+    write_map(SPILL_GROUP, word);
+    send_and_wait(PORT, FLOW_SPILL + 2, first);
+    expect_bits("spilled on the slow member", first, BIT_SPILL | MEMBER, BIT_SPILL | 16'(slow_member << 5));
+    word[8*slow_member + 7] = 1'b0;
+    write_map(SPILL_GROUP, word);
+    send_and_wait(PORT, FLOW_SPILL + 2, decision);
+    expect_bits("member failed", decision, BIT_SPILL | BIT_REPICK | MEMBER,
+                BIT_SPILL | BIT_REPICK | 16'(fast_member << 5));
+    wait_cycles((GAP_TICKS + 24) * TICK_CYCLES);
+    send_and_wait(PORT, FLOW_SPILL + 2, decision);
+    expect_bits("past GAP, within GAP_LONG", decision, BIT_SPILL | BIT_REPICK | MEMBER,
+                BIT_SPILL | 16'(fast_member << 5));
+    wait_cycles((GAP_LONG_TICKS + 24) * TICK_CYCLES);
+    send_and_wait(PORT, FLOW_SPILL + 2, decision);
+    expect_bits("past GAP_LONG", decision, BIT_SPILL | BIT_REPICK | MEMBER, BIT_REPICK | 16'(fast_member << 5));
+
+    drain(1000);
+    check_counters(8'hFF, 1'b1);
+  endtask
+
+  // Member failures and idle-gap re-picks with map writes in traffic
+  task automatic test_member();
+    logic [63:0] word;
+    logic [31:0] forced;
+    int          group;
+    start_block(8'hFF);
+    for (int port = 0; port < 8; port++) feed(port, FLOW_MEMBER + 8 * port, 8, 64);
+    for (int step = 0; step < 16; step++) begin
+      group = 8 + (step & 1);
+      for (int member = 0; member < 8; member++) begin
+        word[8*member +: 8] = member_byte((group * 8 + member) % 32, $urandom_range(3), $urandom_range(3) != 0);
+      end
+      if (step == 6) word = '0;
+      write_map(group, word);
+
+      // Some ports pause past GAP, so their flows are picked anew
+      if (step % 4 == 1) for (int port = step & 3; port < 8; port += 3) feed_on[port] = 1'b0;
+      if (step % 4 == 3) for (int port = 0; port < 8; port++) feed_on[port] = 1'b1;
+      wait_cycles(step % 4 == 2 ? (GAP_TICKS + 12) * TICK_CYCLES : 150);
+    end
+    stop_feeds();
+    drain(3000);
+    u_axi.read(REG_MAP_FORCED, forced);
+    $display("member: MAP_FORCED %0d", forced);
+    check_counters(8'hFF, 1'b1);
+  endtask
+
+  // Core reset in traffic with a register access under way
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    logic [31:0] status;
+    start_block(8'hFF);
+    for (int port = 0; port < 8; port++) feed(port, FLOW_WORKLOAD + 32 * port, 32, 64);
+    wait_cycles(700);
+
+    side_read(port_register(4, PORT_LANE_MAP));
+    wait_request_taken(1'b0);
+    for (int port = 0; port < 8; port++) u_scoreboard.set_lenient(port, 1'b1);
+    u_spill.restart_noise = 1'b1;
+    core_rst_n = 1'b0;
+    u_scoreboard.clear_model();
+    wait_cycles(CORE_RESET_CYCLES);
+    stop_feeds();
+    u_axi.csr_step();
+    core_rst_n = 1'b1;
+    u_axi.read_full(REG_ID, 1'b1, status, response, done);
+    if (!done || response != 2'b00 || status != BLOCK_ID) begin
+      fail($sformatf("bench: first access after core reset resp %b data 0x%08h", response, status));
+    end
+    side_wait();
+    if (!side_done || side_response != 2'b10 || side_data != 0) begin
+      fail($sformatf("bench: access under way at core reset ended %0d resp %b data 0x%08h", side_done,
+                     side_response, side_data));
+    end
+
+    configure();
+    u_spill.restart_noise = 1'b0;
+    wait_aligned(8'hFF, 6000);
+    for (int port = 0; port < 8; port++) begin
+      write_off(port);
+      u_axi.read(port_register(port, PORT_STATUS), status);
+      if (status[9] != 1'b0 || int'(status[14:10]) != u_spill.credits(port)) begin
+        fail($sformatf("bench: port %0d after restart shows sp_restart %b credits %0d, granted %0d", port,
+                       status[9], status[14:10], u_spill.credits(port)));
+      end
+      u_scoreboard.set_lenient(port, 1'b0);
+    end
+    clear_counters();
+    for (int port = 0; port < 8; port++) feed(port, FLOW_WORKLOAD + 32 * port, 32, 64);
+    wait_cycles(1200);
+    stop_feeds();
+    drain(2000);
+    check_counters(8'hFF, 1'b1);
+  endtask
+
+  // A lane reset alone, then a CSR reset alone with an access outstanding
+  task automatic test_lane_reset();
+    localparam int PORT = 3;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          done;
+    start_block(8'hFF);
+    for (int port = 0; port < 8; port++) feed(port, FLOW_WORKLOAD + 32 * port, 32, 64);
+    wait_cycles(600);
+
+    // Lane reset at its minimum length
+    u_scoreboard.set_lenient(PORT, 1'b1);
+    g_port[PORT].u_source.pulse_lane_reset(1, LANE_RESET_CYCLES);
+    feed_on[PORT] = 1'b0;
+    wait_aligned(8'h01 << PORT, 6000);
+    write_off(PORT);
+    u_axi.read(port_register(PORT, PORT_REALIGNS), value);
+    if (value == 0) fail("bench: lane reset left REALIGNS at 0");
+    u_axi.write(port_register(PORT, PORT_REALIGNS), 0);
+    u_axi.write(port_register(PORT, PORT_ERROR_FRAMES), 0);
+    u_axi.write(port_register(PORT, PORT_FRAMES), 0);
+    u_scoreboard.frames_received[PORT] = 0;
+    u_scoreboard.set_lenient(PORT, 1'b0);
+    u_scoreboard.restart_tags(PORT);
+    feed_on[PORT] = 1'b1;
+    wait_cycles(400);
+
+    // CSR reset with a read outstanding, then a read in the first CSR cycle
+    side_read(port_register(5, PORT_AM_INTERVAL));
+    wait_request_taken(1'b0);
+    csr_rst_n = 1'b0;
+    wait_cycles(CSR_RESET_CYCLES);
+    side_wait();
+    u_axi.csr_step();
+    csr_rst_n = 1'b1;
+    u_axi.read_full(REG_GAP, 1'b1, value, response, done);
+    if (!done || response != 2'b00 || value != GAP_TICKS) begin
+      fail($sformatf("bench: first access after CSR reset resp %b data 0x%08h", response, value));
+    end
+    u_axi.expect_read(port_register(5, PORT_AM_INTERVAL), '1, AM_INTERVAL, "AM_INTERVAL after CSR reset");
+    wait_cycles(600);
+    stop_feeds();
+    drain(2000);
+    check_counters(8'hFF, 1'b0);
+  endtask
+
+  // Every reset together, at each cycle of a register transfer
+  task automatic test_all_resets();
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          done;
+    start_block(8'hFF);
+    for (int port = 0; port < 8; port++) feed(port, FLOW_WORKLOAD + 32 * port, 32, 64);
+    wait_cycles(500);
+    for (int port = 0; port < 8; port++) u_scoreboard.set_lenient(port, 1'b1);
+
+    for (int offset = 0; offset < 12; offset++) begin
+      side_write(port_register(offset % 8, PORT_CTRL), 32'(DEFAULT_GROUP_BASE + offset % 8));
+      wait_request_taken(1'b1);
+      wait_cycles(offset);
+      core_rst_n = 1'b0;
+      csr_rst_n  = 1'b0;
+      lane_reset_all(1'b1);
+      u_scoreboard.clear_model();
+      wait_cycles(CORE_RESET_CYCLES);
+      side_wait();
+      lane_reset_all(1'b0);
+      u_axi.csr_step();
+      core_rst_n = 1'b1;
+      csr_rst_n  = 1'b1;
+      u_axi.read_full(REG_ID, 1'b1, value, response, done);
+      if (!done || response != 2'b00 || value != BLOCK_ID) begin
+        fail($sformatf("bench: first access after all resets resp %b data 0x%08h", response, value));
+      end
+      wait_init();
+    end
+    stop_feeds();
+
+    configure();
+    wait_aligned(8'hFF, 6000);
+    for (int port = 0; port < 8; port++) begin
+      write_off(port);
+      u_scoreboard.set_lenient(port, 1'b0);
+    end
+    clear_counters();
+    for (int port = 0; port < 8; port++) feed(port, FLOW_WORKLOAD + 32 * port, 32, 64);
+    wait_cycles(1000);
+    stop_feeds();
+    drain(2000);
+    check_counters(8'hFF, 1'b1);
+  endtask
+
+  // Egress held on one port, random on another, and the pass-through bus
+  task automatic test_egress();
+    localparam int PORT = 5;
+    logic [31:0] overflows;
+    start_block(8'hFF);
+    fork
+      u_pass_through.pulse_reset(2);
+    join_none
+    for (int port = 0; port < 8; port++) feed(port, FLOW_WORKLOAD + 32 * port, 32, 64);
+    u_scoreboard.ready_mode[6]    = 1;
+    u_scoreboard.latency_limit[6] = 160;
+    wait_cycles(500);
+
+    u_scoreboard.set_lenient(PORT, 1'b1);
+    u_scoreboard.latency_limit[PORT] = 4000;
+    u_scoreboard.ready_mode[PORT]    = 2;
+    wait_cycles(1200);
+    fork
+      u_pass_through.pulse_reset(6);
+    join_none
+    u_scoreboard.ready_mode[PORT] = 0;
+    feed_on[PORT] = 1'b0;
+    write_off(PORT);
+    u_scoreboard.set_lenient(PORT, 1'b0);
+    u_scoreboard.latency_limit[PORT] = 48;
+    u_axi.read(port_register(PORT, PORT_HOLD_OVERFLOWS), overflows);
+    $display("egress: HOLD_OVERFLOWS %0d on port %0d", overflows, PORT);
+    if (overflows == 0) fail("bench: egress held low without a hold overflow");
+    u_axi.write(port_register(PORT, PORT_HOLD_OVERFLOWS), 0);
+    u_axi.write(port_register(PORT, PORT_ERROR_FRAMES), 0);
+    u_axi.write(port_register(PORT, PORT_FRAMES), 0);
+    u_scoreboard.frames_received[PORT] = 0;
+    feed_on[PORT] = 1'b1;
+    wait_cycles(800);
+    stop_feeds();
+    drain(2000);
+    if (u_pass_through.first_words < 2) fail("bench: pass-through reset not exercised");
+    check_counters(8'hFF, 1'b0);
+  endtask
+
+  // Lanes at +100 and -100 ppm with four blocks of skew
+  task automatic test_ppm();
+    int     skew[4] = '{0, 4, 1, 3};
+    int     frames;
+    int     lost;
+    int     bad;
+    logic [31:0] value;
+    int     realigns;
+    for (int port = 0; port < 8; port++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        `ON_SOURCE(port, set_ppm(lane, ((lane + port) % 2 == 0) ? 100.0 : -100.0))
+        `ON_SOURCE(port, set_skew(lane, skew[(lane + port) % 4]))
+        `ON_SOURCE(port, set_bit_offset(lane, $urandom_range(65)))
+      end
+      `ON_SOURCE(port, set_lane_map(port % 4, (port + 1) % 4, (port + 3) % 4, (port + 2) % 4))
+    end
+    start_block(8'hFF);
+    for (int port = 0; port < 8; port++) begin
+      u_axi.expect_read(port_register(port, PORT_LANE_MAP), 32'hFF,
+                        {24'h0, 2'((port + 2) % 4), 2'((port + 3) % 4), 2'((port + 1) % 4), 2'(port % 4)},
+                        "LANE_MAP");
+    end
+    for (int port = 0; port < 8; port++) feed(port, FLOW_WORKLOAD + 32 * port, 32, 64 + 16 * (port % 3));
+    wait_cycles(6000);
+    stop_feeds();
+    drain(3000);
+
+    frames   = 0;
+    lost     = 0;
+    bad      = u_scoreboard.errors;
+    realigns = 0;
+    for (int port = 0; port < 8; port++) begin
+      frames += u_scoreboard.frames_received[port];
+      lost   += u_scoreboard.frames_lost[port] + u_scoreboard.expected_frames[port].size();
+      u_axi.read(port_register(port, PORT_REALIGNS), value);
+      realigns += value;
+    end
+    $display("RESULT ppm_lane_offsets +100 -100");
+    $display("RESULT ppm_lane_skew_blocks 4");
+    $display("RESULT ppm_frames %0d", frames);
+    $display("RESULT ppm_frames_lost %0d", lost);
+    $display("RESULT ppm_frames_bad %0d", bad);
+    $display("RESULT ppm_realigns %0d", realigns);
+    $display("RESULT ppm_pass %0d", (frames > 0 && lost == 0 && bad == 0 && realigns == 0) ? 1 : 0);
+    check_counters(8'hFF, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main sequence
+  // --------------------------------------------------------------------------
+
+  initial begin : main
+    int errors;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test_name)
+      "member", "all_resets", "spill": watchdog_ns = 40000;
+      default: watchdog_ns = 30000;
+    endcase
+    $display("bench: test %s, seed %0d, core period %0.6f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":   test_workload();
+      "phase":      test_phase();
+      "line_rate":  test_line_rate();
+      "word":       test_word();
+      "groups":     test_groups();
+      "spill":      test_spill();
+      "member":     test_member();
+      "core_reset": test_core_reset();
+      "lane_reset": test_lane_reset();
+      "all_resets": test_all_resets();
+      "egress":     test_egress();
+      "ppm":        test_ppm();
+      default:      fail($sformatf("bench: unknown test %s", test_name));
+    endcase
+
+    errors = bench_errors + u_scoreboard.errors + u_axi.errors + u_spill.errors + u_pass_through.errors;
+    for (int port = 0; port < 8; port++) begin
+      $display("port %0d: %0d frames, %0d with error, %0d lost, decisions %0d exact %0d loose, %0d repicks, %0d spilled, %0d dropped, %0d descriptors, %0d none",
+               port, u_scoreboard.frames_received[port], u_scoreboard.frames_error[port],
+               u_scoreboard.frames_lost[port], u_scoreboard.decisions_ok[port],
+               u_scoreboard.decisions_vague[port], u_scoreboard.repicks[port], u_scoreboard.spilled[port],
+               u_scoreboard.dropped[port], u_scoreboard.descriptors[port], u_scoreboard.nones[port]);
+    end
+    $display("pass-through: %0d words checked, %0d errors", u_pass_through.checked, u_pass_through.errors);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #1ns;
+    #(watchdog_ns * 1ns);
+    $display("BENCH FAIL: watchdog at %0d ns in test %s", watchdog_ns, test_name);
+    $finish;
+  end
+
+endmodule
