@@ -180,9 +180,11 @@ module lad_lane_source (
   endtask
 
   // Damage the next frame to start: its data block number at_block (0 is the
-  // first after the start block) becomes an idle control block (kind 0) or
-  // gets an invalid sync header (kind 1). The receiver ends the frame there
-  // with an error and ignores the rest of it.
+  // first after the start block) becomes an idle control block (kind 0),
+  // gets an invalid sync header (kind 1), or becomes the start block of the
+  // next queued frame with no gap (kind 2). The receiver ends the frame there
+  // with an error and ignores the rest of it. Kind 2 with no frame queued
+  // behaves as kind 0.
   task automatic corrupt_next_frame(input int kind, input int at_block);
     corrupt_kind  = kind;
     corrupt_block = at_block;
@@ -225,6 +227,17 @@ module lad_lane_source (
     return {payload, HEADER_CONTROL};
   endfunction
 
+  function automatic logic [65:0] start_block();
+    frame_remaining = frame_length.pop_front();
+    in_frame        = 1'b1;
+    frame_block     = 0;
+    damage_kind     = corrupt_kind;
+    damage_block    = corrupt_block;
+    corrupt_kind    = -1;
+    frames_started++;
+    return control_block({8'hD5, {6{8'h55}}, TYPE_START});
+  endfunction
+
   function automatic logic [65:0] next_block();
     logic [63:0] payload;
     int          kept;
@@ -237,16 +250,20 @@ module lad_lane_source (
         deficit += gap_have - target_gap;
         if (deficit < -3) deficit = -3;
         if (deficit > 4) deficit = 4;
-        frame_remaining = frame_length.pop_front();
-        in_frame        = 1'b1;
-        frame_block     = 0;
-        damage_kind     = corrupt_kind;
-        damage_block    = corrupt_block;
-        corrupt_kind    = -1;
-        frames_started++;
-        return control_block({8'hD5, {6{8'h55}}, TYPE_START});
+        return start_block();
       end
       gap_have += 8;
+      return control_block({56'h0, TYPE_IDLE});
+    end
+
+    // Frame cut by the start of the next one
+    if (damage_kind == 2 && frame_block == damage_block) begin
+      repeat (frame_remaining) void'(frame_data.pop_front());
+      in_frame = 1'b0;
+      frames_ended++;
+      gap_have = 0;
+      gap_need = 0;
+      if (frame_length.size() > 0) return start_block();
       return control_block({56'h0, TYPE_IDLE});
     end
 

@@ -16,6 +16,8 @@ module lad_port_tb;
   localparam int SET_PARSE    = 0;
   localparam int SET_WORKLOAD = 1;
   localparam int SET_MIXED    = 2;
+  localparam int SET_SHORT    = 3;
+  localparam int SHORT_FRAMES = 32;
 
   // Register word offsets
   localparam logic [5:0] REG_CTRL           = 6'h00;
@@ -41,6 +43,7 @@ module lad_port_tb;
   int    seed           = 1;
   int    port_number    = 0;
   real   core_period_ns = 0.853333;
+  real   core_rise_ns   = 0.0;
 
   // ==========================================================================
   // Clocks, resets and the partition
@@ -99,7 +102,8 @@ module lad_port_tb;
     forever begin
       edge_fs += period_fs / 2;
       #(real'(edge_fs - longint'($realtime / 1ns * 1.0e6)) / 1.0e6 * 1ns);
-      core_clk = 1'b1;
+      core_clk     = 1'b1;
+      core_rise_ns = $realtime / 1ns;
       edge_fs += period_fs - period_fs / 2;
       #(real'(edge_fs - longint'($realtime / 1ns * 1.0e6)) / 1.0e6 * 1ns);
       core_clk = 1'b0;
@@ -194,7 +198,9 @@ module lad_port_tb;
   logic [95:0] parse_index   [512];
   logic [95:0] workload_index[512];
   logic [95:0] mixed_index   [512];
-  int          set_size[3];
+  logic [7:0]  short_bytes   [8 * SHORT_FRAMES];
+  logic [95:0] short_index   [SHORT_FRAMES];
+  int          set_size[4];
 
   initial begin
     $readmemh("tests/cases/port_parse.bytes.hex", parse_bytes);
@@ -206,12 +212,14 @@ module lad_port_tb;
     set_size[SET_PARSE]    = int'(parse_index[0]);
     set_size[SET_WORKLOAD] = int'(workload_index[0]);
     set_size[SET_MIXED]    = int'(mixed_index[0]);
+    set_size[SET_SHORT]    = SHORT_FRAMES;
   end
 
   function automatic logic [95:0] index_word(input int set, input int frame);
     case (set)
       SET_PARSE:    return parse_index[frame + 1];
       SET_WORKLOAD: return workload_index[frame + 1];
+      SET_SHORT:    return short_index[frame];
       default:      return mixed_index[frame + 1];
     endcase
   endfunction
@@ -227,9 +235,48 @@ module lad_port_tb;
     case (set)
       SET_PARSE:    return parse_bytes[address];
       SET_WORKLOAD: return workload_bytes[address];
+      SET_SHORT:    return short_bytes[address];
       default:      return mixed_bytes[address];
     endcase
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Short frames of one to seven bytes, made by the bench
+  // --------------------------------------------------------------------------
+
+  function automatic logic [31:0] crc32_of(input logic [7:0] key[40]);
+    logic [31:0] value = '1;
+    foreach (key[index]) begin
+      value ^= {key[index], 24'h0};
+      repeat (8) value = value[31] ? ({value[30:0], 1'b0} ^ 32'h04C1_1DB7) : {value[30:0], 1'b0};
+    end
+    return value;
+  endfunction
+
+  function automatic logic [15:0] crc16_of(input logic [7:0] key[40]);
+    logic [15:0] value = '1;
+    foreach (key[index]) begin
+      value ^= {key[index], 8'h0};
+      repeat (8) value = value[15] ? ({value[14:0], 1'b0} ^ 16'h1021) : {value[14:0], 1'b0};
+    end
+    return value;
+  endfunction
+
+  // Bytes 12 and 13 of a frame this short read as 0, so its EtherType is
+  // 0 and its key holds the two MAC fields alone.
+  task automatic make_short_set();
+    logic [7:0] key[40];
+    int         length;
+    for (int frame = 0; frame < SHORT_FRAMES; frame++) begin
+      length = 1 + frame % 7;
+      foreach (key[index]) key[index] = 8'h00;
+      for (int position = 0; position < 8; position++) begin
+        short_bytes[8 * frame + position] = (position < length) ? 8'($urandom()) : 8'h00;
+      end
+      for (int position = 0; position < length; position++) key[2 + position] = short_bytes[8 * frame + position];
+      short_index[frame] = {24'(8 * frame), 16'(length), crc32_of(key), crc16_of(key), 8'h00};
+    end
+  endtask
 
   // ==========================================================================
   // Frames sent, and loss windows
@@ -252,10 +299,11 @@ module lad_port_tb;
   int    window_skips  = 0;
   int    next_frame    = 0;
 
-  bit    traffic_on    = 1'b0;
-  int    traffic_set   = SET_WORKLOAD;
-  int    traffic_next  = 0;
-  bit    damage_next   = 1'b0;
+  bit    traffic_on      = 1'b0;
+  int    traffic_set     = SET_WORKLOAD;
+  int    traffic_next    = 0;
+  bit    damage_next     = 1'b0;
+  bit    damage_by_start = 1'b0;
 
   // Frames that repeat in a set are told apart by their sequence number in
   // the last four bytes. The parser never reads them: they lie beyond byte
@@ -759,12 +807,21 @@ module lad_port_tb;
   // Traffic
   // ==========================================================================
 
-  // A damaged frame waits for an empty queue, so that it is the next to start
+  // A damaged frame waits for an empty queue, so that it is the next to start.
+  // A frame cut by a start block is cut after a whole number of beats and is
+  // followed by a short frame, whose start and terminate blocks then meet in
+  // one decoder cycle when the cut falls on an even PCS lane.
   always @(posedge core_clk) begin
     if (traffic_on && u_source.frames_waiting() < 3) begin
       if (damage_next && u_source.frames_waiting() == 0) begin
-        u_source.corrupt_next_frame($urandom_range(1), 2 + $urandom_range(3));
-        queue_frame(traffic_set, traffic_next, 1'b1);
+        if (damage_by_start) begin
+          u_source.corrupt_next_frame(2, 2 + 2 * $urandom_range(2));
+          queue_frame(traffic_set, traffic_next, 1'b1);
+          queue_frame(SET_SHORT, $urandom_range(SHORT_FRAMES - 1), 1'b0);
+        end else begin
+          u_source.corrupt_next_frame($urandom_range(1), 2 + $urandom_range(3));
+          queue_frame(traffic_set, traffic_next, 1'b1);
+        end
         traffic_next = (traffic_next + 1) % set_size[traffic_set];
         damage_next  = 1'b0;
       end else if (!damage_next) begin
@@ -964,7 +1021,34 @@ module lad_port_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     configure(1'b1);
-    wait_aligned(20000, "after start");
+    watch_first_lock(20000);
+  endtask
+
+  // Alignment after a core reset, with LANE_MAP read before each STATUS. A
+  // lane takes its number only from a marker seen with block lock, so its
+  // field keeps the reset value until STATUS has shown that lock.
+  task automatic watch_first_lock(input int limit);
+    logic [31:0] lane_map;
+    logic [31:0] status;
+    logic [3:0]  lock_seen = '0;
+    int          waited    = 0;
+    forever begin
+      reg_read_word(REG_LANE_MAP, lane_map);
+      reg_read_word(REG_STATUS, status);
+      lock_seen |= status[3:0];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!lock_seen[lane] && lane_map[2*lane +: 2] != 2'd0) begin
+          fail($sformatf("LANE_MAP %h numbers lane %0d before its block lock (STATUS %h)", lane_map, lane, status));
+        end
+      end
+      if (status[8]) break;
+      waited += 8;
+      if (waited > limit) begin
+        fail($sformatf("port not aligned %0d cycles after start (STATUS %h)", waited, status));
+        finish_run();
+      end
+    end
+    if (status[7:0] != 8'hFF) fail($sformatf("aligned with STATUS %h", status));
   endtask
 
   // Quiet port: credit count, alignment and lane map
@@ -1045,6 +1129,14 @@ module lad_port_tb;
       damage_next = 1'b1;
       wait_cycles(500);
     end
+
+    // Frames cut by the start of a short frame
+    damage_by_start = 1'b1;
+    repeat (12) begin
+      damage_next = 1'b1;
+      wait_cycles(300);
+    end
+    damage_by_start = 1'b0;
     drain("parse");
     $display("RESULT latency lowest %0d highest %0d", latency_lowest, latency_highest);
     check_status("parse");
@@ -1118,12 +1210,17 @@ module lad_port_tb;
   // Every reset together, asserted at a different phase of the lane clocks
   // each time, with an access in the first cycle after the core reset
   task automatic all_resets();
+    real since_rise;
     traffic_on = 1'b1;
     for (int step = 0; step < 6; step++) begin
       wait_cycles(300);
       open_window();
       @(posedge lane_clk[step % 4]);
       #(0.4ns * step + 0.05ns);
+      // A reset in the time step of a core edge races with that edge, so it
+      // is moved clear of the edge
+      since_rise = $realtime / 1ns - core_rise_ns;
+      if (since_rise < 0.005 || since_rise > core_period_ns - 0.005) #0.1ns;
       core_rst_n   = 1'b0;
       reset_cycles = 0;
       for (int lane = 0; lane < 4; lane++) u_source.set_lane_reset(lane, 1'b1);
@@ -1172,8 +1269,17 @@ module lad_port_tb;
   // Loss of block lock and marker lock in a frame, stopped lanes, and a
   // decision for no waiting frame
   task automatic test_lock_loss();
+    int offset[4];
     for (int lane = 0; lane < 4; lane++) u_source.set_ppm(lane, 100.0);
     u_source.set_lane_map(3, 1, 0, 2);
+
+    // Offsets of 1 to 61 bits, so that a slip past the old offset must
+    // wrap from 65 to 0 to find the block boundary again
+    foreach (offset[lane]) begin
+      offset[lane] = 1 + $urandom_range(60);
+      u_source.set_bit_offset(lane, offset[lane]);
+    end
+    $display("RESULT lock_loss bit_offsets %0d %0d %0d %0d", offset[0], offset[1], offset[2], offset[3]);
     start_port();
     traffic_set = SET_MIXED;
     traffic_on  = 1'b1;
@@ -1183,6 +1289,11 @@ module lad_port_tb;
     u_source.inject_bad_headers(2, 80);
     count_realigns++;
     close_window("after block lock loss");
+
+    open_window();
+    for (int lane = 0; lane < 4; lane++) u_source.inject_bad_headers(lane, 80);
+    count_realigns++;
+    close_window("after block lock loss on every lane");
 
     open_window();
     u_source.inject_bad_markers(1, 4);
@@ -1381,6 +1492,7 @@ module lad_port_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("port=%d", port_number));
     void'($urandom(seed));
+    make_short_set();
     u_source.set_am_interval(AM_INTERVAL);
     $display("RESULT run test %s seed %0d port %0d period_ns %f", test_name, seed, port_number, core_period_ns);
 
