@@ -1,0 +1,416 @@
+// ============================================================================
+// lad_engine_tb.sv : lookup path at saturation, eight ports
+// ============================================================================
+
+module lad_engine_tb;
+
+  localparam int WINDOW   = 2000;
+  localparam int WORDS    = 16;
+  localparam int GROUP    = 3;
+
+  logic core_clk   = 1'b0;
+  logic core_rst_n = 1'b0;
+
+  initial forever #(0.426667 * 1ns) core_clk = ~core_clk;
+
+  // --------------------------------------------------------------------------
+  // Lookup path as wired in oyapock_lad
+  // --------------------------------------------------------------------------
+
+  logic             init_done;
+  logic             table_init_done;
+  logic             map_init_done;
+  logic [15:0]      timer_now;
+
+  logic [7:0]       lkup_slot;
+  logic [7:0]       lkup_ready;
+  logic [7:0]       lkup_valid;
+  logic [7:0][11:0] lkup_flow_hash;
+  logic [7:0][15:0] lkup_member_hash;
+  logic [7:0][6:0]  lkup_group;
+  logic [7:0][3:0]  lkup_tag;
+  logic [7:0]       dec_valid;
+  logic [7:0][3:0]  dec_tag;
+  logic [7:0][15:0] dec_decision;
+
+  logic [7:0]       slot_ahead;
+  logic [7:0]       req_valid;
+  logic [7:0][11:0] req_flow_hash;
+  logic [7:0][15:0] req_member_hash;
+  logic [7:0][6:0]  req_group;
+  logic [7:0][3:0]  req_tag;
+  logic [7:0][3:0]  req_stamp;
+  logic [7:0]       req_waited;
+  logic [7:0]       req_taken;
+  logic [7:0]       req_refused;
+  logic [7:0]       rsp_valid;
+  logic [1:0][3:0]  rsp_tag;
+  logic [1:0][3:0]  rsp_stamp;
+  logic [1:0][15:0] rsp_decision;
+  logic [7:0]       slice_lat_valid;
+  logic [7:0][7:0]  slice_lat_cycles;
+
+  logic [1:0]       lane_grant;
+  logic [1:0][2:0]  lane_port;
+  logic [1:0][11:0] lane_flow_hash;
+  logic [1:0][15:0] lane_member_hash;
+  logic [1:0][6:0]  lane_group;
+  logic [1:0][3:0]  lane_tag;
+  logic [1:0][3:0]  lane_stamp;
+  logic [1:0]       lane_waited;
+  logic [1:0]       engine_dec_valid;
+  logic [1:0][2:0]  engine_dec_port;
+  logic [1:0][3:0]  engine_dec_tag;
+  logic [1:0][3:0]  engine_dec_stamp;
+  logic [1:0][15:0] engine_dec_decision;
+  logic [7:0]       bank_blocked;
+  logic             scrub_valid;
+  logic [10:0]      scrub_index;
+  logic             scrub_grant;
+  logic [1:0]       map_rd_en;
+  logic [6:0]       map_rd_group0;
+  logic [6:0]       map_rd_group1;
+  logic [63:0]      map_rd_data0;
+  logic [63:0]      map_rd_data1;
+  logic             map_wr_en;
+  logic [6:0]       map_wr_en_group;
+  logic [63:0]      map_wr_en_data;
+  logic             map_wr_req   = 1'b0;
+  logic [6:0]       map_wr_group = '0;
+  logic [63:0]      map_wr_data  = '0;
+  logic             map_wr_done;
+  logic [1:0]       ev_conflicts;
+  logic             ev_map_forced;
+  logic [1:0]       wb_valid;
+  logic [1:0][10:0] wb_index;
+  logic [1:0][63:0] wb_data;
+  logic [1:0]       late_valid;
+  logic [1:0][10:0] late_index;
+  logic [1:0][63:0] read_word;
+  logic [1:0]       engine_repick;
+  logic [1:0]       engine_parity_error;
+
+  lad_timer u_timer (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .tick_cycles (16'd63),
+    .now         (timer_now)
+  );
+
+  for (genvar port = 0; port < 8; port++) begin : g_slice
+    lad_port_slice u_slice (
+      .core_clk         (core_clk),
+      .core_rst_n       (core_rst_n),
+      .enable           (init_done),
+      .lkup_slot        (lkup_slot[port]),
+      .lkup_ready       (lkup_ready[port]),
+      .lkup_valid       (lkup_valid[port]),
+      .lkup_flow_hash   (lkup_flow_hash[port]),
+      .lkup_member_hash (lkup_member_hash[port]),
+      .lkup_group       (lkup_group[port]),
+      .lkup_tag         (lkup_tag[port]),
+      .dec_valid        (dec_valid[port]),
+      .dec_tag          (dec_tag[port]),
+      .dec_decision     (dec_decision[port]),
+      .slot_ahead       (slot_ahead[port]),
+      .req_valid        (req_valid[port]),
+      .req_flow_hash    (req_flow_hash[port]),
+      .req_member_hash  (req_member_hash[port]),
+      .req_group        (req_group[port]),
+      .req_tag          (req_tag[port]),
+      .req_stamp        (req_stamp[port]),
+      .req_waited       (req_waited[port]),
+      .req_taken        (req_taken[port]),
+      .req_refused      (req_refused[port]),
+      .rsp_valid        (rsp_valid[port]),
+      .rsp_tag          (rsp_tag[port % 2]),
+      .rsp_stamp        (rsp_stamp[port % 2]),
+      .rsp_decision     (rsp_decision[port % 2]),
+      .lat_valid        (slice_lat_valid[port]),
+      .lat_cycles       (slice_lat_cycles[port])
+    );
+  end
+
+  lad_lookup_xbar u_xbar (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .enable           (init_done),
+    .slot_ahead       (slot_ahead),
+    .req_valid        (req_valid),
+    .req_flow_hash    (req_flow_hash),
+    .req_member_hash  (req_member_hash),
+    .req_group        (req_group),
+    .req_tag          (req_tag),
+    .req_stamp        (req_stamp),
+    .req_waited       (req_waited),
+    .req_taken        (req_taken),
+    .req_refused      (req_refused),
+    .rsp_valid        (rsp_valid),
+    .rsp_tag          (rsp_tag),
+    .rsp_stamp        (rsp_stamp),
+    .rsp_decision     (rsp_decision),
+    .lane_grant       (lane_grant),
+    .lane_port        (lane_port),
+    .lane_flow_hash   (lane_flow_hash),
+    .lane_member_hash (lane_member_hash),
+    .lane_group       (lane_group),
+    .lane_tag         (lane_tag),
+    .lane_stamp       (lane_stamp),
+    .lane_waited      (lane_waited),
+    .dec_valid        (engine_dec_valid),
+    .dec_port         (engine_dec_port),
+    .dec_tag          (engine_dec_tag),
+    .dec_stamp        (engine_dec_stamp),
+    .dec_decision     (engine_dec_decision),
+    .bank_blocked     (bank_blocked),
+    .scrub_valid      (scrub_valid),
+    .scrub_index      (scrub_index),
+    .scrub_grant      (scrub_grant),
+    .map_rd_en        (map_rd_en),
+    .map_rd_group0    (map_rd_group0),
+    .map_rd_group1    (map_rd_group1),
+    .map_wr_en        (map_wr_en),
+    .map_wr_en_group  (map_wr_en_group),
+    .map_wr_en_data   (map_wr_en_data),
+    .map_wr_req       (map_wr_req),
+    .map_wr_group     (map_wr_group),
+    .map_wr_data      (map_wr_data),
+    .map_wr_done      (map_wr_done),
+    .ev_conflicts     (ev_conflicts),
+    .ev_map_forced    (ev_map_forced)
+  );
+
+  lad_flowlet_table u_table (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .init_done      (table_init_done),
+    .gap            (16'd16),
+    .gap_long       (16'd256),
+    .now            (timer_now),
+    .lane_grant     (lane_grant),
+    .lane_flow_hash (lane_flow_hash),
+    .scrub_valid    (scrub_valid),
+    .scrub_index    (scrub_index),
+    .scrub_grant    (scrub_grant),
+    .bank_blocked   (bank_blocked),
+    .read_word      (read_word),
+    .late_valid     (late_valid),
+    .late_index     (late_index),
+    .wb_valid       (wb_valid),
+    .wb_index       (wb_index),
+    .wb_data        (wb_data)
+  );
+
+  lad_member_map u_map (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .init_done  (map_init_done),
+    .rd_en      (map_rd_en),
+    .rd_group0  (map_rd_group0),
+    .rd_group1  (map_rd_group1),
+    .rd_data0   (map_rd_data0),
+    .rd_data1   (map_rd_data1),
+    .wr_en      (map_wr_en),
+    .wr_group   (map_wr_en_group),
+    .wr_data    (map_wr_en_data)
+  );
+
+  assign init_done = table_init_done & map_init_done;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_engine
+    lad_flowlet_engine u_engine (
+      .core_clk        (core_clk),
+      .core_rst_n      (core_rst_n),
+      .gap             (16'd16),
+      .gap_long        (16'd256),
+      .now             (timer_now),
+      .req_grant       (lane_grant[lane]),
+      .req_port        (lane_port[lane]),
+      .req_flow_hash   (lane_flow_hash[lane]),
+      .req_member_hash (lane_member_hash[lane]),
+      .req_group       (lane_group[lane]),
+      .req_tag         (lane_tag[lane]),
+      .req_stamp       (lane_stamp[lane]),
+      .req_waited      (lane_waited[lane]),
+      .table_word      (read_word[lane]),
+      .map_word        (lane == 0 ? map_rd_data0 : map_rd_data1),
+      .late_valid      (late_valid[lane]),
+      .late_index      (late_index[lane]),
+      .wb_valid        (wb_valid[lane]),
+      .wb_index        (wb_index[lane]),
+      .wb_data         (wb_data[lane]),
+      .dec_valid       (engine_dec_valid[lane]),
+      .dec_port        (engine_dec_port[lane]),
+      .dec_tag         (engine_dec_tag[lane]),
+      .dec_stamp       (engine_dec_stamp[lane]),
+      .dec_decision    (engine_dec_decision[lane]),
+      .ev_repick       (engine_repick[lane]),
+      .ev_parity_error (engine_parity_error[lane])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Partitions offering a request in every slot
+  // --------------------------------------------------------------------------
+
+  // Port p uses bank p only and steps through WORDS words, so the two lanes
+  // never meet on a bank and no word repeats within 16 requests.
+  logic [63:0] group_word;
+  int          sent      [8] = '{default: 0};
+  int          decided   [8] = '{default: 0};
+  bit          offering      = 1'b0;
+
+  function automatic logic [11:0] request_index(input int port, input int number);
+    return 12'(port) | 12'((number % WORDS) << 3);
+  endfunction
+
+  function automatic logic [15:0] request_hash(input int port, input int number);
+    return 16'((number % WORDS) * 16'h1111 + port * 16'h0F0F);
+  endfunction
+
+  for (genvar port = 0; port < 8; port++) begin : g_offer
+    always @(posedge core_clk) begin
+      if (!core_rst_n || !offering) begin
+        lkup_valid[port] <= 1'b0;
+      end else begin
+        if (lkup_valid[port] && lkup_slot[port] && lkup_ready[port]) sent[port] <= sent[port] + 1;
+        lkup_valid[port]       <= 1'b1;
+        lkup_flow_hash[port]   <= request_index(port, (lkup_valid[port] && lkup_slot[port] && lkup_ready[port]) ? sent[port] + 1 : sent[port]);
+        lkup_member_hash[port] <= request_hash(port, (lkup_valid[port] && lkup_slot[port] && lkup_ready[port]) ? sent[port] + 1 : sent[port]);
+        lkup_group[port]       <= 7'(GROUP);
+        lkup_tag[port]         <= 4'((lkup_valid[port] && lkup_slot[port] && lkup_ready[port]) ? sent[port] + 1 : sent[port]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  int     passed = 0;
+  int     failed = 0;
+  longint cycle  = 0;
+  bit     measuring = 1'b0;
+  int     window_decisions = 0;
+  int     window_conflicts = 0;
+  int     latency_max = 0;
+  int     wrong_decisions = 0;
+  int     wrong_order = 0;
+  int     seen_member[8][WORDS];
+
+  task automatic check(input string name, input bit ok, input string detail);
+    if (ok) begin
+      passed++;
+      $display("PASS %s: %s", name, detail);
+    end else begin
+      failed++;
+      $display("FAIL %s: %s", name, detail);
+    end
+  endtask
+
+  function automatic int pick(input logic [7:0] live, input logic [15:0] member_hash);
+    int ones;
+    int rank;
+    ones = 0;
+    for (int member = 0; member < 8; member++) ones += int'(live[member]);
+    if (ones == 0) return -1;
+    rank = int'((32'(member_hash) * 32'(ones)) >> 16);
+    for (int member = 0; member < 8; member++) begin
+      if (live[member]) begin
+        if (rank == 0) return member;
+        rank--;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(negedge core_clk) begin
+    cycle++;
+    if (measuring) begin
+      window_conflicts += int'(ev_conflicts[0]) + int'(ev_conflicts[1]);
+    end
+    for (int port = 0; port < 8; port++) begin
+      if (slice_lat_valid[port] && int'(slice_lat_cycles[port]) > latency_max) latency_max = int'(slice_lat_cycles[port]);
+      if (dec_valid[port]) begin
+        int number;
+        int word;
+        int member;
+        number = decided[port];
+        word   = number % WORDS;
+        member = int'(dec_decision[port][7:5]);
+        if (dec_tag[port] != 4'(number)) wrong_order++;
+        if (number < WORDS) begin
+          if (member != pick(8'hFF, request_hash(port, number)) || !dec_decision[port][12]) wrong_decisions++;
+          seen_member[port][word] = member;
+        end else if (member != seen_member[port][word] || dec_decision[port][12]) begin
+          wrong_decisions++;
+        end
+        if (dec_decision[port][4:0] != 5'(member + 8) || dec_decision[port][9:8] != 2'd3
+            || dec_decision[port][15]) wrong_decisions++;
+        decided[port]++;
+        if (measuring) window_decisions++;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  initial begin : main
+    int waited;
+    for (int member = 0; member < 8; member++) group_word[8*member +: 8] = {1'b1, 2'd3, 5'(member + 8)};
+    repeat (40) @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    waited = 0;
+    while (!init_done && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check("initialization", init_done === 1'b1, $sformatf("init_done after %0d cycles", waited));
+
+    // Member map word of the group
+    map_wr_group = 7'(GROUP);
+    map_wr_data  = group_word;
+    map_wr_req   = 1'b1;
+    waited = 0;
+    while (map_wr_done !== 1'b1 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    @(negedge core_clk);
+    map_wr_req = 1'b0;
+    check("map write", waited < 200, $sformatf("map_wr_done after %0d cycles", waited));
+
+    // Saturation
+    offering = 1'b1;
+    repeat (200) @(negedge core_clk);
+    measuring = 1'b1;
+    repeat (WINDOW) @(negedge core_clk);
+    measuring = 1'b0;
+    offering  = 1'b0;
+    repeat (100) @(negedge core_clk);
+
+    check("two lookups a cycle", window_decisions >= 2 * WINDOW - 16,
+          $sformatf("%0d decisions in %0d cycles", window_decisions, WINDOW));
+    check("no conflict", window_conflicts == 0, $sformatf("%0d conflicts", window_conflicts));
+    check("latency", latency_max > 0 && latency_max <= 8, $sformatf("longest latency %0d cycles", latency_max));
+    check("decisions", wrong_decisions == 0 && decided[0] > WORDS,
+          $sformatf("%0d wrong of %0d on port 0 and the others", wrong_decisions, decided[0]));
+    check("order", wrong_order == 0, $sformatf("%0d decisions out of tag order", wrong_order));
+    for (int port = 0; port < 8; port++) begin
+      check($sformatf("port %0d served", port), decided[port] == sent[port] && sent[port] >= WINDOW / 4 - 4,
+            $sformatf("%0d sent, %0d decided", sent[port], decided[port]));
+    end
+    $display("ENGINE DONE");
+    $finish;
+  end
+
+  initial begin
+    #(20000 * 1ns);
+    $display("FAIL watchdog: no end after 20 us");
+    $finish;
+  end
+
+endmodule
