@@ -27,6 +27,10 @@ check_placement -verbose
 
 estimate_parasitics -placement
 
+# With ideal clocks OpenSTA clocks the partition's inner registers at the
+# ideal edge, like the top's own, and takes the model's tree delay off its
+# clock pin. No latency is added here for that reason.
+
 # Worst and total negative slack of one capture clock, from its endpoints
 proc clock_slack {clock} {
   set worst ""

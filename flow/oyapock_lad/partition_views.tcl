@@ -3,12 +3,25 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
-
 read_timing_views 0
 read_db $::env(PARTITION_DB)
 read_sdc $::env(PARTITION_SDC)
 set_parasitics
-estimate_parasitics -placement
+set_dont_use $dont_use_cells
 
 write_abstract_lef $abstract/lad_port.lef
+
+# A placed partition has no clock tree yet, and its unbuffered clock nets put
+# about 5 ns into every arc of the model. A tree is built in this session only,
+# so that the arcs carry a realistic insertion delay.
+set block [ord::get_db_block]
+set clock_sinks [[[$block findBTerm core_clk] getNet] getITermCount]
+if {$clock_sinks > 64} {
+  puts "core_clk drives $clock_sinks pins directly: building a tree for the model"
+  clock_tree_synthesis -sink_clustering_enable -balance_levels \
+    -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 write_timing_model -library_name lad_port_placed $abstract/lad_port.lib

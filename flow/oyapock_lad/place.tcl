@@ -117,11 +117,13 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -max_wire_length 80
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-repair_timing -setup -setup_margin 0
-repair_design
+# The pass-through paths cross half the block to an end strip, so repair is
+# asked to work on the total negative slack as well as the worst path.
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_design -max_wire_length 80
 
 save_stage place
