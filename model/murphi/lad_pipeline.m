@@ -7,7 +7,10 @@ const
   WORD_COUNT  : 1;
   QUEUE_DEPTH : 2;
   MAP_FORCE   : 2;
-  RETRY_LIMIT : 3;
+  RETRY_LIMIT : 4;
+  GROUP_COUNT : 2;
+  TIMER_RUNS  : 1;
+  MAP_WRITES  : 1;
 
 type
   port_t   : 0 .. PORT_COUNT - 1;
@@ -355,7 +358,7 @@ end;
 -------------------------------------------------------------------------------
 
 rule "timer tick"
-  true
+  TIMER_RUNS = 1
 ==>
 begin
   for w : word_t do
@@ -384,7 +387,7 @@ end;
 -- Only group 0 is rewritten, so group 1 keeps both members live
 ruleset g : 0 .. 0; m : member_t do
   rule "member map write staged"
-    !staged
+    MAP_WRITES = 1 & !staged
   ==>
   begin
     staged       := true;
@@ -415,6 +418,7 @@ ruleset choice0 : choice_t; choice1 : choice_t do
     forall lane : 0 .. 1 do
       (lane = 0 ? choice0 : choice1) = 0
       | (port_on_lane(lane) < PORT_COUNT & !stopped
+         & (GROUP_COUNT = 2 | ((lane = 0 ? choice0 : choice1) - 1) % 3 != 2)
          & !held[port_on_lane(lane)]
          & !presented_last[port_on_lane(lane)])
     end
