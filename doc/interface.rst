@@ -125,6 +125,9 @@ counts at most 31. Rules for the credit count:
   granted and not yet seen spent. After ``pP_sp_restart`` returns to 0, it
   grants one credit for each free descriptor slot, and from then on one credit
   for each slot that it frees.
+* Every credit that the packet buffer sends before it sees ``pP_sp_restart``
+  rise must reach the port while ``pP_sp_restart`` is still 1. The shortest
+  restart lasts 36 core cycles, which bounds the packet buffer's round trip.
 
 A spilled frame that finds the count at 0 is sent on the egress stream with
 the drop flag set, sends no descriptor and is counted in ``SPILL_DROPS``,
@@ -450,7 +453,13 @@ Lookups are slotted in frames of four core cycles. In slot ``s`` of frame
 odd ports change partner from frame to frame. A request waits for its port's
 next slot, as a counted conflict, when the other lane was given the same bank
 in the same cycle, when its bank's write queue is full, or when its word was
-given to a lookup or to the scrub in the two cycles before. A request of a
+given to a lookup or to the scrub in the two cycles before. A bank's queue
+counts as full when its queued write-backs plus the reads already given the
+bank and not yet written back reach four. The top holds ``lkup_ready`` at 0 in
+a port's slot while a request of that port is in its port slice, waiting or
+not yet given a lane. A waiting request is presented again in the port's next
+slot, which is 4 cycles later for an even port and 1 or 5 cycles later for an
+odd port. A request of a
 port is decided before any later request of that port. Without a conflict the
 decision leaves the block on ``pP_eg_decision`` 8 core cycles after the
 request was presented in its slot.
@@ -475,11 +484,13 @@ beat was kept is not sent at all and is counted in the same register.
 4.4 Frame tags
 --------------
 
-Each frame of a port gets a 4-bit tag, counting up from 0 after the port is
-aligned. The tag travels with its lookup and comes back with its decision. A
-decision whose tag is not that of the oldest frame waiting for one is
-discarded, which happens when alignment was lost between request and
-decision.
+Each frame of a port gets a 4-bit tag, counting up from 0 after a core reset
+and continuing across losses of alignment. The tag travels with its lookup
+and comes back with its decision. A frame cut by a loss of alignment keeps its
+lookup, so every request is answered by its own decision and tags are never
+reused while a decision is outstanding. A decision whose tag is not that of
+the oldest frame waiting for one, or that comes with no frame waiting, is
+discarded.
 
 4.5 Member-map writes
 ---------------------
@@ -658,7 +669,9 @@ two lanes on one bank, one cycle  lane 0 is given the bank; the lane 1 request
 two lookups on one word, 1 or 2   the later one waits for its next slot
 cycles apart                      (conflict)
 two lookups on one word, 3 or     the later one reads the earlier one's
-more cycles apart                 write-back from the queue, no conflict
+more cycles apart                 write-back from the queue, no conflict;
+                                  the match against the queue is made in
+                                  the cycle the SRAM data comes out
 lookup and write-back on one      the read is done; the write waits in the
 bank, one cycle                   bank's queue
 lookup and full write queue       the lookup waits for its next slot
@@ -716,7 +729,7 @@ A request is transferred in a cycle in which ``lkup_slot``, ``lkup_ready`` and
 then, and ``lkup_valid``, ``lkup_*`` and ``reg_ack`` come straight from
 registers. ``lkup_slot`` and ``lkup_ready`` come from registers in the top.
 The decision for a request transferred in cycle 0 stands on ``dec_*`` in cycle
-7, or four cycles later for each conflict, and the partition's egress register
+7, or later by the distance to the port's next slot for each conflict, and the partition's egress register
 takes it at the end of that cycle, so that it stands on ``eg_decision`` in
 cycle 8 when the frame's first beat is at the head of the hold pipeline and
 ``eg_ready`` is 1. The partition sets ``drop`` itself. The register bus has
