@@ -22,10 +22,14 @@ foreach lane {0 1 2 3} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Sign-off holds the test inputs at their functional values. The flow leaves
-# them free so that scan shift paths are repaired for hold as well.
+# Functional mode keeps every reset synchronizer in the path.
+set_case_analysis 0 [get_ports test_mode]
+
+# Sign-off holds the scan enable at its functional value, and times it in
+# the shift mode. The flow leaves it free, so that scan shift paths are
+# repaired for hold as well.
 if {[info exists ::SIGNOFF_MODE]} {
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -94,21 +98,29 @@ set_output_delay {*}$core -max 300 $register_outputs
 set_output_delay {*}$core -min   0 $register_outputs
 
 # Test ports, north edge, egress budget on each chain's own clock. The scan
-# enable and test mode reach every domain, so they carry every clock.
+# enable reaches every domain, so it carries every clock.
 set_input_delay  {*}$core -max 450 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay  {*}$core -min   0 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$core -max 450 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -min   0 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay  {*}$core -max 450 [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core -min   0 [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -max 450 [get_ports scan_en]
+set_input_delay  {*}$core -min   0 [get_ports scan_en]
 foreach lane {0 1 2 3} {
     set lane_clock [at_mean_arrival lane${lane}_clk]
     set_input_delay  {*}$lane_clock -max 450 [get_ports scan_in[$lane]]
     set_input_delay  {*}$lane_clock -min   0 [get_ports scan_in[$lane]]
     set_output_delay {*}$lane_clock -max 450 [get_ports scan_out[$lane]]
     set_output_delay {*}$lane_clock -min   0 [get_ports scan_out[$lane]]
-    set_input_delay  {*}$lane_clock -max 450 [get_ports {scan_en test_mode}] -add_delay
-    set_input_delay  {*}$lane_clock -min   0 [get_ports {scan_en test_mode}] -add_delay
+    set_input_delay  {*}$lane_clock -max 450 [get_ports scan_en] -add_delay
+    set_input_delay  {*}$lane_clock -min   0 [get_ports scan_en] -add_delay
+}
+
+# The flow alone: the scan enable settles several tester cycles before a
+# capture, and its setup is timed at the shift period in sign-off. Its half
+# cycle budget into the clock gates cannot be met at the core period, so
+# only its hold is timed here.
+if {![info exists ::SIGNOFF_MODE]} {
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -135,3 +147,10 @@ foreach lane {0 1 2 3} {
     set_false_path -hold -from [get_clocks lane${lane}_clk] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane${lane}_clk]
 }
+
+# Gray pointer bits are held tighter, so that their arrivals at the first
+# synchronizer stage spread by less than the specification's 120 ps. With a
+# clock to output of at least 45 ps, a bound of 160 ps leaves at most 115 ps
+# between the bits of one pointer.
+set gray_stages [get_pins -of_objects [get_cells *_gray_sync.meta*] -filter "lib_pin_name == D"]
+set_max_delay 160 -ignore_clock_latency -to $gray_stages

@@ -27,15 +27,16 @@ LAD_PORT_STAGES    := synth floorplan pdn taps scan place detail
 
 # A stage is rebuilt when the key of its inputs changes, whatever the dates in
 # the build folder. Each key holds the previous stage's key, so a change
-# reaches every later stage.
+# reaches every later stage. Synthesis takes its period from the config, so
+# the SDC first counts at timing-driven placement.
 lad_port_key = $(firstword $(shell { echo '$(2)'; cat $(1); } | sha1sum))
 
-LAD_PORT_KEY_synth     = $(call lad_port_key,$(LAD_PORT_RTL) $(LAD_PORT_CONFIG) $(LAD_PORT_SDC),$(LAD_PORT_RTL) $(LAD_PORT_DONT_USE))
+LAD_PORT_KEY_synth     = $(call lad_port_key,$(LAD_PORT_RTL) $(LAD_PORT_CONFIG),$(LAD_PORT_RTL) $(LAD_PORT_DONT_USE))
 LAD_PORT_KEY_floorplan = $(call lad_port_key,$(LAD_PORT_FLOW)/floorplan.tcl $(LAD_PORT_COMMON) $(LAD_PORT_CONFIG),$(LAD_PORT_KEY_synth))
 LAD_PORT_KEY_pdn       = $(call lad_port_key,$(LAD_PORT_FLOW)/pdn.tcl,$(LAD_PORT_KEY_floorplan))
 LAD_PORT_KEY_taps      = $(call lad_port_key,$(LAD_PORT_FLOW)/taps.tcl,$(LAD_PORT_KEY_pdn))
 LAD_PORT_KEY_scan      = $(call lad_port_key,$(LAD_PORT_FLOW)/scan.tcl,$(LAD_PORT_KEY_taps))
-LAD_PORT_KEY_place     = $(call lad_port_key,$(LAD_PORT_FLOW)/place.tcl,$(LAD_PORT_KEY_scan))
+LAD_PORT_KEY_place     = $(call lad_port_key,$(LAD_PORT_FLOW)/place.tcl $(LAD_PORT_SDC),$(LAD_PORT_KEY_scan))
 LAD_PORT_KEY_detail    = $(call lad_port_key,$(LAD_PORT_FLOW)/detail.tcl,$(LAD_PORT_KEY_place))
 
 .PHONY: lad_port-always
@@ -104,6 +105,13 @@ ifeq ($(firstword $(MAKEFILE_LIST)),flow/lad_port.mk)
 .PHONY: $(LAD_PORT_STAGES)
 $(LAD_PORT_STAGES): %: lad_port-%
 endif
+
+# Layout picture of the placed partition, for the run records
+.PHONY: lad_port-picture
+lad_port-picture: $(LAD_PORT_BUILD)/detail.odb
+	echo 'read_db $(LAD_PORT_BUILD)/detail.odb; write_def $(LAD_PORT_BUILD)/detail.def' > $(LAD_PORT_BUILD)/picture.tcl
+	openroad -no_init -no_splash -exit $(LAD_PORT_BUILD)/picture.tcl > $(LAD_PORT_BUILD)/picture.log
+	$(PYTHON_EXE) $(LAD_PORT_FLOW)/picture.py $(LAD_PORT_BUILD)/detail.def $(LAD_PORT_BUILD)/detail.png
 
 # ----------------------------------------------------------------------------
 # CI

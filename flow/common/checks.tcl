@@ -2,15 +2,29 @@
 # checks.tcl : CI checks on a placed database
 # ============================================================================
 
-# Every register endpoint and port timed, no clock or loop problem.
-proc check_constraints {} {
-    if {![check_setup -verbose]} {
-        error "check_setup found unconstrained or unclocked logic"
+# Every endpoint timed and clocked, with no loop, and every input with an
+# input delay except the asynchronous ones, which set_max_delay bounds.
+proc check_constraints {asynchronous} {
+    if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
+              -generated_clocks -no_output_delay]} {
+        error "check_setup found unconstrained, unclocked or looped logic"
     }
-    report_checks -unconstrained -format end -group_path_count 20
+    close [file tempfile scratch]
+    check_setup -verbose -no_input_delay > $scratch
+    set undelayed {}
+    foreach line [split [read [set channel [open $scratch]]] "\n"] {
+        if {[regexp {^\s+(\S+)$} $line -> name] && $name ni $asynchronous} {
+            lappend undelayed $name
+        }
+    }
+    close $channel
+    file delete $scratch
+    if {[llength $undelayed]} {
+        error "inputs without input delay: $undelayed"
+    }
 }
 
-# Every supply pin on its net, and each supply net in one piece.
+# Every supply pin on a net, and each supply grid in one piece.
 proc check_supplies {nets} {
     set block [ord::get_db_block]
     set loose 0
@@ -26,8 +40,10 @@ proc check_supplies {nets} {
     if {$loose} {
         error "$loose supply pins are unconnected"
     }
+    # Cells are not on their rows yet after global placement, so only the
+    # grid's own shapes are judged here.
     foreach net $nets {
-        check_power_grid -net $net
+        check_power_grid -net $net -floorplanning
     }
 }
 

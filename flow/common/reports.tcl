@@ -17,7 +17,7 @@ proc report_timing_summary {path} {
         set failing 0
         set endpoints 0
         foreach line [split [read [set input [open $scratch]]] "\n"] {
-            if {[regexp {^\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s*\(?\w*\)?$} $line -> slack]} {
+            if {[regexp {^\S+ \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> slack]} {
                 incr endpoints
                 set wns [expr {min($wns, $slack)}]
                 if {$slack < 0} {

@@ -5,6 +5,9 @@
 # Slow-corner Liberty of every threshold flavour in use, plus any extra views
 # (macros) that the level names.
 proc read_asap7_libraries {flavours {extra {}}} {
+    # The kit's Liberty has timing groups on output pins, which the timer
+    # reports line by line and ignores.
+    suppress_message STA 1212
     set directory $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
     foreach flavour $flavours {
         foreach group {AO INVBUF OA SEQ SIMPLE} {

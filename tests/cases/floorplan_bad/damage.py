@@ -1,0 +1,36 @@
+# ============================================================================
+# damage.py : spoil a placed database for the floorplan checker
+# ============================================================================
+
+# Run as: openroad -no_init -python -exit damage.py KIND INPUT OUTPUT
+# KIND is pin (a lane pin moved to the north edge) or corridor (the corridor's
+# M6 blockage removed).
+
+import sys
+
+import odb
+
+kind, source, target = sys.argv[1:4]
+database = odb.dbDatabase.create()
+odb.read_db(database, source)
+block = database.getChip().getBlock()
+die = block.getDieArea()
+
+if kind == "pin":
+    bterm = block.findBTerm("lane0_valid")
+    box = bterm.getBPins()[0].getBoxes()[0]
+    shift = die.yMax() - box.yMax()
+    layer = box.getTechLayer()
+    low_x, low_y, high_x, high_y = box.xMin(), box.yMin() + shift, box.xMax(), box.yMax() + shift
+    odb.dbBPin.destroy(bterm.getBPins()[0])
+    pin = odb.dbBPin.create(bterm)
+    odb.dbBox.create(pin, layer, low_x, low_y, high_x, high_y)
+    pin.setPlacementStatus("PLACED")
+elif kind == "corridor":
+    for obstruction in list(block.getObstructions()):
+        if obstruction.getBBox().getTechLayer().getName() == "M6":
+            odb.dbObstruction.destroy(obstruction)
+else:
+    sys.exit(f"unknown damage {kind}")
+
+odb.write_db(database, target)
