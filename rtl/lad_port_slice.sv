@@ -60,131 +60,64 @@ module lad_port_slice (
   assign transfer = lkup_slot & lkup_ready & lkup_valid;
 
   // --------------------------------------------------------------------------
-  // Request entries
+  // Request register
   // --------------------------------------------------------------------------
 
-  // Two entries in arrival order. The crossbar takes a request in the cycle
-  // after the slot (the turn) and answers two cycles later. An odd port can
-  // have its next turn one cycle after the last, so the newer entry may be
-  // presented while the older one is still unanswered. The crossbar then
-  // refuses the newer one whenever it refuses the older one, which keeps the
-  // port's requests in order.
-  logic [1:0]  full;
-  logic [1:0]  in_flight;
-  logic [1:0]  waited;
-  logic [11:0] flow_hash   [2];
-  logic [15:0] member_hash [2];
-  logic [6:0]  group       [2];
-  logic [3:0]  tag         [2];
-  logic [3:0]  stamp       [2];
-  logic        oldest;
-  logic [3:0]  stamp_count;
-
-  logic        head;
-  logic        tail;
-  logic        head_ready;
-  logic        tail_ready;
-  logic        shown;
-  logic        answered;
-
-  assign head       = oldest;
-  assign tail       = ~oldest;
-  assign head_ready = full[head] & ~in_flight[head];
-  assign tail_ready = full[head] & in_flight[head] & full[tail] & ~in_flight[tail];
-  assign shown      = head_ready ? head : tail;
-  assign answered   = in_flight[head] ? head : tail;
-
-  // Next state
-  logic [1:0] full_next;
-  logic [1:0] in_flight_next;
-  logic [1:0] waited_next;
-  logic       oldest_next;
-  logic       write_slot;
-  logic [1:0] load;
+  // The crossbar copies the request in the cycle after the slot (the turn)
+  // and answers two cycles later. The request is shown at every turn until it
+  // is taken. When an odd port has turns one cycle apart, the second showing
+  // comes before the first answer, and the crossbar drops it if the first one
+  // was taken. lkup_ready stays 0 while a request is held, so the port has
+  // at most one request in the top.
+  logic       full;
+  logic [3:0] stamp_count;
+  logic       full_next;
 
   always_comb begin
-    full_next      = full;
-    in_flight_next = in_flight;
-    waited_next    = waited;
-    oldest_next    = oldest;
-    load           = 2'b00;
+    full_next = full;
+    if (req_taken) full_next = 1'b0;
+    if (transfer)  full_next = 1'b1;
+  end
 
-    // answer to the request shown two cycles ago
-    if (req_taken) begin
-      full_next[head]      = 1'b0;
-      in_flight_next[head] = 1'b0;
-      waited_next[head]    = 1'b0;
-      oldest_next          = ~oldest;
-    end else if (req_refused) begin
-      in_flight_next[answered] = 1'b0;
-      waited_next[answered]    = 1'b1;
-    end
-
-    // presentation at the turn
-    if (turn & (head_ready | tail_ready)) begin
-      in_flight_next[shown] = 1'b1;
-    end
-
-    // new request
-    write_slot = full_next[oldest_next] ? ~oldest_next : oldest_next;
-    if (transfer) begin
-      load[write_slot]           = 1'b1;
-      full_next[write_slot]      = 1'b1;
-      in_flight_next[write_slot] = 1'b0;
-      waited_next[write_slot]    = 1'b0;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      full       <= 1'b0;
+      req_waited <= 1'b0;
+      lkup_ready <= 1'b0;
+    end else begin
+      full       <= full_next;
+      lkup_ready <= enable & ~full_next;
+      if (transfer) begin
+        req_waited <= 1'b0;
+      end else if (req_refused) begin
+        req_waited <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      full       <= '0;
-      in_flight  <= '0;
-      waited     <= '0;
-      oldest     <= 1'b0;
-      lkup_ready <= 1'b0;
-    end else begin
-      full       <= full_next;
-      in_flight  <= in_flight_next;
-      waited     <= waited_next;
-      oldest     <= oldest_next;
-      lkup_ready <= enable & ~(full_next[0] & full_next[1]);
+      req_flow_hash   <= '0;
+      req_member_hash <= '0;
+      req_group       <= '0;
+      req_tag         <= '0;
+      req_stamp       <= '0;
+    end else if (transfer) begin
+      req_flow_hash   <= lkup_flow_hash;
+      req_member_hash <= lkup_member_hash;
+      req_group       <= lkup_group;
+      req_tag         <= lkup_tag;
+      req_stamp       <= stamp_count;
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
-    always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
-        flow_hash[slot]   <= '0;
-        member_hash[slot] <= '0;
-        group[slot]       <= '0;
-        tag[slot]         <= '0;
-        stamp[slot]       <= '0;
-      end else if (load[slot]) begin
-        flow_hash[slot]   <= lkup_flow_hash;
-        member_hash[slot] <= lkup_member_hash;
-        group[slot]       <= lkup_group;
-        tag[slot]         <= lkup_tag;
-        stamp[slot]       <= stamp_count;
-      end
-    end
-  end
+  assign req_valid = full & turn;
 
-  // Request to the crossbar
-  assign req_valid       = head_ready | tail_ready;
-  assign req_flow_hash   = flow_hash[shown];
-  assign req_member_hash = member_hash[shown];
-  assign req_group       = group[shown];
-  assign req_tag         = tag[shown];
-  assign req_stamp       = stamp[shown];
-  assign req_waited      = waited[shown];
-
-  // The answer never comes in a turn, and a request is taken only after every
-  // older one.
+  // Answers come only while a request is held
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-      assert (!(turn & (req_taken | req_refused)));
-      assert (!(req_taken & ~in_flight[head]));
-      assert (!(transfer & full[0] & full[1] & ~req_taken));
+      assert (!((req_taken | req_refused) & ~full));
+      assert (!(transfer & full));
     end
   end
 

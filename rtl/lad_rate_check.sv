@@ -7,9 +7,10 @@ module lad_rate_check (
   input  logic       keep_spill,
   input  logic       old_spill,
   input  logic [1:0] rate,
-  output logic       slow,
   output logic       spill
 );
+
+  logic slow;
 
   // Rate classes 0 and 1 (25 and 50 Gb/s) are below 100 Gb/s.
   assign slow = rate < 2'd2;

@@ -1247,11 +1247,12 @@ module oyapock_lad (
   logic [1:0][63:0] wb_data;
   logic [1:0]       late_valid;
   logic [1:0][10:0] late_index;
-  logic [1:0][63:0] read_word;
+  logic [1:0][57:0] read_word;
 
   lad_flowlet_table u_table (
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
+    .scan_en        (scan_en),
     .init_done      (table_init_done),
     .gap            (cfg_gap),
     .gap_long       (cfg_gap_long),

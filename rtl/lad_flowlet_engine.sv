@@ -1,0 +1,344 @@
+// ============================================================================
+// lad_flowlet_engine.sv : flowlet decision and write-back of one lane
+// ============================================================================
+
+module lad_flowlet_engine (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic [15:0] gap,
+  input  logic [15:0] gap_long,
+  input  logic [15:0] now,
+
+  // request given in cycle 2
+  input  logic        req_grant,
+  input  logic [2:0]  req_port,
+  input  logic [11:0] req_flow_hash,
+  input  logic [15:0] req_member_hash,
+  input  logic [6:0]  req_group,
+  input  logic [3:0]  req_tag,
+  input  logic [3:0]  req_stamp,
+  input  logic        req_waited,
+
+  // table word and member-map word in cycle 3
+  input  logic [57:0] table_word,
+  input  logic [63:0] map_word,
+
+  // stage 5 for the bypass, write-back and decision in cycle 6
+  output logic        late_valid,
+  output logic [10:0] late_index,
+  output logic        wb_valid,
+  output logic [10:0] wb_index,
+  output logic [63:0] wb_data,
+  output logic        dec_valid,
+  output logic [2:0]  dec_port,
+  output logic [3:0]  dec_tag,
+  output logic [3:0]  dec_stamp,
+  output logic [15:0] dec_decision,
+  output logic        ev_repick,
+  output logic        ev_parity_error
+);
+
+  // ==========================================================================
+  // Cycle 2: rank of the pick for every live count
+  // ==========================================================================
+
+  // k = (h x n) >> 16 for n = 3, 5, 6 and 7. For n = 2, 4 and 8 it is the top
+  // bits of h, and for n = 1 it is 0.
+  logic [1:0] rank3;
+  logic [2:0] rank5;
+  logic [2:0] rank6;
+  logic [2:0] rank7;
+
+  assign rank3 = 2'(({2'd0, req_member_hash} + {1'b0, req_member_hash, 1'b0}) >> 16);
+  assign rank5 = 3'(({3'd0, req_member_hash} + {1'b0, req_member_hash, 2'd0}) >> 16);
+  assign rank6 = 3'(({2'd0, req_member_hash, 1'b0} + {1'b0, req_member_hash, 2'd0}) >> 16);
+  assign rank7 = 3'(({req_member_hash, 3'd0} - {3'd0, req_member_hash}) >> 16);
+
+  // ==========================================================================
+  // Stage 3: entry select
+  // ==========================================================================
+
+  logic        s3_valid;
+  logic [2:0]  s3_port;
+  logic [11:0] s3_flow_hash;
+  logic [6:0]  s3_group;
+  logic [3:0]  s3_tag;
+  logic [3:0]  s3_stamp;
+  logic        s3_waited;
+  logic [2:0]  s3_top;
+  logic [1:0]  s3_rank3;
+  logic [2:0]  s3_rank5;
+  logic [2:0]  s3_rank6;
+  logic [2:0]  s3_rank7;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s3_valid     <= 1'b0;
+      s3_port      <= '0;
+      s3_flow_hash <= '0;
+      s3_group     <= '0;
+      s3_tag       <= '0;
+      s3_stamp     <= '0;
+      s3_waited    <= 1'b0;
+      s3_top       <= '0;
+      s3_rank3     <= '0;
+      s3_rank5     <= '0;
+      s3_rank6     <= '0;
+      s3_rank7     <= '0;
+    end else begin
+      s3_valid     <= req_grant;
+      s3_port      <= req_port;
+      s3_flow_hash <= req_flow_hash;
+      s3_group     <= req_group;
+      s3_tag       <= req_tag;
+      s3_stamp     <= req_stamp;
+      s3_waited    <= req_waited;
+      s3_top       <= req_member_hash[15:13];
+      s3_rank3     <= rank3;
+      s3_rank5     <= rank5;
+      s3_rank6     <= rank6;
+      s3_rank7     <= rank7;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 4: parity, age, liveness and pick
+  // ==========================================================================
+
+  logic        s4_valid;
+  logic [2:0]  s4_port;
+  logic [11:0] s4_flow_hash;
+  logic [6:0]  s4_group;
+  logic [3:0]  s4_tag;
+  logic [3:0]  s4_stamp;
+  logic        s4_waited;
+  logic [2:0]  s4_top;
+  logic [1:0]  s4_rank3;
+  logic [2:0]  s4_rank5;
+  logic [2:0]  s4_rank6;
+  logic [2:0]  s4_rank7;
+  logic [28:0] s4_entry;
+  logic [28:0] s4_other;
+  logic [63:0] s4_map;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s4_valid     <= 1'b0;
+      s4_port      <= '0;
+      s4_flow_hash <= '0;
+      s4_group     <= '0;
+      s4_tag       <= '0;
+      s4_stamp     <= '0;
+      s4_waited    <= 1'b0;
+      s4_top       <= '0;
+      s4_rank3     <= '0;
+      s4_rank5     <= '0;
+      s4_rank6     <= '0;
+      s4_rank7     <= '0;
+      s4_entry     <= '0;
+      s4_other     <= '0;
+      s4_map       <= '0;
+    end else begin
+      s4_valid     <= s3_valid;
+      s4_port      <= s3_port;
+      s4_flow_hash <= s3_flow_hash;
+      s4_group     <= s3_group;
+      s4_tag       <= s3_tag;
+      s4_stamp     <= s3_stamp;
+      s4_waited    <= s3_waited;
+      s4_top       <= s3_top;
+      s4_rank3     <= s3_rank3;
+      s4_rank5     <= s3_rank5;
+      s4_rank6     <= s3_rank6;
+      s4_rank7     <= s3_rank7;
+      // The macro output is unknown after a cycle without a read
+      s4_entry     <= s3_valid ? (s3_flow_hash[11] ? table_word[57:29] : table_word[28:0]) : 29'd0;
+      s4_other     <= s3_valid ? (s3_flow_hash[11] ? table_word[28:0] : table_word[57:29]) : 29'd0;
+      s4_map       <= s3_valid ? map_word : 64'd0;
+    end
+  end
+
+  logic        parity_ok;
+  logic        entry_valid;
+  logic [15:0] age;
+  logic [15:0] limit;
+  logic        expired;
+  logic        same_group;
+  logic [7:0]  live;
+  logic        member_live;
+  logic [3:0]  live_count;
+  logic [2:0]  rank;
+  logic [2:0]  picked;
+  logic        keep;
+  logic        none;
+  logic        member_down;
+  logic        foreign;
+  logic [2:0]  chosen;
+
+  assign parity_ok   = ~(^s4_entry);
+  assign entry_valid = s4_entry[26] & parity_ok;
+  assign age         = now - s4_entry[18:3];
+  assign limit       = s4_entry[27] ? gap_long : gap;
+  assign expired     = age > limit;
+  assign same_group  = s4_entry[25:19] == s4_group;
+
+  always_comb begin
+    for (int member = 0; member < 8; member++) begin
+      live[member] = s4_map[8*member+7];
+    end
+  end
+
+  assign member_live = live[s4_entry[2:0]];
+  assign live_count  = 4'($countones(live));
+
+  always_comb begin
+    case (live_count)
+      4'd2:    rank = {2'd0, s4_top[2]};
+      4'd3:    rank = {1'b0, s4_rank3};
+      4'd4:    rank = {1'b0, s4_top[2:1]};
+      4'd5:    rank = s4_rank5;
+      4'd6:    rank = s4_rank6;
+      4'd7:    rank = s4_rank7;
+      4'd8:    rank = s4_top;
+      default: rank = 3'd0;
+    endcase
+  end
+
+  // k-th live member, counting from bit 0
+  always_comb begin
+    logic [2:0] seen;
+    picked = 3'd0;
+    seen   = 3'd0;
+    for (int member = 0; member < 8; member++) begin
+      if (live[member]) begin
+        if (seen == rank) picked = 3'(member);
+        seen = seen + 3'd1;
+      end
+    end
+  end
+
+  assign keep        = entry_valid & same_group & ~expired & member_live;
+  assign none        = ~keep & (live_count == 4'd0);
+  assign member_down = entry_valid & same_group & ~expired & ~member_live;
+  assign foreign     = entry_valid & ~same_group & ~expired;
+  assign chosen      = keep ? s4_entry[2:0] : picked;
+
+  // ==========================================================================
+  // Stage 5: rate check, decision and write-back word
+  // ==========================================================================
+
+  logic        s5_valid;
+  logic [2:0]  s5_port;
+  logic [11:0] s5_flow_hash;
+  logic [6:0]  s5_group;
+  logic [3:0]  s5_tag;
+  logic [3:0]  s5_stamp;
+  logic        s5_waited;
+  logic [28:0] s5_entry;
+  logic [28:0] s5_other;
+  logic        s5_keep;
+  logic        s5_none;
+  logic        s5_member_down;
+  logic        s5_foreign;
+  logic        s5_parity_error;
+  logic [2:0]  s5_member;
+  logic [6:0]  s5_member_byte;
+  logic [15:0] s5_now;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s5_valid        <= 1'b0;
+      s5_port         <= '0;
+      s5_flow_hash    <= '0;
+      s5_group        <= '0;
+      s5_tag          <= '0;
+      s5_stamp        <= '0;
+      s5_waited       <= 1'b0;
+      s5_entry        <= '0;
+      s5_other        <= '0;
+      s5_keep         <= 1'b0;
+      s5_none         <= 1'b0;
+      s5_member_down  <= 1'b0;
+      s5_foreign      <= 1'b0;
+      s5_parity_error <= 1'b0;
+      s5_member       <= '0;
+      s5_member_byte  <= '0;
+      s5_now          <= '0;
+    end else begin
+      s5_valid        <= s4_valid;
+      s5_port         <= s4_port;
+      s5_flow_hash    <= s4_flow_hash;
+      s5_group        <= s4_group;
+      s5_tag          <= s4_tag;
+      s5_stamp        <= s4_stamp;
+      s5_waited       <= s4_waited;
+      s5_entry        <= s4_entry;
+      s5_other        <= s4_other;
+      s5_keep         <= keep;
+      s5_none         <= none;
+      s5_member_down  <= member_down;
+      s5_foreign      <= foreign;
+      s5_parity_error <= s4_valid & ~parity_ok;
+      s5_member       <= chosen;
+      s5_member_byte  <= s4_map[8*chosen +: 7];
+      s5_now          <= now;
+    end
+  end
+
+  assign late_valid = s5_valid;
+  assign late_index = s5_flow_hash[10:0];
+
+  logic        pick;
+  logic        spill;
+  logic [27:0] new_body;
+  logic [28:0] new_entry;
+  logic [28:0] written;
+  logic [15:0] decision;
+
+  assign pick = ~s5_keep & ~s5_none;
+
+  lad_rate_check u_rate_check (
+    .pick       (pick),
+    .keep_spill (s5_member_down),
+    .old_spill  (s5_entry[27]),
+    .rate       (s5_member_byte[6:5]),
+    .spill      (spill)
+  );
+
+  assign new_body  = {spill, 1'b1, s5_group, s5_now, s5_member};
+  assign new_entry = {^new_body, new_body};
+
+  // A busy entry of another group and a decision without a live member leave
+  // the entry as it was, but the word is still written back.
+  assign written = (s5_none | s5_foreign) ? s5_entry : new_entry;
+
+  assign decision = s5_none ? {s5_waited, s5_parity_error, 1'b1, 13'd0}
+                            : {s5_waited, s5_parity_error, 1'b0, pick, 1'b0, spill, s5_member_byte[6:5], s5_member, s5_member_byte[4:0]};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      wb_valid        <= 1'b0;
+      wb_index        <= '0;
+      wb_data         <= '0;
+      dec_valid       <= 1'b0;
+      dec_port        <= '0;
+      dec_tag         <= '0;
+      dec_stamp       <= '0;
+      dec_decision    <= '0;
+      ev_repick       <= 1'b0;
+      ev_parity_error <= 1'b0;
+    end else begin
+      wb_valid        <= s5_valid;
+      wb_index        <= s5_flow_hash[10:0];
+      wb_data         <= s5_flow_hash[11] ? {3'd0, written, 3'd0, s5_other} : {3'd0, s5_other, 3'd0, written};
+      dec_valid       <= s5_valid;
+      dec_port        <= s5_port;
+      dec_tag         <= s5_tag;
+      dec_stamp       <= s5_stamp;
+      dec_decision    <= s5_valid ? decision : 16'd0;
+      ev_repick       <= s5_valid & pick;
+      ev_parity_error <= s5_parity_error;
+    end
+  end
+
+endmodule
