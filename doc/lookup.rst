@@ -1,0 +1,211 @@
+===========
+Lookup path
+===========
+
+1 Design
+========
+
+The lookup path in the top takes the hashed request of each frame from its
+port partition, reads the frame's flowlet entry and its group's member-map
+word, keeps or re-picks the member and returns a 16-bit decision to the
+partition. It completes up to two lookups a cycle on two lanes, each with its
+own flowlet engine and its own copy of the member map. The flowlet table is
+eight single-port banks of 256 x 64 bits, and a flow index ``i`` selects bank
+``i[2:0]``, word ``i[10:3]`` and entry ``i[11]``.
+
+The units are listed below in data-flow order.
+
+========================== ============================================================
+unit                       function
+========================== ============================================================
+``lad_port_slice`` x8      slot strobe, request register and decision register above
+                           each partition, latency sample
+``lad_lookup_xbar``        slot schedule, lane registers, grant and conflict checks,
+                           member-map write arbitration, decision return
+``lad_flowlet_table``      eight banks with a write-back queue each, read bypass,
+                           initialization and scrub
+``lad_member_map``         two copies of the member map, one for each lane
+``lad_flowlet_engine`` x2  entry select, parity, timer compare, liveness, pick,
+                           decision and write-back word
+``lad_rate_check`` x2      spill bit at a pick, inside each engine
+========================== ============================================================
+
+2 Slots
+=======
+
+Time is divided into frames of four core cycles, counted modulo 4. In slot
+``s`` of frame ``f`` lane 0 serves port ``2s`` and lane 1 serves port
+``2((s - f) mod 4) + 1``. A free-running count of 16 cycles in the crossbar
+gives the schedule, and each port slice drives ``lkup_slot`` from a register
+loaded one cycle ahead. The table below gives the ports served in each cycle
+of the 16-cycle period.
+
+===== ========== ========== ========== ==========
+slot  frame 0    frame 1    frame 2    frame 3
+===== ========== ========== ========== ==========
+0     0, 1       0, 7       0, 5       0, 3
+1     2, 3       2, 1       2, 7       2, 5
+2     4, 5       4, 3       4, 1       4, 7
+3     6, 7       6, 5       6, 3       6, 1
+===== ========== ========== ========== ==========
+
+An even port has a slot every four cycles. An odd port has slots 5, 5, 5 and
+1 cycles apart. The cycle after a slot is the port's turn, in which the
+crossbar copies the port slice's request into its lane register, and the
+crossbar answers two cycles after the turn with ``taken`` or ``refused``.
+
+Each port slice holds one request. ``lkup_ready`` is 0 while it holds one,
+whether the request waits or has not yet been answered, so a port never has
+two requests in the top. An odd port therefore loses the second of two
+adjacent slots when it used the first, which leaves it 0.1875 lookups a cycle
+against the 0.127 offered. The slice shows its request at every turn until it
+is taken. At the second of two adjacent turns the first answer is not yet
+known, so the crossbar drops that copy when the first one was taken and treats
+it as the retry, with ``waited`` set, when the first one was refused. A
+refused request is therefore decided 4 cycles later for an even port and 1 or
+5 cycles later for an odd port, for each conflict.
+
+3 Pipeline
+==========
+
+Cycle numbers count from the transfer of the request on the partition's
+output register. The stages are listed below.
+
+===== ===================================================================
+cycle stage
+===== ===================================================================
+0     request transferred from the partition (``lkup_slot``, ``lkup_ready``
+      and ``lkup_valid`` at 1)
+1     request in the port slice, lane register loaded at the turn, word
+      checks against the last grants precomputed
+2     grant, bank, word, queue and map-write checks, addresses at the bank
+      and member-map pins, bypass select registered
+3     bank and map data out, bypass applied, entry select, registered
+4     parity, age against ``GAP`` or ``GAP_LONG``, group, liveness, live
+      count and pick, registered
+5     rate check, decision and write-back word, registered
+6     decision to the port slice register, write-back into the bank's queue
+7     decision on ``dec_*``
+8     decision on ``eg_decision`` with the frame's first beat
+===== ===================================================================
+
+The bank read in cycle 3 is the tight path, with about 0.22 ns clock to output
+from a typical-only view that takes a 10% derate. Its logic is a two-input
+select between the bank data and the bypass data, the bank select and the
+entry select. The bypass data itself comes from queue flip-flops and is
+selected in parallel with the read. The rank ``k`` of the pick is computed for
+every live count from the member hash in cycle 2, so cycle 4 only selects it.
+
+4 Conflicts
+===========
+
+A request that is shown and not given the bank is refused. It waits for its
+port's next turn, counts once in ``CONFLICTS`` and its decision carries
+``waited``. The grant rules are checked in cycle 2 and are listed below.
+
+=================================== =========================================
+case                                outcome
+=================================== =========================================
+both lanes on one bank              lane 0 is given the bank, lane 1 waits
+word given to a lane or the scrub   the request waits
+one or two cycles before
+bank reserved four times            the request waits (section 5)
+forced member-map write             both lanes wait (section 6)
+repeat of a taken request           dropped, not counted
+=================================== =========================================
+
+5 Write-back queue and bypass
+=============================
+
+Every grant writes its whole word back in cycle 6, also when the entry is
+unchanged (another group's busy entry, or no live member). Each bank has a
+queue of four words. A write-back always enters the queue, and the oldest
+queued word is written to the bank in a cycle without a read. A grant reserves
+its place when it is given the bank, and a bank with four places reserved
+(queued words plus grants not yet written back) takes no read, so the queue
+never overflows.
+
+A read takes the newest data of its word. In cycle 2 the bank's read word is
+compared with three sources, and the newest match is registered as the select.
+
+=========== ============================================= ====================
+priority    source                                        grant of the writer
+=========== ============================================= ====================
+1           write-back formed in cycle 3 of the read      3 cycles earlier
+2           write-back entering the queue in cycle 2      4 cycles earlier
+3           newest queued copy                            5 or more earlier
+=========== ============================================= ====================
+
+No queued word leaves between the read and the use of its select, because the
+bank is read in cycle 2 and writes only in a cycle without a read. Writers one
+or two cycles older are excluded by the word rule.
+
+6 Member-map writes
+===================
+
+``lad_csr`` holds a staged 64-bit word and its group on ``map_wr_req`` until
+``map_wr_done``. The crossbar writes it to both copies in a cycle in which
+neither lane is given a request, and the scrub may read in that cycle. After 16
+cycles of waiting the write is forced: both lanes are refused in that cycle and
+``MAP_FORCED`` counts the write when at least one lane showed a request.
+``map_wr_done`` follows one cycle after the write, and the write is not
+repeated in that cycle.
+
+7 Initialization and scrub
+==========================
+
+After the core reset the table writes zero to word ``n`` of all eight banks in
+cycle ``n``, so all 2,048 words are cleared in 256 cycles. A zero entry is not
+valid and has correct parity. The member map clears itself in 128 cycles.
+``lkup_ready``, member-map writes and the scrub wait until both are done.
+
+The scrub becomes due every 16 cycles and reads the next word in the order of
+the flow index, bank first. It takes a cycle in which its bank is not given to
+a lane, obeys the word rule and the queue reservation, and follows the lookup
+pipeline, so that its write-back enters the queue in cycle 6. An entry is made
+not valid when it is valid, has good parity and is older than ``GAP``, or
+``GAP_LONG`` when its spill bit is set. An entry with bad parity is left for
+the next lookup, which counts it.
+
+8 Latency
+=========
+
+``MAX_LATENCY`` takes a sample for every decision without ``waited``. The port
+slice stamps the request with a 4-bit cycle count at the transfer, the stamp
+travels with the lookup, and the sample is the count when the decision stands
+on ``dec_*``, less the stamp, plus 1 for the partition's egress register.
+
+=============================================== ======
+step                                            cycles
+=============================================== ======
+transfer to port slice register                 1
+port slice to lane register (turn)              1
+grant to decision register (cycles 2 to 5)      4
+decision register to port slice register        1
+port slice register to ``eg_decision``          1
+total                                           8
+=============================================== ======
+
+Each conflict adds the distance to the port's next turn (section 2).
+
+9 Unit ports
+============
+
+The port slice connects to the partition by the ``lkup_*`` and ``dec_*`` ports
+of the interface specification, section 8. Its crossbar side is given below.
+
+=================== ===== ===== ==================================================
+port                dir   width function
+=================== ===== ===== ==================================================
+``slot_ahead``      in    1     the port's slot is in the next cycle
+``req_valid``       out   1     a request is shown (1 in the turn only)
+``req_*``           out         flow hash, member hash, group, tag, stamp, waited
+``req_taken``       in    1     the request shown two cycles ago was given a lane
+``req_refused``     in    1     the request shown two cycles ago waits
+``rsp_valid``       in    1     a decision for this port, cycle 6
+``rsp_tag``         in    4     its tag
+``rsp_stamp``       in    4     its stamp
+``rsp_decision``    in    16    the decision, ``waited`` included
+``lat_valid``       out   1     latency sample, one cycle
+``lat_cycles``      out   8     the sample
+=================== ===== ===== ==================================================
