@@ -1131,6 +1131,7 @@ module lad_port_tb;
     end
 
     // Frames cut by the start of a short frame
+    make_short_set();
     damage_by_start = 1'b1;
     repeat (12) begin
       damage_next = 1'b1;
@@ -1143,46 +1144,85 @@ module lad_port_tb;
     check_counters("parse");
   endtask
 
-  // Lanes at +100 and -100 ppm with four blocks of skew
+  // Lanes at +100 and -100 ppm with four blocks of skew. The core reads the
+  // latest lane as soon as a word shows, so every lane is made the latest in
+  // one of four phases, with a core reset between phases.
   task automatic test_ppm();
-    int order[$] = '{0, 1, 2, 3};
-    int skew[$]  = '{0, 4, 1, 3};
+    int order[$]   = '{0, 1, 2, 3};
+    int pattern[$] = '{0, 4, 1, 3};
+    int skew[4];
     int offset[4];
     int start_cycle;
     int start_frames;
+    int start_skips;
+    int start_errors;
     int start_blocks[4];
+    int checked_cycles = 0;
+    int checked_frames = 0;
+    int lost_frames    = 0;
+    int error_frames   = 0;
+    int blocks[4]      = '{default: 0};
     order.shuffle();
-    skew.shuffle();
+    pattern.shuffle();
     foreach (offset[lane]) offset[lane] = $urandom_range(65);
     u_source.set_ppm(0, 100.0);
     u_source.set_ppm(1, -100.0);
     u_source.set_ppm(2, 100.0);
     u_source.set_ppm(3, -100.0);
     u_source.set_lane_map(order[0], order[1], order[2], order[3]);
-    for (int lane = 0; lane < 4; lane++) begin
-      u_source.set_skew(lane, skew[lane]);
-      u_source.set_bit_offset(lane, offset[lane]);
-    end
+    for (int lane = 0; lane < 4; lane++) u_source.set_bit_offset(lane, offset[lane]);
     conflict_rate  = 50;
     not_ready_rate = 50;
-    start_port();
-    traffic_set = SET_WORKLOAD;
-    traffic_on  = 1'b1;
-    wait_cycles(500);
-    start_cycle  = int'(cycle);
-    start_frames = received_frames;
-    for (int lane = 0; lane < 4; lane++) start_blocks[lane] = u_source.blocks_sent[lane];
-    wait_cycles(90000);
+    traffic_set    = SET_WORKLOAD;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      foreach (skew[lane]) skew[lane] = pattern[(lane + phase) % 4];
+
+      // New skew, set while the core is in reset
+      if (phase == 0) begin
+        foreach (skew[lane]) u_source.set_skew(lane, skew[lane]);
+        start_port();
+        traffic_on = 1'b1;
+      end else begin
+        open_window();
+        @(negedge core_clk);
+        core_rst_n   = 1'b0;
+        reset_cycles = 0;
+        foreach (skew[lane]) u_source.set_skew(lane, skew[lane]);
+        wait_cycles(32);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        last_tag   = -1;
+        clear_counts();
+        configure(1'b1);
+        close_window($sformatf("after the skew change of phase %0d", phase));
+      end
+
+      // Measured stretch
+      wait_cycles(500);
+      start_cycle  = int'(cycle);
+      start_frames = received_frames;
+      start_skips  = window_skips;
+      start_errors = window_errors;
+      for (int lane = 0; lane < 4; lane++) start_blocks[lane] = u_source.blocks_sent[lane];
+      wait_cycles(21000);
+      checked_cycles += int'(cycle) - start_cycle;
+      checked_frames += received_frames - start_frames;
+      lost_frames    += window_skips - start_skips;
+      error_frames   += window_errors - start_errors;
+      for (int lane = 0; lane < 4; lane++) blocks[lane] += u_source.blocks_sent[lane] - start_blocks[lane];
+      $display("RESULT ppm phase %0d skew_blocks %0d %0d %0d %0d", phase, skew[0], skew[1], skew[2], skew[3]);
+    end
+
     drain("ppm");
     check_status("ppm");
     $display("RESULT ppm lane_ppm %0d %0d %0d %0d", 100, -100, 100, -100);
-    $display("RESULT ppm skew_blocks %0d %0d %0d %0d bit_offsets %0d %0d %0d %0d lane_map %h",
-             skew[0], skew[1], skew[2], skew[3], offset[0], offset[1], offset[2], offset[3], u_source.lane_map_word());
-    $display("RESULT ppm window_cycles %0d blocks_per_lane %0d %0d %0d %0d", int'(cycle) - start_cycle,
-             u_source.blocks_sent[0] - start_blocks[0], u_source.blocks_sent[1] - start_blocks[1],
-             u_source.blocks_sent[2] - start_blocks[2], u_source.blocks_sent[3] - start_blocks[3]);
-    $display("RESULT ppm frames_checked %0d frames_lost %0d frames_with_error %0d", received_frames - start_frames,
-             window_skips, window_errors);
+    $display("RESULT ppm bit_offsets %0d %0d %0d %0d lane_map %h",
+             offset[0], offset[1], offset[2], offset[3], u_source.lane_map_word());
+    $display("RESULT ppm window_cycles %0d blocks_per_lane %0d %0d %0d %0d", checked_cycles,
+             blocks[0], blocks[1], blocks[2], blocks[3]);
+    $display("RESULT ppm frames_checked %0d frames_lost %0d frames_with_error %0d", checked_frames,
+             lost_frames, error_frames);
     check_counters("ppm");
   endtask
 
@@ -1492,7 +1532,6 @@ module lad_port_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("port=%d", port_number));
     void'($urandom(seed));
-    make_short_set();
     u_source.set_am_interval(AM_INTERVAL);
     $display("RESULT run test %s seed %0d port %0d period_ns %f", test_name, seed, port_number, core_period_ns);
 
