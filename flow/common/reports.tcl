@@ -2,24 +2,24 @@
 # reports.tcl : placed timing and cell reports
 # ============================================================================
 
-# Worst and total negative slack of each clock's path group, with the worst
-# paths of each group after the summary.
+# Worst slack and total negative slack of each clock's path group, with the
+# worst paths of each group after the summary.
 proc report_timing_summary {path} {
     set scratch $path.endpoints
     set channel [open $path w]
-    puts $channel [format "%-12s %6s %10s %10s %9s %9s" clock period wns_ps tns_ps failing endpoints]
+    puts $channel [format "%-12s %6s %10s %10s %9s %9s" clock period worst_ps tns_ps failing endpoints]
     foreach clock [all_clocks] {
         set name [get_name $clock]
         report_checks -path_delay max -path_group $name -group_path_count 1000000 \
             -endpoint_path_count 1 -format end > $scratch
-        set wns 0.0
+        set worst ""
         set tns 0.0
         set failing 0
         set endpoints 0
         foreach line [split [read [set input [open $scratch]]] "\n"] {
             if {[regexp {^\S+ \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> slack]} {
                 incr endpoints
-                set wns [expr {min($wns, $slack)}]
+                set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
                 if {$slack < 0} {
                     set tns [expr {$tns + $slack}]
                     incr failing
@@ -27,7 +27,8 @@ proc report_timing_summary {path} {
             }
         }
         close $input
-        set line [format "%-12s %6.1f %10.1f %10.1f %9d %9d" $name [get_property $clock period] $wns $tns $failing $endpoints]
+        set line [format "%-12s %6.1f %10s %10.1f %9d %9d" $name [get_property $clock period] \
+            [expr {$worst eq "" ? "-" : [format %.1f $worst]}] $tns $failing $endpoints]
         puts "Timing: $line"
         puts $channel $line
     }

@@ -1,0 +1,22 @@
+============
+Run records
+============
+
+1 Runs
+======
+
+Each run that decided something is listed in the table below. Slacks are at
+the SS corner with 5% OCV derates and the SDC's uncertainty, with ideal
+clocks before the clock tree. Hold is the worst hold slack at that point.
+Overflow is the global placer's final routing overflow estimate (GPL-0041),
+and the area is the standard-cell area with taps. No run has been routed yet,
+so no DRC count exists.
+
+===== ========== ============= ========== ============ ========= ======== ===== ============ ==========================
+run   level      stage         WNS (ps)   TNS (ps)     hold (ps) overflow DRC   area (um2)   record
+===== ========== ============= ========== ============ ========= ======== ===== ============ ==========================
+001   lad_port   global place  -519.4     -4,292,212   not run   not read --    about 8,450  001_port_first_place.rst
+002   lad_port   global place  -1,960.1   -12,026,434  not run   not read --    not read     002_port_scan_enable.rst
+003   lad_port   global place  -469.0     -4,523,817   not run   1.35     --    about 8,790  002_port_scan_enable.rst
+004   lad_port   detail place  -43.0      -354.2       +39.6     1.35     --    8,790        004_port_placed.rst
+===== ========== ============= ========== ============ ========= ======== ===== ============ ==========================
