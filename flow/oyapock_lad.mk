@@ -55,7 +55,11 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_FLOW)/config.mk
 	  WORK_HOME=$(abspath $(TOP_BUILD)/orfs) NUM_CORES=4 \
 	  VERILOG_FILES="$(abspath $(TOP_RTL))" DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  $(abspath $(TOP_ORFS))/1_2_yosys.v > $(TOP_BUILD)/logs/synth.log 2>&1
-	cp $(TOP_ORFS)/1_2_yosys.v $@
+	# The partition is hardened with its default parameters, and OpenSTA reads
+	# no parameters, so the black box's parameter list is dropped.
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  open(sys.argv[2], "w").write(re.sub(r"lad_port #\(.*?\)\s*(u_port\d+)", r"lad_port \1", text, flags=re.S))' \
+	  $(TOP_ORFS)/1_2_yosys.v $@
 	cp $(TOP_BUILD)/orfs/reports/asap7/oyapock_lad/base/synth_stat.txt $(TOP_BUILD)/logs/synth_stat.txt
 
 # ----------------------------------------------------------------------------

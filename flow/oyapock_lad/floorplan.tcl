@@ -149,16 +149,24 @@ set columns(A) [lrange $banks 0 2]
 set columns(B) [concat [lrange $banks 3 3] $copies [lrange $banks 4 4]]
 set columns(C) [lrange $banks 5 end]
 
+# Columns hang from the corridor's lower edge, so that the pass-through bus
+# crosses the central block above them on M4 and M6 and the macros stay near
+# the north band. A column taller than that space stands on the south strip.
+set corridor_floor [expr {$partition_y + $partition_height - $corridor}]
 foreach column {A B C} {
-  set y $partition_y
+  set column_height 0.0
+  foreach inst $columns($column) {
+    set column_height [expr {$column_height + [um [[$inst getMaster] getHeight]]}]
+  }
+  if {$column_height > $partition_height} {
+    error "column $column is $column_height um high, above the partition height"
+  }
+  set y [expr {max($partition_y, floor(($corridor_floor - $column_height) / $row_height) * $row_height)}]
   foreach inst $columns($column) {
     place_macro -macro_name [$inst getName] -location [list $column_x($column) $y] \
       -orientation $column_orient($column) -exact
     $inst setPlacementStatus FIRM
     set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
-  }
-  if {$y > $partition_y + $partition_height} {
-    error "column $column is [expr {$y - $partition_y}] um high, above the partition height"
   }
 }
 

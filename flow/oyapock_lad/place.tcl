@@ -24,20 +24,41 @@ global_placement -density 0.62 -timing_driven -routability_driven -pad_left 1 -p
 # ----------------------------------------------------------------------------
 
 # Chains follow the clock domains, so none needs a lockup latch: 64 to 67 on
-# core_clk, 68 on the gated CSR clock and 69, 70 on pbuf_clk.
-set core_net  [[$block findBTerm core_clk] getNet]
-set pbuf_net  [[$block findBTerm pbuf_clk] getNet]
-set domains   [dict create core {} csr {} pbuf {}]
+# core_clk, 68 on the CSR clock and 69, 70 on pbuf_clk. A flop's domain is
+# found by tracing its clock net back through clock gates to a clock port or
+# to the divider's gate.
+set core_net [[$block findBTerm core_clk] getNet]
+set pbuf_net [[$block findBTerm pbuf_clk] getNet]
+set csr_gate [$block findInst u_clock_divider.u_gate.u_icg]
+
+proc clock_domain {net} {
+  global core_net pbuf_net csr_gate
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq $core_net} { return core }
+    if {$net eq $pbuf_net} { return pbuf }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {$inst eq $csr_gate} { return csr }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "no clock domain found for net [$net getName]"
+}
+
+set domains [dict create core {} csr {} pbuf {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net eq $core_net} {
-    dict lappend domains core $inst
-  } elseif {$clock_net eq $pbuf_net} {
-    dict lappend domains pbuf $inst
-  } else {
-    dict lappend domains csr $inst
-  }
+  dict lappend domains [clock_domain [[$inst findITerm CLK] getNet]] $inst
 }
 
 # Serpentine order over 10 um columns, which keeps each hop short
