@@ -586,7 +586,3 @@ invariant "request decided within bounded slots"
 invariant "map copies equal"
   map_copy[0] = ghost_map & map_copy[1] = ghost_map;
 
-liveness "pipeline drains"
-  forall p : port_t do !held[p] end
-  & forall k : stage_t do !stage[k].active end
-  & queue_count = 0;

@@ -1,0 +1,358 @@
+================
+Protocol models
+================
+
+1 Models
+========
+
+Frame order within a flow rests on the lookup protocol between the port
+partitions and the top, and on the read-modify-write pipeline of the flowlet
+table. Both are checked by two Murphi models in ``model/murphi/``, which the
+explicit-state checker Rumur turns into C. ``model/murphi/run_models.sh``
+generates, compiles and runs them from the repository root into
+``build/model/`` and fails unless every run ends with ``No error found.``. It
+runs outside CI (``make model``).
+
+The contract that the models check is the Oyapock-LAD interface specification,
+sections 2.4, 3.7, 4.2, 4.4, 4.5, 4.6, 7 and 8. Where a model found that
+contract wrong or open, the model follows the rule of section 4, and the RTL
+must follow that rule as well.
+
+1.1 Message model
+-----------------
+
+``lad_messages.m`` has the partition, the port slice, the crossbar and the
+packet buffer as processes that exchange the messages of the interface. A
+message that arrives in a state that does not expect it is an error. The
+model contains the items below.
+
+* Frames arrive while the port is aligned and get a tag counting from 0 after
+  alignment. Each frame's request is presented in frame order and held on
+  ``lkup_valid`` until it is transferred.
+* Both ports are served in one slot, so the crossbar may answer either with a
+  wait. A waiting request is re-presented in a later slot. The answer may come
+  after the port's next slot, as it does for an odd port whose slots are one
+  cycle apart.
+* Decisions return in grant order and are matched against the oldest waiting
+  frame by tag. Alignment can be lost at any point, and the frames waiting are
+  then dropped.
+* A decision with the spill flag sends a descriptor when the port holds a
+  credit. The packet buffer takes descriptors, frees slots and returns credits.
+  A core reset clears the core side of both ports and raises ``sp_restart``,
+  after which the packet buffer cancels and regrants as in the interface
+  specification, section 2.4.
+
+Timing is left out: every message can be delayed by any number of steps. The
+restart is the exception, because the contract depends on a bound there
+(section 4.4).
+
+1.2 Pipeline model
+------------------
+
+``lad_pipeline.m`` steps the lookup path one core cycle at a time. It contains
+both lookup lanes with the slot rotation of the interface specification,
+section 4.2,
+the port slices and their waits, the bank and word conflict rules, the bank's
+write-back queue with read bypass, the scrub, the staged member-map write with
+its forced cycle, and the flowlet entry rules of section 4.2. The model
+follows the latency table of the Oyapock-LAD specification, section 2.3. A
+request is given the bank in cycle G, the SRAM data comes out in G+1, the
+decision and the write-back data are formed in G+3, and the write-back reaches
+the bank's queue in G+4.
+
+Time is abstracted to three ages: within ``GAP``, beyond ``GAP``, and beyond
+``GAP_LONG``. A timer tick can come between any two cycles and ages every copy
+of every entry at once. The member hash of a flow is fixed by its entry and
+group. Member 1 is slow (below 100 Gb/s) and member 0 is not.
+
+The model is run in two configurations, because one that holds everything does
+not finish in five minutes. The table below gives their sizes.
+
+================== ===================== =====================================
+item               flowlet run           traffic run
+================== ===================== =====================================
+banks, words       1 bank, 1 word        1 bank, 2 words
+ports              0 and 1               0, 1 and 3
+groups, members    2 groups, 2 members   1 group, 2 members
+flows              3 a word              2 a word
+timer              ticks at any cycle    stopped
+member-map writes  group 0, any time     none
+write queue depth  2                     2
+forced map write   after 2 cycles        none (no map writes)
+================== ===================== =====================================
+
+The flowlet run checks the entry rules, the spill rule and the map writes on a
+single word, on which every request meets the word rule. The traffic run
+checks slots, waits, the queue and the bypass with a second word, so that the
+bank can be read in two cycles out of three. The write queue is cut to 2
+places (4 in the design), at which the queue limit still makes requests wait
+in the traffic run.
+
+The models leave out parity errors, the rate-class part of the member map
+(the rate of each member is fixed), register writes of ``GAP`` and
+``GAP_LONG``, the timer wrap, more than one bank, and the hold pipeline's
+overflow. The message model has one credit a port.
+
+The forced member-map write is not reached by either run. On one word the
+word rule leaves a cycle without a grant right after every grant, so a staged
+write never waits. A traffic run with map writes and a forced write after one
+cycle does reach the forced cycle, but it did not finish in five minutes with
+either two or three ports, so the forced write is covered only by case M8 of
+section 5.
+
+2 Properties
+============
+
+The properties below are checked in every reachable state or at the step
+named.
+
+========================== ===================================================
+property                   check
+========================== ===================================================
+decisions in order         a decision is taken only by the frame that made
+                           the request, and a port never has two requests in
+                           the top or a newer request granted ahead of one
+                           that waits
+exactly once               no decision is discarded while the port is
+                           aligned, and no frame is left without one
+credits                    the port's credits plus descriptors in flight
+                           never exceed the packet buffer's free slots, and
+                           once the restart has ended and nothing is in
+                           flight they equal them
+data                       the data taken by a read after its bypass equals
+                           the latest write-back of its word
+no restored entry          when a write-back is formed, its word still
+                           equals what the lookup read
+member kept                a flow whose entry is valid and not expired keeps
+                           its member and spill bit while the member is live
+spill kept                 a spilled flow keeps spill across a member
+                           failure until it is idle beyond ``GAP_LONG``
+scrub                      the scrub never clears a flow that is not expired
+map                        both map copies equal the last write, and a lookup
+                           reads the word as it stood in its read cycle
+no deadlock                message model: from every state all frames can be
+                           decided (Rumur liveness). Pipeline model: after the
+                           traffic stops a request waits at most 4 times
+========================== ===================================================
+
+3 Results
+=========
+
+Both models pass with the rules of section 4. The runs below were made on 4
+threads with ``model/murphi/run_models.sh``.
+
+======================== =========== ============= ========= =======
+run                      states      rules fired   time (s)  result
+======================== =========== ============= ========= =======
+``lad_messages``         5,446,695   59,374,680    219       pass
+``lad_pipeline``         5,251,428   17,598,896    46        pass
+``lad_pipeline_traffic`` 624,860     1,178,188     14        pass
+======================== =========== ============= ========= =======
+
+Most of the message run is the liveness proof, which Rumur makes on one
+thread after the states have been explored. Its time varies between about
+220 s and 240 s with the load of the machine, which leaves little margin to
+the five-minute limit.
+
+Once the traffic stops, a request in the traffic run waits at most 4 times, so
+it is decided at its fifth slot. A limit of three waits is exceeded by one
+case. After the traffic stops, a request of port 3 waits behind the grant of
+port 0 on its word, then twice behind the retried grant of port 1 across its
+two adjacent slots, and finally behind the next scrub of that word, which is
+due every 16 cycles one cycle before that port's slot.
+
+4 Counterexamples and rules
+===========================
+
+4.1 Adjacent slots of an odd port
+---------------------------------
+
+Under the slot rotation an odd port has two slots one cycle apart once in
+every four frames (port 7 in slot 3 of frame 0 and slot 0 of frame 1). A
+request transferred in the first of them is granted or made to wait two cycles
+later, which is after the transfer in the second slot. With ``lkup_ready`` at
+0 only while a wait is known, the newer request reaches the port slice while
+the older one still waits. The slice then holds two requests, or the newer one
+overtakes.
+
+Rule: the top holds ``lkup_ready`` at 0 in a slot of a port while a request of
+that port is in the port slice, waiting or not yet given a lane. A waiting
+request is re-presented in the port's next slot, which for an odd port is 1 or
+5 cycles later and for an even port 4 cycles later. An odd port can therefore
+lose one slot in four frames, which leaves it 0.1875 lookups a cycle against
+the 0.127 offered.
+
+Correction to the interface specification, section 8: the decision for a
+request transferred in cycle 0 stands on ``dec_*`` in cycle 7, and each
+conflict delays it by the distance to the port's next slot (4 cycles for an
+even port, 1 or 5 cycles for an odd port).
+
+4.2 Bypass after a queue drain
+------------------------------
+
+A lookup is given the bank in cycle 0, and a lookup or scrub read of the same
+word is given it in cycle 3, which the word rule allows. The first write-back
+reaches the bank in cycle 4, and because the bank is not read in that cycle it
+is written at the end of cycle 4. The second read took its SRAM data in cycle 3
+and matches against the queue in cycle 5, as the latency table's bypass in
+cycle 4 would. The queue no longer holds the word, so the read takes the old
+data, and its write-back later undoes the first update.
+
+Rule: the read's match against the queue is made in the cycle in which the
+SRAM data comes out (G+1, cycle 3 of the latency table), against every queue
+entry and the write-back that reaches the bank in that cycle, and the newest
+match is taken. Its result is registered. No write of that word can reach the
+SRAM between the read and this match, because the bank is not written in the
+cycle in which it is read.
+
+4.3 Reused tags after realignment
+---------------------------------
+
+Alignment is lost while a frame's request is presented and not yet
+transferred, which the partition must keep on ``lkup_valid``. After the port
+is aligned again, its first frame gets tag 0, the same tag as the lost frame.
+The stale decision returns while that new frame is the oldest one waiting and
+is taken by it. The same happens for any request in flight when the tag space
+wraps back to the lost frame's tag, and the tag alone cannot prevent it.
+
+Rule: on a loss of alignment the partition counts its requests that are
+presented or transferred and not yet decided, and discards that many
+decisions, in order, before it matches any decision by tag. With this rule a
+tag mismatch never occurs in the model, so the RTL can treat one as an error.
+
+4.4 Restart round trip
+----------------------
+
+The packet buffer grants a credit just before it sees ``sp_restart`` rise.
+The credit is still in flight when ``sp_restart`` falls again, so the port
+counts it, and the packet buffer then regrants every free slot. The port then
+holds one credit more than the packet buffer has free slots.
+
+Rule: every credit that the packet buffer sends before it acts on a rise of
+``pP_sp_restart`` must reach the port while ``pP_sp_restart`` is still 1. The
+shortest ``pP_sp_restart`` lasts 36 core cycles (32 cycles of reset and 4
+after), so the packet buffer's round trip, from the rise at the port to its
+last credit arriving, must be at most 36 core cycles. This is a requirement
+on the packet buffer for the integration notes. The model's restart ends only
+after that round trip.
+
+4.5 Write queue limit
+---------------------
+
+Section 4.2 of the interface specification makes a request wait when its
+bank's write queue is full, and the queue is checked in the grant cycle. At
+that time up to four write-backs of the same bank are still in the pipeline.
+If one bank is read in every cycle, nothing is drained, the queue holds
+``t - 4`` words at cycle ``t``, and grants continue until cycle 7. Eight
+write-backs then arrive at a queue of four.
+
+This case needs the bank to be read in eight cycles in a row, which the model
+cannot do at two words, because the word rule leaves every third cycle free.
+It is derived here and is not a model counterexample.
+
+Rule: a bank counts as full when its queued write-backs plus the lookups and
+scrub reads already given the bank and not yet written back reach 4. The model
+checks this rule, and with it the queue never overflows.
+
+4.6 Other decisions
+-------------------
+
+These points were open in the contract and were fixed as follows in the model.
+
+* The scrub obeys the word rule and the queue limit as a lookup does. It is
+  due every 16 cycles and takes the first cycle in which the bank is not given
+  to a lookup.
+* A member-map write can take a cycle in which the scrub reads, because the
+  scrub does not read the map.
+* A lookup that meets ``valid, other group, not expired`` or decides ``none``
+  still writes its word back unchanged, so every grant reserves a queue place.
+
+5 Cases for the testbench
+=========================
+
+Each counterexample and each limit found above becomes a case of the block
+testbench. The table below gives the stimulus that reproduces it at the
+block's ports.
+
+======= ======================================================================
+case    stimulus and check
+======= ======================================================================
+M1      In slot 3 of a frame 0 (frame counter a multiple of 4), port 6 and
+        port 7 send requests to the same bank, so that port 7's request A
+        waits as lane 1. Port 7's next frame is ready for its slot one cycle
+        later. Check that A is decided first, that ``CONFLICTS`` counts the
+        wait, and that both frames leave port 7 in order.
+M2      Two ports send flows on the two entries of one flowlet word, timed to
+        be granted 3 cycles apart with no other read of that bank in the
+        cycle after the first write-back. Then both flows send again within
+        ``GAP``. Check that neither flow is re-picked (``repick`` 0,
+        ``REPICKS`` unchanged) and both keep their members.
+M3      Reset one lane of a port in the cycle after a frame's first 64 bytes
+        are parsed, so that its request is presented or in flight. After the
+        port realigns, send a frame of another LAG group. Check that the new
+        frame carries its own group's member and that ``REALIGNS`` counts one
+        loss.
+M4      With the packet-buffer model holding credits in flight with a
+        latency of 36 core cycles, assert ``core_rst_n`` for 32 cycles
+        during spill traffic. Check that the port's credit count
+        (``STATUS`` bits 14:10) never exceeds the free slots and returns to
+        them, and that ``CREDIT_ERRORS`` stays 0.
+M5      Send flows of eight different words of one bank from both lanes in
+        every cycle for at least 16 cycles, then repeat each flow. Check that
+        every flow keeps its member and that the waits appear in
+        ``CONFLICTS``.
+M6      Send requests of ports 0, 1 and 3 on one flowlet word in the same
+        frame and then stop all traffic. Check that each decision follows
+        within 5 of its port's slots and that ``LOOKUPS`` equals the frames
+        sent.
+M7      Send a spilled flow (slow member), clear its member's ``live`` bit by
+        a member-map write, and send again after an idle gap between ``GAP``
+        and ``GAP_LONG``. Check that the new member is taken with ``spill``
+        still 1, and that after a gap beyond ``GAP_LONG`` the flow is
+        re-picked with spill from the new member's rate.
+M8      Keep both lookup lanes granted in every cycle and write
+        ``MAP_DATA_HI``. Check that the write takes the 17th cycle, that the
+        requests of that cycle wait (``MAP_FORCED`` and ``CONFLICTS`` count
+        it), and that every lookup decided before the write uses the old word
+        and every later one the new word.
+======= ======================================================================
+
+6 Checks seen to fail
+=====================
+
+Each model was also run on copies under ``build/model/`` in which one rule was
+put back to the contract's wording or broken on purpose. Every copy fails as
+the table below shows. None of the copies is committed.
+
+=============================== =============================================
+change in the copy              result
+=============================== =============================================
+stale decisions not counted     ``decision of a lost frame taken by a new
+                                one`` (3,850 states)
+restart ends without the round  ``credits within free slots`` (2,330 states)
+trip
+slice takes a request while one ``second request of one port at the
+is at the crossbar              crossbar`` (421 states)
+bypass matched in G+2           ``read missed the latest write`` (1,278
+                                states)
+word rule over one cycle        ``write-back would restore an old word``
+                                (1,278 states)
+spilled entries expire at       ``scrub cleared a live flow`` (5,479 states)
+``GAP``
+``lkup_ready`` low only on a    ``newer request overtakes a waiting one``
+known wait (traffic run)        (6,590 states)
+retry limit 3 (traffic run)     ``request decided within bounded slots``
+                                (258,509 states)
+=============================== =============================================
+
+The run script itself was run once on such copies, with
+``model/murphi/run_models.sh build/model/bad``, and once without ``rumur`` on
+the path. Both runs exit with 1 and print the lines below.
+
+.. code-block:: text
+
+   FAIL lad_messages: exit 1   Assertion failed: ... decision of a lost frame taken by a new one
+   FAIL lad_pipeline: exit 1   Assertion failed: ... read missed the latest write
+   FAIL lad_pipeline_traffic: exit 1   Assertion failed: ... read missed the latest write
+
+   FAIL rumur not found (apt package rumur)
