@@ -38,6 +38,8 @@ module lad_lane_source (
   bit     lane_clock_off [4] = '{default: 1'b0};
   int     bad_headers    [4] = '{default: 0};
   int     bad_markers    [4] = '{default: 0};
+  int     foreign_markers[4] = '{default: 0};
+  int     pause_cycles   [4] = '{default: 0};
   bit     reset_owned    [4] = '{default: 1'b0};
   int     corrupt_kind       = -1;
   int     corrupt_block      = 0;
@@ -190,6 +192,18 @@ module lad_lane_source (
     corrupt_block = at_block;
   endtask
 
+  // Give the next count markers of a PCS lane the marker of the next PCS
+  // lane number, well formed but wrong.
+  task automatic inject_foreign_markers(input int pcs_lane, input int count);
+    foreign_markers[pcs_lane] += count;
+  endtask
+
+  // Hold valid low on every lane for a number of its own clock cycles. The
+  // far end waits, so no block is lost and the skew is kept.
+  task automatic pause_lanes(input int cycles);
+    for (int lane = 0; lane < 4; lane++) pause_cycles[lane] = cycles;
+  endtask
+
   // Stop a physical lane, with valid held low or with its clock stopped. The
   // far end keeps sending, so the blocks of the stopped time are lost.
   task automatic stop_lane(input int lane, input bit stop_clock);
@@ -313,7 +327,12 @@ module lad_lane_source (
   function automatic logic [65:0] marker_block(input int pcs_lane);
     logic [23:0] marker;
     logic [7:0]  bip;
-    case (pcs_lane)
+    int          number = pcs_lane;
+    if (foreign_markers[pcs_lane] > 0) begin
+      foreign_markers[pcs_lane]--;
+      number = (pcs_lane + 1) % 4;
+    end
+    case (number)
       0: marker = 24'h477690;
       1: marker = 24'hE6C4F0;
       2: marker = 24'h9B65C5;
@@ -408,7 +427,10 @@ module lad_lane_source (
 
     // Far-end pace: one block for each transmit period
     always @(posedge tick) begin
-      if (rate_credit_fs + lane_period_fs[lane] >= transmit_period_fs) begin
+      if (pause_cycles[lane] > 0) begin
+        pause_cycles[lane]--;
+        valid_out <= 1'b0;
+      end else if (rate_credit_fs + lane_period_fs[lane] >= transmit_period_fs) begin
         rate_credit_fs <= rate_credit_fs + lane_period_fs[lane] - transmit_period_fs;
         block_out      <= next_word(lane);
         valid_out      <= !lane_stopped[lane];

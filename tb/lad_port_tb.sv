@@ -1325,6 +1325,13 @@ module lad_port_tb;
     traffic_on  = 1'b1;
     wait_cycles(800);
 
+    // Pauses of every lane at once lose nothing, and let each buffer drain
+    // to empty as the lane side sees it
+    repeat (8) begin
+      u_source.pause_lanes(6 + $urandom_range(6));
+      wait_cycles(300);
+    end
+
     open_window();
     u_source.inject_bad_headers(2, 80);
     count_realigns++;
@@ -1339,6 +1346,14 @@ module lad_port_tb;
     u_source.inject_bad_markers(1, 4);
     count_realigns++;
     close_window("after marker lock loss");
+
+    // Well-formed markers of another lane number, one lane at a time
+    for (int lane = 0; lane < 4; lane++) begin
+      open_window();
+      u_source.inject_foreign_markers(u_source.pcs_on_lane[lane], 4);
+      count_realigns++;
+      close_window($sformatf("after foreign markers on lane %0d", lane));
+    end
 
     open_window();
     u_source.stop_lane(3, 1'b0);
