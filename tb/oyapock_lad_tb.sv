@@ -714,6 +714,7 @@ module oyapock_lad_tb;
       foreach (port_counters[index]) u_axi.write(port_register(port, port_counters[index]), 0);
     end
     foreach (top_counters[index]) u_axi.write(top_counters[index], 0);
+    u_scoreboard.clear_counts();
     for (int port = 0; port < 8; port++) u_scoreboard.restart_tags(port);
   endtask
 

@@ -225,7 +225,24 @@ module oyapock_scoreboard #(
     tag_next[port]  = 0;
   endtask
 
+  // Counts that the block's counters are compared with start again
+  task automatic clear_counts();
+    for (int port = 0; port < 8; port++) begin
+      frames_received[port] = 0;
+      frames_error[port]    = 0;
+      repicks[port]         = 0;
+      waited[port]          = 0;
+      spilled[port]         = 0;
+      dropped[port]         = 0;
+      nones[port]           = 0;
+      descriptors[port]     = 0;
+    end
+  endtask
+
   task automatic forget_port(input int port);
+    foreach (expected_frames[port][position]) begin
+      entry_unknown[flow_index(frame_flow[expected_frames[port][position]])] = 1'b1;
+    end
     expected_frames[port].delete();
     desc_waiting[port].delete();
     spill_frames[port].delete();
@@ -497,7 +514,8 @@ module oyapock_scoreboard #(
         return;
       end
       repeat (found) begin
-        void'(expected_frames[port].pop_front());
+        id = expected_frames[port].pop_front();
+        entry_unknown[flow_index(frame_flow[id])] = 1'b1;
         frames_lost[port]++;
       end
       id = expected_frames[port].pop_front();

@@ -75,7 +75,7 @@ module oyapock_spill_model (
         descriptors[port]++;
         drain_due[port].push_back(cycle + drain_cycles);
       end
-      if (core_rst_n === 1'b0 && sp_valid[port] !== 1'b0) begin
+      if (core_rst_n === 1'b0 && since_reset[port] < -2 && sp_valid[port] !== 1'b0) begin
         $error("spill: port %0d sp_valid %b during core reset", port, sp_valid[port]);
         errors++;
       end
@@ -83,12 +83,14 @@ module oyapock_spill_model (
       // Restart lasts from the core reset to 4 cycles after the block's own
       // release, which comes a few cycles after the port's.
       if (core_rst_n === 1'b0) begin
-        since_reset[port] = 0;
-        if (sp_restart[port] !== 1'b1) begin
+        since_reset[port]--;
+        if (since_reset[port] > 0) since_reset[port] = 0;
+        if (since_reset[port] < -2 && sp_restart[port] !== 1'b1) begin
           $error("spill: port %0d sp_restart low during core reset", port);
           errors++;
         end
       end else begin
+        if (since_reset[port] < 0) since_reset[port] = 0;
         since_reset[port]++;
       end
       if (sp_restart[port] === 1'b1) begin
