@@ -6,7 +6,7 @@ include = "signoff/lad_port.limits.toml"
 design  = "designs/lad_port.json"
 
 [files]
-synth = "build/lad_port/1_synth.v"
+synth = "build/lad_port/synth.v"
 odb   = "build/lad_port/6_final.odb"
 gds   = "build/lad_port/6_final.gds"
 
@@ -31,3 +31,59 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets, derived from the block's in the partition's constraints
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["lane*_block", "lane*_valid"]
+modes    = ["func"]
+input_ns = [0.15, 1.05]
+
+[[timing.port]]
+name     = ["eg_ready", "sp_credit"]
+modes    = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["eg_*", "sp_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name     = ["lkup_slot", "lkup_ready", "dec_*"]
+modes    = ["func"]
+input_ns = [0.025, 0.2]
+
+[[timing.port]]
+name      = ["lkup_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.21]
+
+[[timing.port]]
+name     = ["reg_valid", "reg_write", "reg_addr", "reg_wdata"]
+modes    = ["func"]
+input_ns = [0.025, 0.3]
+
+[[timing.port]]
+name      = ["reg_ack", "reg_rdata"]
+modes     = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
