@@ -108,17 +108,19 @@ module lad_port_regs (
   // Counters
   // --------------------------------------------------------------------------
 
-  // A write clears the counter, and an event in the same cycle is counted
-  // after the clear.
+  // Events are registered before they are counted, because eg_ready and
+  // sp_credit arrive late in the cycle. A write clears the counter, and an
+  // event registered in the same cycle is counted after the clear.
   logic [COUNTERS-1:0]       event_in;
   logic [COUNTERS-1:0][31:0] counter;
 
-  assign event_in = {credit_error, hold_overflow, realign, spill_drop, spill_sent, error_frame, frame_done};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counter <= '0;
+      event_in <= '0;
+      counter  <= '0;
     end else begin
+      event_in <= {credit_error, hold_overflow, realign, spill_drop, spill_sent, error_frame, frame_done};
+
       for (int c = 0; c < COUNTERS; c++) begin
         if (write_done && access_addr == FRAMES + 6'(c)) begin
           counter[c] <= 32'(event_in[c]);
