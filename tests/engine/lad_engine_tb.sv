@@ -270,10 +270,10 @@ module lad_engine_tb;
 
   for (genvar port = 0; port < 8; port++) begin : g_offer
     always @(posedge core_clk) begin
+      if (core_rst_n && lkup_valid[port] && lkup_slot[port] && lkup_ready[port]) sent[port] <= sent[port] + 1;
       if (!core_rst_n || !offering) begin
         lkup_valid[port] <= 1'b0;
       end else begin
-        if (lkup_valid[port] && lkup_slot[port] && lkup_ready[port]) sent[port] <= sent[port] + 1;
         lkup_valid[port]       <= 1'b1;
         lkup_flow_hash[port]   <= request_index(port, (lkup_valid[port] && lkup_slot[port] && lkup_ready[port]) ? sent[port] + 1 : sent[port]);
         lkup_member_hash[port] <= request_hash(port, (lkup_valid[port] && lkup_slot[port] && lkup_ready[port]) ? sent[port] + 1 : sent[port]);
@@ -335,18 +335,24 @@ module lad_engine_tb;
         int number;
         int word;
         int member;
+        int expected;
+        bit wrong;
         number = decided[port];
         word   = number % WORDS;
         member = int'(dec_decision[port][7:5]);
         if (dec_tag[port] != 4'(number)) wrong_order++;
-        if (number < WORDS) begin
-          if (member != pick(8'hFF, request_hash(port, number)) || !dec_decision[port][12]) wrong_decisions++;
-          seen_member[port][word] = member;
-        end else if (member != seen_member[port][word] || dec_decision[port][12]) begin
+        expected = number < WORDS ? pick(8'hFF, request_hash(port, number)) : seen_member[port][word];
+        wrong    = member != expected || dec_decision[port][12] != (number < WORDS)
+                   || dec_decision[port][4:0] != 5'(member + 8) || dec_decision[port][9:8] != 2'd3
+                   || dec_decision[port][15:13] != 3'b000 || dec_decision[port][11:10] != 2'b00;
+        if (number < WORDS) seen_member[port][word] = member;
+        if (wrong) begin
           wrong_decisions++;
+          if (wrong_decisions <= 4) begin
+            $display("port %0d request %0d decision 0x%04h, expected member %0d with repick %0d", port,
+                     number, dec_decision[port], expected, number < WORDS);
+          end
         end
-        if (dec_decision[port][4:0] != 5'(member + 8) || dec_decision[port][9:8] != 2'd3
-            || dec_decision[port][15]) wrong_decisions++;
         decided[port]++;
         if (measuring) window_decisions++;
       end
