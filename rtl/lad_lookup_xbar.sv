@@ -178,9 +178,7 @@ module lad_lookup_xbar (
   logic [4:0] map_wait;
   logic       force_write;
   logic       last_refused1;
-  logic       repeat1;
-  logic       drop1;
-  logic [1:0] shown;
+  logic       behind1;
   logic [1:0] refused;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_check
@@ -188,24 +186,18 @@ module lad_lookup_xbar (
     assign blocked[lane] = bank_blocked[lane_flow_hash[lane][2:0]];
   end
 
-  // An odd port shows its request again at a turn one cycle after the last.
-  // That copy is dropped when the first one was taken, and is a retry with
-  // the waited flag when the first one was refused.
-  assign drop1   = same_port & given_before[1];
-  assign repeat1 = same_port & last_refused1;
+  // At two turns of an odd port one cycle apart the second shows the newer
+  // request of the port slice. It waits whenever the older one was refused,
+  // so that it is never granted ahead of it. That wait is not counted.
+  assign behind1 = same_port & last_refused1;
 
   assign map_pending = map_wr_req & ~map_wr_done & enable;
   assign force_write = map_pending & (map_wait == 5'd16);
 
-  assign shown[0] = lane_valid[0];
-  assign shown[1] = lane_valid[1] & ~drop1;
-
-  assign lane_grant[0] = shown[0] & ~hazard[0] & ~blocked[0] & ~force_write;
-  assign lane_grant[1] = shown[1] & ~hazard[1] & ~blocked[1] & ~force_write & ~(lane_grant[0] & same_bank);
-  assign refused       = shown & ~lane_grant;
-
-  assign lane_waited[0] = waited_shown[0];
-  assign lane_waited[1] = waited_shown[1] | repeat1;
+  assign lane_grant[0] = lane_valid[0] & ~hazard[0] & ~blocked[0] & ~force_write;
+  assign lane_grant[1] = lane_valid[1] & ~hazard[1] & ~blocked[1] & ~force_write & ~(lane_grant[0] & same_bank) & ~behind1;
+  assign refused       = lane_valid & ~lane_grant;
+  assign lane_waited   = waited_shown;
 
   // Scrub takes a bank that no lane is given
   logic [2:0] scrub_bank;
@@ -288,8 +280,8 @@ module lad_lookup_xbar (
         req_taken[port]   <= (lane_grant[port % 2] & (lane_port[port % 2] == 3'(port)));
         req_refused[port] <= (refused[port % 2] & (lane_port[port % 2] == 3'(port)));
       end
-      ev_conflicts  <= {1'b0, refused[0]} + {1'b0, refused[1]};
-      ev_map_forced <= force_write & (shown[0] | shown[1]);
+      ev_conflicts  <= {1'b0, refused[0]} + {1'b0, refused[1] & ~behind1};
+      ev_map_forced <= force_write & (lane_valid[0] | lane_valid[1]);
     end
   end
 

@@ -41,83 +41,155 @@ module lad_port_slice (
 );
 
   // --------------------------------------------------------------------------
-  // Slot and turn
+  // Slot
   // --------------------------------------------------------------------------
 
-  logic turn;
   logic transfer;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       lkup_slot <= 1'b0;
-      turn      <= 1'b0;
     end else begin
       lkup_slot <= slot_ahead;
-      turn      <= lkup_slot;
     end
   end
 
   assign transfer = lkup_slot & lkup_ready & lkup_valid;
 
   // --------------------------------------------------------------------------
-  // Request register
+  // Request entries
   // --------------------------------------------------------------------------
 
-  // The crossbar copies the request in the cycle after the slot (the turn)
-  // and answers two cycles later. The request is shown at every turn until it
-  // is taken. When an odd port has turns one cycle apart, the second showing
-  // comes before the first answer, and the crossbar drops it if the first one
-  // was taken. lkup_ready stays 0 while a request is held, so the port has
-  // at most one request in the top.
-  logic       full;
-  logic [3:0] stamp_count;
-  logic       full_next;
+  // The crossbar copies a request in the cycle after the slot (the turn) and
+  // answers two cycles later. An odd port can have its next turn one cycle
+  // after the last, so the newer entry is shown there while the older one is
+  // still unanswered. The crossbar refuses the newer one whenever it refused
+  // the older one, which keeps the port's requests in order.
+  logic [1:0]  full;
+  logic [1:0]  in_flight;
+  logic [1:0]  waited;
+  logic        oldest;
+  logic        shown;
+  logic [11:0] flow_hash   [2];
+  logic [15:0] member_hash [2];
+  logic [6:0]  group       [2];
+  logic [3:0]  tag         [2];
+  logic [3:0]  stamp       [2];
+  logic [3:0]  stamp_count;
+
+  // Next state
+  logic [1:0] full_next;
+  logic [1:0] in_flight_next;
+  logic [1:0] waited_next;
+  logic       oldest_next;
+  logic       answered;
+  logic       newest;
+  logic [1:0] load;
+  logic       show_head;
+  logic       show_newer;
+  logic       show_next;
+  logic       shown_next;
 
   always_comb begin
-    full_next = full;
-    if (req_taken) full_next = 1'b0;
-    if (transfer)  full_next = 1'b1;
+    full_next      = full;
+    in_flight_next = in_flight;
+    waited_next    = waited;
+    oldest_next    = oldest;
+    load           = 2'b00;
+
+    // answer to the request shown two cycles ago
+    answered = in_flight[oldest] ? oldest : ~oldest;
+    if (req_taken) begin
+      full_next[answered]      = 1'b0;
+      in_flight_next[answered] = 1'b0;
+      waited_next[answered]    = 1'b0;
+      oldest_next              = ~oldest;
+    end else if (req_refused) begin
+      in_flight_next[answered] = 1'b0;
+      waited_next[answered]    = 1'b1;
+    end
+
+    // turn
+    // An entry that stays behind a request shown again misses this turn, so
+    // it is marked as waited. Its decision then comes later than 8 cycles
+    // after its slot and is left out of the latency sample.
+    if (req_valid) begin
+      in_flight_next[shown] = 1'b1;
+      if (full[~shown] & ~in_flight[~shown]) begin
+        waited_next[~shown] = 1'b1;
+      end
+    end
+
+    // new request
+    newest = full_next[oldest_next] ? ~oldest_next : oldest_next;
+    if (transfer) begin
+      load[newest]           = 1'b1;
+      full_next[newest]      = 1'b1;
+      in_flight_next[newest] = 1'b0;
+      waited_next[newest]    = 1'b0;
+    end
+
+    // request for the next turn
+    show_head  = full_next[oldest_next] & ~in_flight_next[oldest_next];
+    show_newer = in_flight_next[oldest_next] & full_next[~oldest_next] & ~in_flight_next[~oldest_next];
+    show_next  = lkup_slot & (show_head | show_newer);
+    shown_next = show_head ? oldest_next : ~oldest_next;
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      full       <= 1'b0;
-      req_waited <= 1'b0;
+      full       <= '0;
+      in_flight  <= '0;
+      waited     <= '0;
+      oldest     <= 1'b0;
+      req_valid  <= 1'b0;
+      shown      <= 1'b0;
       lkup_ready <= 1'b0;
     end else begin
       full       <= full_next;
-      lkup_ready <= enable & ~full_next;
-      if (transfer) begin
-        req_waited <= 1'b0;
-      end else if (req_refused) begin
-        req_waited <= 1'b1;
+      in_flight  <= in_flight_next;
+      waited     <= waited_next;
+      oldest     <= oldest_next;
+      req_valid  <= show_next;
+      shown      <= shown_next;
+      lkup_ready <= enable & ~(full_next[0] & full_next[1]);
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        flow_hash[entry]   <= '0;
+        member_hash[entry] <= '0;
+        group[entry]       <= '0;
+        tag[entry]         <= '0;
+        stamp[entry]       <= '0;
+      end else if (load[entry]) begin
+        flow_hash[entry]   <= lkup_flow_hash;
+        member_hash[entry] <= lkup_member_hash;
+        group[entry]       <= lkup_group;
+        tag[entry]         <= lkup_tag;
+        stamp[entry]       <= stamp_count;
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      req_flow_hash   <= '0;
-      req_member_hash <= '0;
-      req_group       <= '0;
-      req_tag         <= '0;
-      req_stamp       <= '0;
-    end else if (transfer) begin
-      req_flow_hash   <= lkup_flow_hash;
-      req_member_hash <= lkup_member_hash;
-      req_group       <= lkup_group;
-      req_tag         <= lkup_tag;
-      req_stamp       <= stamp_count;
-    end
-  end
+  // Request to the crossbar
+  assign req_flow_hash   = flow_hash[shown];
+  assign req_member_hash = member_hash[shown];
+  assign req_group       = group[shown];
+  assign req_tag         = tag[shown];
+  assign req_stamp       = stamp[shown];
+  assign req_waited      = waited[shown];
 
-  assign req_valid = full & turn;
-
-  // Answers come only while a request is held
+  // Answers come only for a shown request and never in a turn. Only the
+  // oldest request is taken, and no request arrives at a full slice.
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-      assert (!((req_taken | req_refused) & ~full));
-      assert (!(transfer & full));
+      assert (!((req_taken | req_refused) & ~(in_flight[0] | in_flight[1])));
+      assert (!((req_taken | req_refused) & req_valid));
+      assert (!(req_taken & ~in_flight[oldest]));
+      assert (!(transfer & full[0] & full[1]));
     end
   end
 
