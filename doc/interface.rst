@@ -455,14 +455,20 @@ next slot, as a counted conflict, when the other lane was given the same bank
 in the same cycle, when its bank's write queue is full, or when its word was
 given to a lookup or to the scrub in the two cycles before. A bank's queue
 counts as full when its queued write-backs plus the reads already given the
-bank and not yet written back reach four. The top holds ``lkup_ready`` at 0 in
-a port's slot while a request of that port is in its port slice, waiting or
-not yet given a lane. A waiting request is presented again in the port's next
-slot, which is 4 cycles later for an even port and 1 or 5 cycles later for an
-odd port. A request of a
-port is decided before any later request of that port. Without a conflict the
-decision leaves the block on ``pP_eg_decision`` 8 core cycles after the
-request was presented in its slot.
+bank and not yet written back reach four. The top holds up to two requests of
+each port in arrival order, and holds ``lkup_ready`` at 0 in a port's slot
+only while it holds two requests of that port. In each slot of a port the
+oldest request of that port not yet given a lane is offered, except that in
+the second of two adjacent slots of an odd port the request offered in the
+first is passed over and the next one is offered. That next request waits
+whenever the request passed over waited. A request waits in every slot of its
+port in which it is not given a lane, from the slot of its transfer on. Only
+the waits for the conflicts above are counted, and the decision of a request
+that waited at least once carries ``waited``. A request of a port is decided
+before any later request of that port. A request given a lane in the slot of
+its transfer has its decision on ``pP_eg_decision`` 8 core cycles after that
+slot, and each wait delays it by the distance to the port's next slot, which
+is 4 cycles for an even port and 1 or 5 cycles for an odd port.
 
 The table is single-ported and has no write mask, so every lookup writes its
 whole word back. Write-backs wait in a queue of four words for each bank and

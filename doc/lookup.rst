@@ -18,8 +18,8 @@ The units are listed below in data-flow order.
 ========================== ============================================================
 unit                       function
 ========================== ============================================================
-``lad_port_slice`` x8      slot strobe, request register and decision register above
-                           each partition, latency sample
+``lad_port_slice`` x8      slot strobe, two request entries and the decision register
+                           above each partition, latency sample
 ``lad_lookup_xbar``        slot schedule, lane registers, grant and conflict checks,
                            member-map write arbitration, decision return
 ``lad_flowlet_table``      eight banks with a write-back queue each, read bypass,
@@ -54,16 +54,32 @@ An even port has a slot every four cycles. An odd port has slots 5, 5, 5 and
 crossbar copies the port slice's request into its lane register, and the
 crossbar answers two cycles after the turn with ``taken`` or ``refused``.
 
-Each port slice holds one request. ``lkup_ready`` is 0 while it holds one,
-whether the request waits or has not yet been answered, so a port never has
-two requests in the top. An odd port therefore loses the second of two
-adjacent slots when it used the first, which leaves it 0.1875 lookups a cycle
-against the 0.127 offered. The slice shows its request at every turn until it
-is taken. At the second of two adjacent turns the first answer is not yet
-known, so the crossbar drops that copy when the first one was taken and treats
-it as the retry, with ``waited`` set, when the first one was refused. A
-refused request is therefore decided 4 cycles later for an even port and 1 or
-5 cycles later for an odd port, for each conflict.
+Each port slice holds up to two requests in arrival order. ``lkup_ready`` is
+0 only while both entries are in use, or before initialization is done, and it
+is driven from a register like ``lkup_slot``. At each turn the slice shows the
+oldest request that has no answer outstanding, so a refused request stays at
+the head and is shown again at the port's next turn before the newer one.
+Every port can use every slot, which gives each port 0.25 lookups a cycle and
+the two lanes two lookups a cycle.
+
+The second of two adjacent turns of an odd port comes before the answer for
+the first. The slice then shows its newer request, and the crossbar refuses
+it whenever it refused the older one in the cycle before. A newer request is
+therefore never granted ahead of an older one, and no request is shown twice
+while its answer is outstanding.
+
+A request can wait without a conflict of its own, because it was refused
+behind an older request in this way or because it stayed in the slice at a
+turn in which the older request was shown again. Such a wait is not counted
+in ``CONFLICTS``, but the slice marks the request, so its decision carries
+``waited`` and is left out of ``MAX_LATENCY``. Each wait delays the decision
+by the distance to the port's next turn, which is 4 cycles for an even port
+and 1 or 5 cycles for an odd port.
+
+Note that a port with a request ready in every slot keeps one request queued
+after a conflict. Its later decisions carry ``waited`` until it leaves a slot
+unused, which an odd port does at its next pair of adjacent slots because the
+slice is full in the second of them.
 
 3 Pipeline
 ==========
@@ -100,8 +116,10 @@ every live count from the member hash in cycle 2, so cycle 4 only selects it.
 ===========
 
 A request that is shown and not given the bank is refused. It waits for its
-port's next turn, counts once in ``CONFLICTS`` and its decision carries
-``waited``. The grant rules are checked in cycle 2 and are listed below.
+port's next turn and its decision carries ``waited``. Every refusal counts
+once in ``CONFLICTS`` except the one in the last row below, which is a
+consequence of an earlier refusal. The grant rules are checked in cycle 2 and
+are listed below.
 
 =================================== =========================================
 case                                outcome
@@ -111,7 +129,9 @@ word given to a lane or the scrub   the request waits
 one or two cycles before
 bank reserved four times            the request waits (section 5)
 forced member-map write             both lanes wait (section 6)
-repeat of a taken request           dropped, not counted
+newer request of an odd port one    the request waits, not counted
+cycle after its older one was
+refused
 =================================== =========================================
 
 5 Write-back queue and bypass
@@ -186,7 +206,7 @@ port slice register to ``eg_decision``          1
 total                                           8
 =============================================== ======
 
-Each conflict adds the distance to the port's next turn (section 2).
+Each wait adds the distance to the port's next turn (section 2).
 
 9 Unit ports
 ============
