@@ -109,7 +109,6 @@ module lad_port_slice (
       waited_next[answered]    = 1'b1;
     end
 
-    // turn
     // An entry that stays behind a request shown again misses this turn, so
     // it is marked as waited. Its decision then comes later than 8 cycles
     // after its slot and is left out of the latency sample.
