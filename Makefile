@@ -17,10 +17,10 @@ include flow/oyapock_lad.mk
 # Tests run on every landing
 # ----------------------------------------------------------------------------
 
-UNIT_TESTS := tests/pointer/run.sh tests/csr/run.sh tests/engine/run.sh tests/floorplan/run.sh
+UNIT_TESTS := tests/pointer/run.sh tests/csr/run.sh tests/engine/run.sh
 
-.PHONY: test unit model-tests function-port function-top early-port early-top
-test: model-tests unit function-port function-top ci-lad_port early-port early-top
+.PHONY: test unit model-tests function-port function-top floorplan-test early-port early-top
+test: model-tests unit function-port function-top ci-lad_port floorplan-test early-port early-top
 	@echo "make test: every step passed"
 
 model-tests:
@@ -30,6 +30,9 @@ unit:
 	@for script in $(UNIT_TESTS); do \
 	    echo "== $$script"; bash $$script || exit 1; \
 	done
+
+floorplan-test: $(LAD_PORT_BUILD)/place.odb
+	bash tests/floorplan/run.sh
 
 function-port:
 	signoff run signoff/lad_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) \

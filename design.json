@@ -379,6 +379,10 @@
     "top": "oyapock_lad_tb",
     "files": [
       "tb/lad_lane_source.sv",
+      "tb/oyapock_axi_master.sv",
+      "tb/oyapock_scoreboard.sv",
+      "tb/oyapock_spill_model.sv",
+      "tb/oyapock_pass_through_check.sv",
       "tb/oyapock_lad_tb.sv"
     ],
     "inc": [],
@@ -387,7 +391,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phase",
+      "+test=line_rate",
+      "+test=word",
+      "+test=groups",
+      "+test=spill",
+      "+test=member",
+      "+test=core_reset",
+      "+test=lane_reset",
+      "+test=all_resets",
+      "+test=egress",
+      "+test=ppm"
     ]
   },
   "spec": "doc/specification.rst",
