@@ -19,5 +19,5 @@ run   level      stage         WNS (ps)   TNS (ps)     hold (ps) overflow DRC   
 002   lad_port   global place  -1,960.1   -12,026,434  not run   not read --    not read     002_port_scan_enable.rst
 003   lad_port   global place  -469.0     -4,523,817   not run   1.35     --    about 8,790  002_port_scan_enable.rst
 004   lad_port   detail place  -43.0      -354.2       +39.6     1.35     --    8,790        004_port_placed.rst
-005   lad_port   detail place  -3.0       -3.0         not read  0.04%    --    8,691        005_port_counter_events.rst
+005   lad_port   detail place  -3.0       -3.0         not read  0.88     --    8,691        005_port_counter_events.rst
 ===== ========== ============= ========== ============ ========= ======== ===== ============ ==========================
