@@ -253,3 +253,33 @@ The lookup engine's capacity of two lookups a cycle is shown by a saturating
 test of the lookup path at unit level, since the ports cannot offer more than
 about one a cycle. The request-decision exchange and the flowlet pipeline are
 checked in Murphi before their RTL.
+
+11 Sizing
+=========
+
+The cells were counted at the first synthesis of each level, with the flow's
+settings of the first placement runs. ``EB_DEPTH`` was to be set within 8 to 12
+to come nearest 24,000 cells a partition. Every step above 8 adds 264
+flip-flops and their read selects, so the depth stays at 8, and the planned
+sizes are corrected to the counts below.
+
+=================== ============ ============ ==============================
+level               planned      synthesized  corrected planned size
+=================== ============ ============ ==============================
+``lad_port``        24,000       57,226       57,000 cells, 67.4 x 219.8 um
+``oyapock_lad`` own 16,000       33,871       34,000 cells
+=================== ============ ============ ==============================
+
+The first sizing assumed about 0.13 um2 a cell, and the partition's cells
+average 0.134 um2, so the estimate of the function's size was short, not the
+cell size. The partition holds 11,694 flip-flops. ASAP7 flip-flops have no
+enable and every one must have a scan twin, so each stored bit with a load
+condition takes a flip-flop and a select. The largest items are the hold
+pipeline's 32 beats of 135 bits and their read select, the four elastic
+buffers of 8 blocks, the four 132-bit block-lock windows with their bit-slip
+selects, the 64-byte header store and the two CRC trees over the 40-byte key.
+The top holds 5,742 flip-flops, of which the 32 write-back queue words, the
+1,056 pass-through bits and the CSR registers are the largest part. Neither
+level was padded or cut to reach a size. The locked cell limits (48,000 and
+32,000) allow 1.5 times their value in the synthesized netlist, which both
+counts meet.

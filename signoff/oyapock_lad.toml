@@ -50,3 +50,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after synthesis"
+
+# ----------------------------------------------------------------------------
+# Test ports in the functional mode, timed as the north ports
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
