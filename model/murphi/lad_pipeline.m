@@ -8,9 +8,10 @@ const
   QUEUE_DEPTH : 2;
   MAP_FORCE   : 2;
   RETRY_LIMIT : 4;
-  GROUP_COUNT : 2;
+  FLOW_COUNT  : 3;
   TIMER_RUNS  : 1;
   MAP_WRITES  : 1;
+  SLICE_DEPTH : 2;
 
 type
   port_t   : 0 .. PORT_COUNT - 1;
@@ -23,6 +24,7 @@ type
   stage_t  : 1 .. 4;
   queue_t  : 0 .. QUEUE_DEPTH;
   choice_t : 0 .. 3 * WORD_COUNT;
+  slot_t   : 0 .. 1;
 
   -- Age 0 is within GAP, 1 beyond GAP, 2 beyond GAP_LONG
   flowlet_t : record
@@ -60,6 +62,8 @@ type
     group  : group_t;
   end;
 
+  answer_t : enum { answer_none, answer_taken, answer_refused };
+
   queue_item_t : record
     word : word_t;
     data : data_t;
@@ -86,9 +90,10 @@ var
   scrub_due      : boolean;
   scrub_word     : word_t;
 
-  held           : array [port_t] of boolean;
-  held_request   : array [port_t] of request_t;
-  presented_last : array [port_t] of boolean;
+  slice          : array [port_t] of array [slot_t] of request_t;
+  slice_count    : array [port_t] of 0 .. 2;
+  answer         : array [port_t] of answer_t;
+  answer_slot    : array [port_t] of slot_t;
   stopped        : boolean;
   retries        : array [port_t] of 0 .. RETRY_LIMIT + 1;
 
@@ -345,10 +350,11 @@ startstate
   scrub_due   := false;
   scrub_word  := 0;
   for p : port_t do
-    held[p] := false;
-    undefine held_request[p];
-    presented_last[p] := false;
-    retries[p]        := 0;
+    undefine slice[p];
+    slice_count[p] := 0;
+    answer[p]      := answer_none;
+    undefine answer_slot[p];
+    retries[p]     := 0;
   end;
   stopped := false;
 end;
@@ -409,18 +415,20 @@ end;
 -- One core cycle
 -------------------------------------------------------------------------------
 
--- A choice of 0 presents nothing new. Choices 1 to 3 in each word are the
--- flows (entry 0, group 0), (entry 1, group 0) and (entry 0, group 1).
--- A port that presented in the cycle before has lkup_ready at 0, because its
--- wait is not known when the next request would be transferred.
+-- A choice of 0 transfers nothing. Choices 1 to 3 in each word are the
+-- flows (entry 0, group 0), (entry 1, group 0) and (entry 0, group 1), of
+-- which the first FLOW_COUNT are sent.
+-- The slice learns a grant or wait one cycle after the crossbar makes it, so
+-- at the second of two adjacent slots the older request is still in flight.
+-- The slice then offers the newer one, and the crossbar makes it wait when
+-- the older one was refused in the cycle before.
 ruleset choice0 : choice_t; choice1 : choice_t do
   rule "core cycle"
     forall lane : 0 .. 1 do
       (lane = 0 ? choice0 : choice1) = 0
       | (port_on_lane(lane) < PORT_COUNT & !stopped
-         & (GROUP_COUNT = 2 | ((lane = 0 ? choice0 : choice1) - 1) % 3 != 2)
-         & !held[port_on_lane(lane)]
-         & !presented_last[port_on_lane(lane)])
+         & ((lane = 0 ? choice0 : choice1) - 1) % 3 < FLOW_COUNT
+         & slice_count[port_on_lane(lane)] < SLICE_DEPTH)
     end
   ==>
   var granted   : operation_t;
@@ -428,13 +436,19 @@ ruleset choice0 : choice_t; choice1 : choice_t do
   var p         : 0 .. PORT_COUNT;
   var choice    : choice_t;
   var request   : request_t;
-  var presented : boolean;
+  var offered   : 0 .. 2;
   var lookup    : boolean;
+  var behind    : boolean;
+  var answered  : array [port_t] of answer_t;
+  var offered_at : array [port_t] of 0 .. 2;
+  var removed   : boolean;
+  var undecided : 0 .. 2;
   begin
     clear_operation(granted);
     lookup := false;
     for q : port_t do
-      presented_last[q] := false;
+      answered[q]   := answer_none;
+      offered_at[q] := 2;
     end;
     forced := staged & staged_wait = MAP_FORCE;
     if phase % 16 = 0 then
@@ -446,24 +460,33 @@ ruleset choice0 : choice_t; choice1 : choice_t do
       p := port_on_lane(lane);
       choice := lane = 0 ? choice0 : choice1;
       if p < PORT_COUNT then
-        presented := false;
-        if held[p] then
-          request   := held_request[p];
-          presented := true;
-        elsif choice > 0 then
+
+        -- Transfer into the slice
+        if choice > 0 then
           request.word  := (choice - 1) / 3;
           request.entry := (choice - 1) % 3 = 1 ? 1 : 0;
           request.group := (choice - 1) % 3 = 2 ? 1 : 0;
-          presented := true;
-        end;
-        assert !(held[p] & choice > 0) "newer request overtakes a waiting one";
-        if has_slot_next(p) then
-          presented_last[p] := presented;
+          slice[p][slice_count[p]] := request;
+          slice_count[p] := slice_count[p] + 1;
         end;
 
-        if presented then
-          if !forced & !granted.active & !given_recently(request.word)
+        -- Oldest request not in flight
+        if answer[p] = answer_none then
+          offered := slice_count[p] > 0 ? 0 : 2;
+        elsif answer_slot[p] = 0 & slice_count[p] = 2 then
+          offered := 1;
+        else
+          offered := 2;
+        end;
+        behind := offered = 1 & answer[p] = answer_refused;
+        offered_at[p] := offered;
+
+        if offered < 2 then
+          request := slice[p][offered];
+          if !forced & !behind & !granted.active & !given_recently(request.word)
              & !queue_full() then
+            assert offered = 0 | answer[p] = answer_taken
+                   "newer request overtakes a waiting one";
             granted.active := true;
             lookup         := true;
             granted.kind   := operation_lookup;
@@ -473,17 +496,39 @@ ruleset choice0 : choice_t; choice1 : choice_t do
             granted.group  := request.group;
             granted.map    := map_copy[lane][request.group];
             assert granted.map = ghost_map[request.group] "map copies differ";
-            held[p] := false;
-            undefine held_request[p];
-            retries[p] := 0;
+            answered[p] := answer_taken;
           else
-            held[p] := true;
-            held_request[p] := request;
-            if stopped then
-              retries[p] := retries[p] + 1;
-            end;
+            answered[p] := answer_refused;
           end;
         end;
+
+        -- Slots without a grant once the traffic has stopped
+        undecided := slice_count[p];
+        if answer[p] = answer_taken then
+          undecided := undecided - 1;
+        end;
+        if answered[p] = answer_taken then
+          retries[p] := 0;
+        elsif stopped & undecided > 0 then
+          retries[p] := retries[p] + 1;
+        end;
+      end;
+    end;
+
+    -- Answers of the cycle before reach the slices
+    for q : port_t do
+      removed := answer[q] = answer_taken;
+      if removed then
+        assert answer_slot[q] = 0 "request taken behind an older one";
+        slice[q][0] := slice[q][1];
+        undefine slice[q][1];
+        slice_count[q] := slice_count[q] - 1;
+      end;
+      answer[q] := answered[q];
+      if answered[q] = answer_none then
+        undefine answer_slot[q];
+      else
+        answer_slot[q] := removed ? offered_at[q] - 1 : offered_at[q];
       end;
     end;
 

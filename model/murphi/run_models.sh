@@ -15,25 +15,36 @@ if ! command -v rumur >/dev/null 2>&1; then
 fi
 mkdir -p "$build_dir"
 
-# The traffic run of the pipeline model has two words and three ports, and
-# holds the timer and the member map still to stay within the time limit.
-sed -e 's/^  WORD_COUNT  : 1;/  WORD_COUNT  : 2;/' \
-    -e 's/^  PORT_COUNT  : 2;/  PORT_COUNT  : 3;/' \
-    -e 's/^  GROUP_COUNT : 2;/  GROUP_COUNT : 1;/' \
-    -e 's/^  TIMER_RUNS  : 1;/  TIMER_RUNS  : 0;/' \
-    -e 's/^  MAP_WRITES  : 1;/  MAP_WRITES  : 0;/' \
-    "$source_dir/lad_pipeline.m" > "$build_dir/lad_pipeline_traffic.m"
-if [ "$(grep -cE '^  (WORD_COUNT  : 2|PORT_COUNT  : 3|GROUP_COUNT : 1|TIMER_RUNS  : 0|MAP_WRITES  : 0);' \
-        "$build_dir/lad_pipeline_traffic.m")" -ne 5 ]; then
-    echo "FAIL lad_pipeline_traffic: constants not found in $source_dir/lad_pipeline.m" >&2
-    exit 1
-fi
+# The flowlet run keeps one slice entry, the traffic and port runs hold the
+# timer and the member map still, all to stay within the time limit.
+variant() {
+    local name=$1
+    shift
+    local expressions=()
+    local patterns=()
+    while [ $# -gt 0 ]; do
+        expressions+=(-e "s/^  $1 : [0-9]*;/  $1 : $2;/")
+        patterns+=("^  $1 : $2;")
+        shift 2
+    done
+    sed "${expressions[@]}" "$source_dir/lad_pipeline.m" > "$build_dir/$name.m"
+    for pattern in "${patterns[@]}"; do
+        if ! grep -q "$pattern" "$build_dir/$name.m"; then
+            echo "FAIL $name: constant not set (${pattern#^  }) in $source_dir/lad_pipeline.m" >&2
+            exit 1
+        fi
+    done
+}
+
+variant lad_pipeline         "SLICE_DEPTH" 1
+variant lad_pipeline_traffic "WORD_COUNT " 2 "FLOW_COUNT " 2 "TIMER_RUNS " 0 "MAP_WRITES " 0
+variant lad_pipeline_ports   "WORD_COUNT " 2 "PORT_COUNT " 3 "FLOW_COUNT " 1 "TIMER_RUNS " 0 \
+                             "MAP_WRITES " 0 "RETRY_LIMIT" 7
 
 cp "$source_dir/lad_messages.m" "$build_dir/lad_messages.m"
-cp "$source_dir/lad_pipeline.m" "$build_dir/lad_pipeline.m"
 
 failures=0
-for name in lad_messages lad_pipeline lad_pipeline_traffic; do
+for name in lad_messages lad_pipeline lad_pipeline_traffic lad_pipeline_ports; do
     log=$build_dir/$name.log
     status=0
     rumur --threads "$threads" --pack-state off \
