@@ -325,7 +325,7 @@ bits    field          meaning
 12      ``repick``     the member was chosen anew for this frame
 13      ``none``       the group has no live member, to be dropped
 14      ``parity``     the flowlet entry failed its parity check
-15      ``waited``     the lookup met at least one bank conflict
+15      ``waited``     the request waited at least once for a later slot
 ======= ============== ======================================================
 
 With ``none`` at 1 the fields ``port`` to ``spill`` are 0.
@@ -543,11 +543,12 @@ address name                  type  reset     function
                                               entry in ticks
 0x0014  ``TIMER``             RO    0         bits 15:0, ``now``
 0x0018  ``LOOKUPS``           RC    0         decisions returned
-0x001C  ``CONFLICTS``         RC    0         request waits
+0x001C  ``CONFLICTS``         RC    0         waits for a bank, a word, a
+                                              full queue or a map write
 0x0020  ``REPICKS``           RC    0         decisions with ``repick``
 0x0024  ``MAX_LATENCY``       RC    0         bits 7:0, longest latency in core
-                                              cycles of a lookup without
-                                              conflict, to ``pP_eg_decision``
+                                              cycles of a lookup that never
+                                              waited, to ``pP_eg_decision``
 0x0028  ``PARITY_ERRORS``     RC    0         entries read with bad parity
 0x002C  ``MAP_FORCED``        RC    0         member-map writes that took a
                                               cycle
@@ -560,7 +561,9 @@ address name                  type  reset     function
 ``MAX_LATENCY`` counts from the cycle in which the request was presented in
 its slot to the cycle in which the decision stands on ``pP_eg_decision``,
 taking the partition's last stage as its fixed one cycle. The response to a
-write of ``MAP_DATA_HI`` is sent once both copies are written. ``MAP_GROUP``,
+write of ``MAP_DATA_HI`` is sent once both copies are written. A request that
+waits only behind an older request of its own port is not counted in
+``CONFLICTS``, but its decision carries ``waited``. ``MAP_GROUP``,
 ``MAP_DATA_LO`` and ``MAP_DATA_HI`` read back the staged values, not the map.
 
 5.2 Port registers
@@ -735,7 +738,7 @@ A request is transferred in a cycle in which ``lkup_slot``, ``lkup_ready`` and
 then, and ``lkup_valid``, ``lkup_*`` and ``reg_ack`` come straight from
 registers. ``lkup_slot`` and ``lkup_ready`` come from registers in the top.
 The decision for a request transferred in cycle 0 stands on ``dec_*`` in cycle
-7, or later by the distance to the port's next slot for each conflict, and the partition's egress register
+7, or later by the distance to the port's next slot for each wait, and the partition's egress register
 takes it at the end of that cycle, so that it stands on ``eg_decision`` in
 cycle 8 when the frame's first beat is at the head of the hold pipeline and
 ``eg_ready`` is 1. The partition sets ``drop`` itself. The register bus has

@@ -86,7 +86,7 @@ module lad_engine_tb;
   logic [1:0][63:0] wb_data;
   logic [1:0]       late_valid;
   logic [1:0][10:0] late_index;
-  logic [1:0][63:0] read_word;
+  logic [1:0][57:0] read_word;
   logic [1:0]       engine_repick;
   logic [1:0]       engine_parity_error;
 
@@ -183,6 +183,7 @@ module lad_engine_tb;
   lad_flowlet_table u_table (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (1'b0),
     .init_done      (table_init_done),
     .gap            (16'd16),
     .gap_long       (16'd256),
@@ -261,7 +262,7 @@ module lad_engine_tb;
   bit          offering      = 1'b0;
 
   function automatic logic [11:0] request_index(input int port, input int number);
-    return 12'(port) | 12'((number % WORDS) << 3);
+    return 12'(port) | 12'(((number % WORDS) + 64) << 3);
   endfunction
 
   function automatic logic [15:0] request_hash(input int port, input int number);
