@@ -101,6 +101,17 @@ module lad_flowlet_engine (
     end
   end
 
+  // Live members of the group, counted as the map word leaves the macro. The
+  // read path has room for it, and the pick of stage 4 does not.
+  logic [3:0] map_live_count;
+
+  always_comb begin
+    map_live_count = 4'd0;
+    for (int member = 0; member < 8; member++) begin
+      map_live_count = map_live_count + 4'(map_word[8*member+7]);
+    end
+  end
+
   // ==========================================================================
   // Stage 4: parity, age, liveness and pick
   // ==========================================================================
@@ -120,6 +131,7 @@ module lad_flowlet_engine (
   logic [28:0] s4_entry;
   logic [28:0] s4_other;
   logic [63:0] s4_map;
+  logic [3:0]  s4_live_count;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -138,6 +150,7 @@ module lad_flowlet_engine (
       s4_entry     <= '0;
       s4_other     <= '0;
       s4_map       <= '0;
+      s4_live_count <= '0;
     end else begin
       s4_valid     <= s3_valid;
       s4_port      <= s3_port;
@@ -155,13 +168,15 @@ module lad_flowlet_engine (
       s4_entry     <= s3_valid ? (s3_flow_hash[11] ? table_word[57:29] : table_word[28:0]) : 29'd0;
       s4_other     <= s3_valid ? (s3_flow_hash[11] ? table_word[28:0] : table_word[57:29]) : 29'd0;
       s4_map       <= s3_valid ? map_word : 64'd0;
+      s4_live_count <= s3_valid ? map_live_count : 4'd0;
     end
   end
 
   logic        parity_ok;
   logic        entry_valid;
   logic [15:0] age;
-  logic [15:0] limit;
+  logic        expired_short;
+  logic        expired_long;
   logic        expired;
   logic        same_group;
   logic [7:0]  live;
@@ -174,12 +189,19 @@ module lad_flowlet_engine (
   logic        member_down;
   logic        foreign;
   logic [2:0]  chosen;
+  logic [6:0]  entry_byte;
+  logic [6:0]  picked_byte;
+  logic [6:0]  chosen_byte;
 
   assign parity_ok   = ~(^s4_entry);
   assign entry_valid = s4_entry[26] & parity_ok;
   assign age         = now - s4_entry[18:3];
-  assign limit       = s4_entry[27] ? gap_long : gap;
-  assign expired     = age > limit;
+
+  // Both gaps are compared at once and the spill bit selects the result, so
+  // that the compare does not wait for the limit select.
+  assign expired_short = age > gap;
+  assign expired_long  = age > gap_long;
+  assign expired       = s4_entry[27] ? expired_long : expired_short;
   assign same_group  = s4_entry[25:19] == s4_group;
 
   always_comb begin
@@ -189,7 +211,7 @@ module lad_flowlet_engine (
   end
 
   assign member_live = live[s4_entry[2:0]];
-  assign live_count  = 4'($countones(live));
+  assign live_count  = s4_live_count;
 
   always_comb begin
     case (live_count)
@@ -222,6 +244,13 @@ module lad_flowlet_engine (
   assign member_down = entry_valid & same_group & ~expired & ~member_live;
   assign foreign     = entry_valid & ~same_group & ~expired;
   assign chosen      = keep ? s4_entry[2:0] : picked;
+
+  // Map bytes of the entry's member and of the picked member are selected
+  // before the keep decision is known, which then drives only the last
+  // select of the stage.
+  assign entry_byte  = s4_map[8*s4_entry[2:0] +: 7];
+  assign picked_byte = s4_map[8*picked +: 7];
+  assign chosen_byte = keep ? entry_byte : picked_byte;
 
   // ==========================================================================
   // Stage 5: rate check, decision and write-back word
@@ -280,7 +309,7 @@ module lad_flowlet_engine (
       s5_foreign      <= foreign;
       s5_parity_error <= s4_valid & ~parity_ok;
       s5_member       <= chosen;
-      s5_member_byte  <= s4_map[8*chosen +: 7];
+      s5_member_byte  <= chosen_byte;
       s5_now          <= now;
     end
   end
