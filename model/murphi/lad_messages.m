@@ -2,12 +2,14 @@
 -- lad_messages.m      Lookup, decision and spill message protocol
 -------------------------------------------------------------------------------
 
+-- Ports share only the slot and the core reset, and every property is held
+-- by each port alone, so one port gives the same behaviour as eight.
 const
-  PORT_COUNT        : 2;
-  TAG_COUNT         : 2;
-  FRAME_DEPTH       : 2;
-  OUTSTANDING_LIMIT : 3;
-  SLOT_COUNT        : 1;
+  PORT_COUNT        : 1;
+  TAG_COUNT         : 3;
+  FRAME_DEPTH       : 3;
+  OUTSTANDING_LIMIT : 4;
+  SLOT_COUNT        : 2;
   CHANNEL_DEPTH     : 3;
   DECISION_DEPTH    : 2;
 
@@ -45,16 +47,15 @@ type
     restart       : boolean;
   end;
 
-  slice_state_t : enum { slice_empty, slice_presented, slice_waiting };
-
-  slice_t : record
-    state   : slice_state_t;
+  entry_t : record
     request : request_t;
+    offered : boolean;
   end;
 
-  crossbar_t : record
-    pending : boolean;
-    request : request_t;
+  -- Entry 0 is the oldest
+  slice_t : record
+    count   : 0 .. 2;
+    entries : array [0 .. 1] of entry_t;
   end;
 
   decision_channel_t : record
@@ -79,7 +80,6 @@ var
   in_reset      : boolean;
   partition     : array [port_t] of partition_t;
   slice         : array [port_t] of slice_t;
-  crossbar      : array [port_t] of crossbar_t;
   decisions     : array [port_t] of decision_channel_t;
   spill_channel : array [port_t] of spill_channel_t;
   credit_flight : array [port_t] of channel_t;
@@ -164,11 +164,10 @@ begin
   if partition[p].request_valid then
     partition[p].request.stale := true;
   end;
-  if slice[p].state != slice_empty then
-    slice[p].request.stale := true;
-  end;
-  if crossbar[p].pending then
-    crossbar[p].request.stale := true;
+  for i := 0 to 1 do
+    if i < slice[p].count then
+      slice[p].entries[i].request.stale := true;
+    end;
   end;
   for i := 0 to CHANNEL_DEPTH - 1 do
     if i < decisions[p].count then
@@ -193,10 +192,8 @@ begin
   partition[p].stale         := 0;
   partition[p].credits       := 0;
 
-  slice[p].state := slice_empty;
-  undefine slice[p].request;
-  crossbar[p].pending := false;
-  undefine crossbar[p].request;
+  slice[p].count := 0;
+  undefine slice[p].entries;
   decisions[p].count := 0;
   undefine decisions[p].items;
 end;
@@ -351,64 +348,78 @@ end;
 -- Port slices and crossbar
 -------------------------------------------------------------------------------
 
-procedure present(p : port_t);
+function can_transfer(p : port_t) : boolean;
 begin
-  assert !crossbar[p].pending "second request of one port at the crossbar";
-  crossbar[p].pending := true;
-  crossbar[p].request := slice[p].request;
-  slice[p].state := slice_presented;
+  return slice[p].count < 2 & partition[p].request_valid;
 end;
 
--- Both ports are served in one slot, so they meet on the bank. A slice that
--- has a request at the crossbar keeps lkup_ready at 0, because the answer can
--- come after the port's next slot.
+-- The newer request is offered only while the older one is at the crossbar,
+-- as at the second of two adjacent slots of an odd port.
+function can_offer(p : port_t) : boolean;
+begin
+  return (slice[p].count > 0 & !slice[p].entries[0].offered
+          & (slice[p].count = 1 | !slice[p].entries[1].offered))
+       | (slice[p].count = 2 & slice[p].entries[0].offered
+          & !slice[p].entries[1].offered);
+end;
+
+-- Slot
 rule "slot"
   !in_reset
   & exists p : port_t do
-      slice[p].state = slice_waiting
-      | (slice[p].state = slice_empty & partition[p].request_valid)
+      can_transfer(p) | can_offer(p)
     end
 ==>
+var n : 0 .. 2;
 begin
   for p : port_t do
-    if slice[p].state = slice_waiting then
-      present(p);
-    elsif slice[p].state = slice_empty & partition[p].request_valid then
-      slice[p].request := partition[p].request;
+    if can_transfer(p) then
+      n := slice[p].count;
+      slice[p].entries[n].request := partition[p].request;
+      slice[p].entries[n].offered := false;
+      slice[p].count := n + 1;
       partition[p].request_valid := false;
       undefine partition[p].request;
       partition[p].outstanding := partition[p].outstanding + 1;
-      present(p);
+    end;
+    if can_offer(p) then
+      if !slice[p].entries[0].offered then
+        slice[p].entries[0].offered := true;
+      else
+        slice[p].entries[1].offered := true;
+      end;
     end;
   end;
 end;
 
+-- Answers come in the order of the offers. A newer request is never granted
+-- while the older one is in the slice, so it waits when the older one waited.
 ruleset p : port_t do
   rule "request granted"
-    !in_reset & crossbar[p].pending & decisions[p].count < DECISION_DEPTH
+    !in_reset & slice[p].count > 0 & slice[p].entries[0].offered
+    & decisions[p].count < DECISION_DEPTH
   ==>
   var d : decision_t;
   begin
-    assert slice[p].state = slice_presented "grant to a slice without a request";
-    d.tag    := crossbar[p].request.tag;
-    d.stale  := crossbar[p].request.stale;
+    d.tag   := slice[p].entries[0].request.tag;
+    d.stale := slice[p].entries[0].request.stale;
     push_decision(p, d);
-    crossbar[p].pending := false;
-    undefine crossbar[p].request;
-    slice[p].state := slice_empty;
-    undefine slice[p].request;
+    slice[p].entries[0] := slice[p].entries[1];
+    undefine slice[p].entries[1];
+    slice[p].count := slice[p].count - 1;
   end;
-end;
 
-ruleset p : port_t do
   rule "request waits"
-    !in_reset & crossbar[p].pending
+    !in_reset & slice[p].count > 0
+    & (slice[p].entries[0].offered
+       | (slice[p].count = 2 & slice[p].entries[1].offered))
   ==>
   begin
-    assert slice[p].state = slice_presented "wait to a slice without a request";
-    crossbar[p].pending := false;
-    undefine crossbar[p].request;
-    slice[p].state := slice_waiting;
+    if slice[p].entries[0].offered then
+      slice[p].entries[0].offered := false;
+    else
+      slice[p].entries[1].offered := false;
+    end;
   end;
 end;
 
@@ -471,9 +482,9 @@ invariant "no credit lost after restart"
     -> partition[p].credits + packet_buffer[p].occupied = SLOT_COUNT
   end;
 
-invariant "one request of a port in the top"
+invariant "every transferred request held once"
   forall p : port_t do
-    crossbar[p].pending -> slice[p].state = slice_presented
+    slice[p].count + decisions[p].count = partition[p].outstanding
   end;
 
 liveness "every frame decided"
