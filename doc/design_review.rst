@@ -129,3 +129,31 @@ D5   After a core reset alone no         serious   The spill port has a restart 
      are still in flight.                          free slots afresh to a count that
                                                    starts at zero.
 ==== =================================== ========= ================================== ===============================
+
+The protocol models and the lookup path's unit test found the cases below
+after the plan was fixed. Each changed the contract, and each change was
+checked again by the models.
+
+==== =================================== ========= ================================== ===============================
+id   failing case                        severity  fix                                covered by
+==== =================================== ========= ================================== ===============================
+M1   With rotating slots an odd port     serious   The port slice holds two requests  Pipeline model; engine unit
+     has two slots one cycle apart.                in order and offers only the       test at saturation (two
+     A one-request slice either lets               oldest; a request behind a         lookups a cycle)
+     the newer request overtake or                 refused one waits with it.
+     loses the slot, and the path
+     completes 1.75 lookups a cycle.
+M2   A read matched against the write    serious   The match is made in the cycle the Pipeline model; block bench,
+     queue one cycle after its SRAM                SRAM data comes out, against the   two ports on one word
+     data misses a write-back drained              queue and the arriving write-back.
+     in between, and undoes it.
+M3   Tags restart after realignment, so  serious   Tags run on across realignment,    Message model; partition bench
+     a stale decision is taken by a new            and a frame cut by the loss keeps  lock-loss run
+     frame with the same tag.                      its lookup.
+M4   A credit in flight when the packet  serious   The packet buffer's restart round  Message model; integration
+     buffer sees the restart arrives               trip is bounded at 36 core cycles. notes
+     after it and is counted twice.
+M5   The write queue is checked only on  serious   Full counts queued write-backs and Pipeline model (derived)
+     queued words, so one bank read in             reads given the bank and not yet
+     eight cycles in a row overflows it.           written back.
+==== =================================== ========= ================================== ===============================
