@@ -29,10 +29,13 @@ model contains the items below.
 * Frames arrive while the port is aligned and get a tag counting from 0 after
   alignment. Each frame's request is presented in frame order and held on
   ``lkup_valid`` until it is transferred.
-* Both ports are served in one slot, so the crossbar may answer either with a
-  wait. A waiting request is re-presented in a later slot. The answer may come
-  after the port's next slot, as it does for an odd port whose slots are one
-  cycle apart.
+* The port slice holds two requests in arrival order and takes a request in
+  any slot in which it has a free entry. The oldest request is offered to the
+  crossbar. The newer one is offered only while the oldest is at the
+  crossbar, as at the second of two adjacent slots of an odd port. The
+  crossbar answers in the order of the offers and grants only the oldest
+  request, so a newer request offered behind a waiting one also waits. A
+  waiting request is offered again in a later slot.
 * Decisions return in grant order and are matched against the oldest waiting
   frame by tag. Alignment can be lost at any point, and the frames waiting are
   then dropped.
@@ -44,7 +47,11 @@ model contains the items below.
 
 Timing is left out: every message can be delayed by any number of steps. The
 restart is the exception, because the contract depends on a bound there
-(section 4.4).
+(section 4.4). The model has one port. Ports share only the slot and the core
+reset, and every property is held by each port alone, so a second port adds
+states but no behaviour of the first. The sizes are three frames, three tags,
+at most four requests and decisions outstanding, two decisions in the
+channel and two descriptor slots in the packet buffer.
 
 1.2 Pipeline model
 ------------------
@@ -52,46 +59,62 @@ restart is the exception, because the contract depends on a bound there
 ``lad_pipeline.m`` steps the lookup path one core cycle at a time. It contains
 both lookup lanes with the slot rotation of the interface specification,
 section 4.2,
-the port slices and their waits, the bank and word conflict rules, the bank's
+the two-entry port slices and their waits, the bank and word conflict rules, the bank's
 write-back queue with read bypass, the scrub, the staged member-map write with
 its forced cycle, and the flowlet entry rules of section 4.2. The model
 follows the latency table of the Oyapock-LAD specification, section 2.3. A
 request is given the bank in cycle G, the SRAM data comes out in G+1, the
 decision and the write-back data are formed in G+3, and the write-back reaches
 the bank's queue in G+4.
+The slice sees the grant or wait one cycle after the crossbar gives it, so at
+the second of two adjacent slots the older request is still in flight. The
+slice then offers the newer request, which the crossbar makes wait when the
+older one waited in the cycle before.
 
 Time is abstracted to three ages: within ``GAP``, beyond ``GAP``, and beyond
 ``GAP_LONG``. A timer tick can come between any two cycles and ages every copy
 of every entry at once. The member hash of a flow is fixed by its entry and
 group. Member 1 is slow (below 100 Gb/s) and member 0 is not.
 
-The model is run in two configurations, because one that holds everything does
-not finish in five minutes. The table below gives their sizes.
+The model is run in three configurations, because one that holds everything
+does not finish in five minutes. The table below gives their sizes.
 
-================== ===================== =====================================
-item               flowlet run           traffic run
-================== ===================== =====================================
-banks, words       1 bank, 1 word        1 bank, 2 words
-ports              0 and 1               0, 1 and 3
-groups, members    2 groups, 2 members   1 group, 2 members
-flows              3 a word              2 a word
-timer              ticks at any cycle    stopped
-member-map writes  group 0, any time     none
-write queue depth  2                     2
-forced map write   after 2 cycles        none (no map writes)
-================== ===================== =====================================
+================== ================== ================== ==================
+item               flowlet run        traffic run        port run
+================== ================== ================== ==================
+banks, words       1 bank, 1 word     1 bank, 2 words    1 bank, 2 words
+ports              0 and 1            0 and 1            0, 1 and 3
+slice entries      1                  2                  2
+groups, members    2 groups,          1 group,           1 group,
+                   2 members          2 members          2 members
+flows              3 a word           2 a word           1 a word
+timer              ticks at any cycle stopped            stopped
+member-map writes  group 0, any time  none               none
+write queue depth  2                  2                  2
+forced map write   after 2 cycles     none               none
+wait bound         4 slots            4 slots            7 slots
+================== ================== ================== ==================
 
 The flowlet run checks the entry rules, the spill rule and the map writes on a
-single word, on which every request meets the word rule. The traffic run
-checks slots, waits, the queue and the bypass with a second word, so that the
-bank can be read in two cycles out of three. The write queue is cut to 2
-places (4 in the design), at which the queue limit still makes requests wait
-in the traffic run.
+single word, on which every request meets the word rule. There a newer
+request at the second of two adjacent slots always waits, either behind its
+refused older request or on the word, so a one-entry slice gives the same
+grants and the run keeps one entry. The traffic run checks slots, waits, the
+queue and the bypass with a second word, so that the bank can be read in two
+cycles out of three. The port run adds port 3, whose adjacent slots follow a
+slot of port 1, so that an older request can wait at the first of them and
+the newer one is offered behind it. It sends one flow a word, because flows
+of one word differ only in the data, which the traffic run checks. The write
+queue is cut to 2 places (4 in the design), at which the queue limit still
+makes requests wait.
+
+With two slice entries a run of the traffic configuration with three ports,
+or with two flows a word in the port run, did not finish in five minutes.
 
 The models leave out parity errors, the rate-class part of the member map
 (the rate of each member is fixed), register writes of ``GAP`` and
 ``GAP_LONG``, the timer wrap, more than one bank, and the hold pipeline's
-overflow. The message model has one credit a port.
+overflow.
 
 The forced member-map write is not reached by either run. On one word the
 word rule leaves a cycle without a grant right after every grant, so a staged
@@ -110,11 +133,12 @@ named.
 property                   check
 ========================== ===================================================
 decisions in order         a decision is taken only by the frame that made
-                           the request, and a port never has two requests in
-                           the top or a newer request granted ahead of one
-                           that waits
+                           the request, and a newer request of a port is
+                           never granted while an older one is in its slice
 exactly once               no decision is discarded while the port is
-                           aligned, and no frame is left without one
+                           aligned, no frame is left without one, and every
+                           transferred request is held once, in the slice or
+                           as a decision
 credits                    the port's credits plus descriptors in flight
                            never exceed the packet buffer's free slots, and
                            once the restart has ended and nothing is in
@@ -132,7 +156,9 @@ map                        both map copies equal the last write, and a lookup
                            reads the word as it stood in its read cycle
 no deadlock                message model: from every state all frames can be
                            decided (Rumur liveness). Pipeline model: after the
-                           traffic stops a request waits at most 4 times
+                           traffic stops a port holding a request goes at
+                           most the run's wait bound of its slots without a
+                           grant
 ========================== ===================================================
 
 3 Results
@@ -144,22 +170,20 @@ threads with ``model/murphi/run_models.sh``.
 ======================== =========== ============= ========= =======
 run                      states      rules fired   time (s)  result
 ======================== =========== ============= ========= =======
-``lad_messages``         5,446,695   59,374,680    219       pass
-``lad_pipeline``         5,251,428   17,598,896    46        pass
-``lad_pipeline_traffic`` 624,860     1,178,188     14        pass
+``lad_messages``         50,163      341,375       1         pass
+``lad_pipeline``         5,251,428   17,598,896    56        pass
+``lad_pipeline_traffic`` 1,126,880   2,071,712     20        pass
+``lad_pipeline_ports``   269,992     452,814       6         pass
 ======================== =========== ============= ========= =======
 
-Most of the message run is the liveness proof, which Rumur makes on one
-thread after the states have been explored. Its time varies between about
-220 s and 240 s with the load of the machine, which leaves little margin to
-the five-minute limit.
-
-Once the traffic stops, a request in the traffic run waits at most 4 times, so
-it is decided at its fifth slot. A limit of three waits is exceeded by one
-case. After the traffic stops, a request of port 3 waits behind the grant of
-port 0 on its word, then twice behind the retried grant of port 1 across its
-two adjacent slots, and finally behind the next scrub of that word, which is
-due every 16 cycles one cycle before that port's slot.
+Once the traffic stops, a port of the traffic run goes at most 4 of its slots
+without a grant, and a port of the port run at most 7. A limit of 3 and a
+limit of 6 respectively are exceeded. In the port run a request of port 3 on
+the word that ports 0 and 1 also use waits five times behind their grants and
+the scrub of that word, each one or two cycles before its slot. Twice more it
+is still in flight at the second of its two adjacent slots, where it is not
+offered. Each of ports 0 and 1 holds two requests when the traffic stops,
+which is what lengthens the bound from the one-entry slice's 4.
 
 4 Counterexamples and rules
 ===========================
@@ -172,20 +196,28 @@ every four frames (port 7 in slot 3 of frame 0 and slot 0 of frame 1). A
 request transferred in the first of them is granted or made to wait two cycles
 later, which is after the transfer in the second slot. With ``lkup_ready`` at
 0 only while a wait is known, the newer request reaches the port slice while
-the older one still waits. The slice then holds two requests, or the newer one
-overtakes.
+the older one still waits. A one-entry slice then holds two requests, or the
+newer one overtakes.
 
-Rule: the top holds ``lkup_ready`` at 0 in a slot of a port while a request of
-that port is in the port slice, waiting or not yet given a lane. A waiting
-request is re-presented in the port's next slot, which for an odd port is 1 or
-5 cycles later and for an even port 4 cycles later. An odd port can therefore
-lose one slot in four frames, which leaves it 0.1875 lookups a cycle against
-the 0.127 offered.
+The first rule held ``lkup_ready`` at 0 while any request of the port was in
+its slice. An odd port then loses one slot in four frames, which limits the
+lookup path to 1.75 lookups a cycle at saturation against the two required.
+The slice therefore holds two requests.
+
+Rule: the port slice keeps up to two requests in arrival order, and the top
+holds ``lkup_ready`` at 0 only while both entries are in use. Only the oldest
+request is granted. At the second of two adjacent slots the older request is
+still in flight, so the slice offers the newer one. The crossbar grants it
+only if it granted the older one in the cycle before, and otherwise makes it
+wait without counting a conflict. A waiting request stays at the head and is
+offered again in the port's first slot after its wait is known, before the
+newer one. That slot is 4 or 5 cycles later, never the adjacent one.
 
 Correction to the interface specification, section 8: the decision for a
 request transferred in cycle 0 stands on ``dec_*`` in cycle 7, and each
-conflict delays it by the distance to the port's next slot (4 cycles for an
-even port, 1 or 5 cycles for an odd port).
+conflict delays it by the distance to the port's next slot in which it is
+offered (4 cycles for an even port, 4 or 5 cycles for an odd port). A request
+behind an older one of its port is decided after it.
 
 4.2 Bypass after a queue drain
 ------------------------------
@@ -279,9 +311,11 @@ case    stimulus and check
 ======= ======================================================================
 M1      In slot 3 of a frame 0 (frame counter a multiple of 4), port 6 and
         port 7 send requests to the same bank, so that port 7's request A
-        waits as lane 1. Port 7's next frame is ready for its slot one cycle
-        later. Check that A is decided first, that ``CONFLICTS`` counts the
-        wait, and that both frames leave port 7 in order.
+        waits as lane 1. Port 7's next frame B is transferred in its slot one
+        cycle later. Check that B is taken while A waits, that A is decided
+        first, that ``CONFLICTS`` counts A's wait and not B's, and that both
+        frames leave port 7 in order. Repeat without the conflict and check
+        that B is granted in its slot one cycle after A.
 M2      Two ports send flows on the two entries of one flowlet word, timed to
         be granted 3 cycles apart with no other read of that bank in the
         cycle after the first write-back. Then both flows send again within
@@ -301,10 +335,10 @@ M5      Send flows of eight different words of one bank from both lanes in
         every cycle for at least 16 cycles, then repeat each flow. Check that
         every flow keeps its member and that the waits appear in
         ``CONFLICTS``.
-M6      Send requests of ports 0, 1 and 3 on one flowlet word in the same
-        frame and then stop all traffic. Check that each decision follows
-        within 5 of its port's slots and that ``LOOKUPS`` equals the frames
-        sent.
+M6      Send two requests each of ports 0, 1 and 3 on one flowlet word in
+        the same frames and then stop all traffic. Check that each port's
+        oldest request is decided within 8 of its port's slots and that
+        ``LOOKUPS`` equals the frames sent.
 M7      Send a spilled flow (slow member), clear its member's ``live`` bit by
         a member-map write, and send again after an idle gap between ``GAP``
         and ``GAP_LONG``. Check that the new member is taken with ``spill``
@@ -327,32 +361,39 @@ the table below shows. None of the copies is committed.
 =============================== =============================================
 change in the copy              result
 =============================== =============================================
-stale decisions not counted     ``decision of a lost frame taken by a new
-                                one`` (3,850 states)
-restart ends without the round  ``credits within free slots`` (2,330 states)
-trip
-slice takes a request while one ``second request of one port at the
-is at the crossbar              crossbar`` (421 states)
-bypass matched in G+2           ``read missed the latest write`` (1,278
+stale decisions not counted     ``decision discarded outside realignment``
+                                (175 states)
+restart ends before round trip  ``write of out-of-range value into
+                                credit_flight[p]``, a credit too many in
+                                flight (94 states)
+newer request granted ahead of  ``decision discarded outside realignment``
+the oldest                      (159 states)
+bypass matched in G+2           ``read missed the latest write`` (374
                                 states)
 word rule over one cycle        ``write-back would restore an old word``
-                                (1,278 states)
-spilled entries expire at       ``scrub cleared a live flow`` (5,479 states)
+                                (562 states)
+spilled entries expire at       ``scrub cleared a live flow`` (2,319 states)
 ``GAP``
-``lkup_ready`` low only on a    ``newer request overtakes a waiting one``
-known wait (traffic run)        (6,590 states)
-retry limit 3 (traffic run)     ``request decided within bounded slots``
-                                (258,509 states)
+newer request not made to wait  ``newer request overtakes a waiting one``
+behind a refused one (port run) (7,576 states)
+wait limit 3 (traffic run)      ``request decided within bounded slots``
+                                (516,598 states)
+wait limit 6 (port run)         ``request decided within bounded slots``
+                                (261,602 states)
 =============================== =============================================
 
-The run script itself was run once on such copies, with
-``model/murphi/run_models.sh build/model/bad``, and once without ``rumur`` on
-the path. Both runs exit with 1 and print the lines below.
+The message and pipeline copies in the table run in the flowlet
+configuration unless a run is named. The run script itself was run once on a
+pair of such copies, with ``model/murphi/run_models.sh build/model/bad2``, and
+once without ``rumur`` on the path. Both runs exit with 1 and print the lines
+below. The flowlet and traffic runs pass on the pipeline copy, because only
+the port run reaches a newer request behind a refused one.
 
 .. code-block:: text
 
-   FAIL lad_messages: exit 1   Assertion failed: ... decision of a lost frame taken by a new one
-   FAIL lad_pipeline: exit 1   Assertion failed: ... read missed the latest write
-   FAIL lad_pipeline_traffic: exit 1   Assertion failed: ... read missed the latest write
+   FAIL lad_messages: exit 1   Assertion failed: ... decision discarded outside realignment
+   PASS lad_pipeline:     5251428 states, 17598896 rules fired in 49s.
+   PASS lad_pipeline_traffic:     1126880 states, 2071712 rules fired in 20s.
+   FAIL lad_pipeline_ports: exit 1   Assertion failed: ... newer request overtakes a waiting one
 
    FAIL rumur not found (apt package rumur)
