@@ -431,18 +431,18 @@ ruleset choice0 : choice_t; choice1 : choice_t do
          & slice_count[port_on_lane(lane)] < SLICE_DEPTH)
     end
   ==>
-  var granted   : operation_t;
-  var forced    : boolean;
-  var p         : 0 .. PORT_COUNT;
-  var choice    : choice_t;
-  var request   : request_t;
-  var offered   : 0 .. 2;
-  var lookup    : boolean;
-  var behind    : boolean;
-  var answered  : array [port_t] of answer_t;
+  var granted    : operation_t;
+  var forced     : boolean;
+  var p          : 0 .. PORT_COUNT;
+  var choice     : choice_t;
+  var request    : request_t;
+  var offered    : 0 .. 2;
+  var lookup     : boolean;
+  var behind     : boolean;
+  var answered   : array [port_t] of answer_t;
   var offered_at : array [port_t] of 0 .. 2;
-  var removed   : boolean;
-  var undecided : 0 .. 2;
+  var removed    : boolean;
+  var undecided  : 0 .. 2;
   begin
     clear_operation(granted);
     lookup := false;
