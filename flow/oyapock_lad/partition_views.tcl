@@ -4,6 +4,12 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 read_timing_views 0
+
+# The partition's flow also maps to SLVT, and a cell without its Liberty view
+# cuts every arc through it, so eg_valid, sp_valid and others lost theirs.
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_SLVT_SS_nldm_2*.lib*]
+}
 read_db $::env(PARTITION_DB)
 read_sdc $::env(PARTITION_SDC)
 set_parasitics
