@@ -900,9 +900,28 @@ module oyapock_lad_tb;
     check_counters(8'hFF, 1'b1);
   endtask
 
+  // Workload flow of a given rank among those on one bank
+  task automatic flow_on_bank(input int bank, input int rank, output int flow);
+    int found;
+    found = 0;
+    flow  = -1;
+    for (int candidate = FLOW_WORKLOAD; candidate < FLOW_WORKLOAD + 256; candidate++) begin
+      if (flow < 0 && int'(u_scoreboard.flow_index(candidate) & 12'h7) == bank) begin
+        if (found == rank) flow = candidate;
+        found++;
+      end
+    end
+    if (flow < 0) begin
+      fail($sformatf("bench: no workload flow %0d on bank %0d", rank, bank));
+      flow = FLOW_WORKLOAD;
+    end
+  endtask
+
   // One flow a port at line rate, alone and on one bank with every partner
   task automatic test_line_rate();
     logic [31:0] conflicts;
+    int          bank;
+    int          flow;
     start_block(8'hFF);
     feed(0, FLOW_SAME_BANK, 1, 64);
     wait_cycles(1200);
@@ -910,13 +929,24 @@ module oyapock_lad_tb;
     drain(2000);
     u_axi.expect_read(REG_CONFLICTS, '1, 0, "CONFLICTS of one port");
 
-    for (int port = 0; port < 8; port++) feed(port, FLOW_SAME_BANK + port, 1, 64);
-    wait_cycles(2500);
-    stop_feeds();
-    drain(3000);
+    // Every lookup takes a read and a write-back cycle of its bank, so a bank
+    // carries at most three ports at line rate, and eight ports on one bank
+    // would offer it more reads than it has cycles. Odd port 2j+1 therefore
+    // shares bank j with one even port in each round, and with every even
+    // port over the four rounds.
+    for (int round = 0; round < 4; round++) begin
+      for (int port = 0; port < 8; port++) begin
+        bank = port % 2 == 1 ? port / 2 : (port / 2 + 4 - round) % 4;
+        flow_on_bank(bank, port % 2, flow);
+        feed(port, flow, 1, 64);
+      end
+      wait_cycles(600);
+      stop_feeds();
+      drain(3000);
+    end
     u_axi.read(REG_CONFLICTS, conflicts);
-    $display("line_rate: CONFLICTS %0d with all ports on bank 0", conflicts);
-    if (conflicts == 0) fail("bench: no conflict with every port on one bank");
+    $display("line_rate: CONFLICTS %0d with slot partners on one bank", conflicts);
+    if (conflicts == 0) fail("bench: no conflict with slot partners on one bank");
     check_counters(8'hFF, 1'b1);
   endtask
 
