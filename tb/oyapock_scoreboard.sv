@@ -371,10 +371,14 @@ module oyapock_scoreboard #(
     member_hash = flow_member_hash(flow);
     now_range(sop_cycle, latency_limit[port], now_low, now_high);
 
-    // Map words the lookup may have read
+    // Map words the lookup may have read. A frame is judged at its end, so a
+    // write begun after its first beat has already replaced the word that its
+    // decision was made with.
     words[0]   = map_word[group];
     word_count = 1;
-    if (sop_cycle >= map_change_from[group] && sop_cycle - latency_limit[port] - 8 <= map_change_to[group]) begin
+    if (sop_cycle < map_change_from[group]) begin
+      words[0] = map_previous[group];
+    end else if (sop_cycle - latency_limit[port] - 8 <= map_change_to[group]) begin
       words[1]   = map_previous[group];
       word_count = 2;
     end
