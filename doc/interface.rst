@@ -470,6 +470,11 @@ its transfer has its decision on ``pP_eg_decision`` 8 core cycles after that
 slot, and each wait delays it by the distance to the port's next slot, which
 is 4 cycles for an even port and 1 or 5 cycles for an odd port.
 
+A bank completes at most one lookup in two cycles, a read and a write-back,
+so one bank carries at most three ports at line rate. Traffic beyond that makes
+requests wait until hold pipelines overflow (section 4.3), and the lane rules
+give no fairness between the ports that share the bank.
+
 The table is single-ported and has no write mask, so every lookup writes its
 whole word back. Write-backs wait in a queue of four words for each bank and
 are written in cycles in which the bank is not read. A read whose word is in
