@@ -17,38 +17,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-# Repair buffers join no group, so the legalizer would push those that were
-# put inside a fence out of it. Each joins the fence that it stands in, until
-# the fence is 70% full, which leaves the legalizer room for the wide scan
-# flops.
-proc inst_area {inst} {
-  set master [$inst getMaster]
-  return [expr {double([$master getWidth]) * [$master getHeight]}]
-}
-
-foreach region [[ord::get_db_block] getRegions] {
-  set group [lindex [$region getGroups] 0]
-  set box [lindex [$region getBoundaries] 0]
-  set filled 0.0
-  foreach inst [$group getInsts] { set filled [expr {$filled + [inst_area $inst]}] }
-  set room [expr {0.70 * [$box getDX] * [$box getDY]}]
-  set joined 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
-    if {[$inst isFixed]} {
-      set room [expr {$room - [inst_area $inst]}]
-    } elseif {$filled + [inst_area $inst] <= $room} {
-      $group addInst $inst
-      set filled [expr {$filled + [inst_area $inst]}]
-      incr joined
-    }
-  }
-  puts [format "fence %-8s %4d buffers joined, %.0f%% full" [$region getName] $joined \
-    [expr {100.0 * $filled / ([$box getDX] * [$box getDY])}]]
-}
-
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -63,12 +31,12 @@ estimate_parasitics -placement
 # ideal edge, like the top's own, and takes the model's tree delay off its
 # clock pin. No latency is added here for that reason.
 
-# Worst and total negative slack of one path group, from its endpoints
+# Worst and total negative slack of one capture clock, from its endpoints
 proc clock_slack {clock} {
   set worst ""
   set total 0.0
   set count 0
-  foreach path [find_timing_paths -path_group [list $clock] -group_path_count 100000 \
+  foreach path [find_timing_paths -path_group $clock -group_path_count 100000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
     set slack [get_property $path slack]
     if {$worst eq ""} { set worst $slack }
@@ -81,8 +49,8 @@ proc clock_slack {clock} {
 }
 
 set summary [open $reports/placed_timing.rpt w]
-puts $summary [format "%-16s %10s %12s %10s" group "WNS (ps)" "TNS (ps)" failing]
-foreach clock [concat [lsort [lmap clock [all_clocks] { get_name $clock }]] {{path delay}}] {
+puts $summary [format "%-16s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   lassign [clock_slack $clock] worst total count
   if {$worst eq ""} continue
   puts $summary [format "%-16s %10.1f %12.1f %10d" $clock $worst $total $count]

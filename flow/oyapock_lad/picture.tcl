@@ -16,7 +16,7 @@ set height [expr {[$die dy] / $scale + 1}]
 
 set colors [dict create \
   background {250 250 250} partition {150 170 200} corridor {200 215 235} \
-  memory {230 150 60} cell {60 150 80} flop {20 90 40} pin {200 30 30} fence {120 40 160}]
+  memory {230 150 60} cell {60 150 80} flop {20 90 40} pin {200 30 30}]
 
 # ----------------------------------------------------------------------------
 # Raster
@@ -54,17 +54,6 @@ foreach inst [$block getInsts] {
     fill [$inst getBBox] [dict get $colors memory]
   } elseif {![string match TAPCELL* $name] && ![string match FILL* $name]} {
     fill [$inst getBBox] [dict get $colors [expr {[string match SDF* $name] ? "flop" : "cell"}]]
-  }
-}
-
-# Fence outlines
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    set color [dict get $colors fence]
-    fill_area [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $scale}] $color
-    fill_area [$box xMin] [expr {[$box yMax] - $scale}] [$box xMax] [$box yMax] $color
-    fill_area [$box xMin] [$box yMin] [expr {[$box xMin] + $scale}] [$box yMax] $color
-    fill_area [expr {[$box xMax] - $scale}] [$box yMin] [$box xMax] [$box yMax] $color
   }
 }
 
