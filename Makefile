@@ -39,7 +39,7 @@ function-port:
 	    --out build/signoff/lad_port.function
 
 function-top:
-	signoff run signoff/oyapock_lad.toml --only lock,design,bench -j $(SIGNOFF_J) \
+	signoff run signoff/oyapock_lad.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) \
 	    --out build/signoff/oyapock_lad.function
 
 early-port: $(LAD_PORT_BUILD)/place.odb
