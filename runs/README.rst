@@ -11,7 +11,7 @@ clocks before the clock tree. Hold is the worst hold slack at that point.
 Overflow is the global placer's final routing overflow estimate (GPL-0041),
 and the area is the standard-cell area with taps. Runs are numbered per level;
 the top's run 001 used a stand-in netlist made before its lookup units
-existed, and its TNS adds the ``core_clk`` and ``pbuf_clk`` totals. No run has been routed yet,
+existed, and its TNS adds the ``core_clk`` and ``pbuf_clk`` totals. Run 003 failed legalization and gives its slack at the end of repair. No run has been routed yet,
 so no DRC count exists.
 
 ===== ========== ============= ========== ============ ========= ======== ===== ============ ==========================
@@ -24,4 +24,6 @@ run   level      stage         WNS (ps)   TNS (ps)     hold (ps) overflow DRC   
 005   lad_port   detail place  -3.0       -3.0         not read  0.88     --    8,691        005_port_counter_events.rst
 001   top        detail place  -21.8      -50.5        not run   not read --    2,164        001_top_flow_bring_up.rst
 002   top        detail place  -187.8     -66,031      +38.2     82.1     --    7,128        002_top_first_real_placement.rst
+003   top        place repair  -108.8     about -30,500 not run   --       --    7,128        003_top_engine_and_bus_fences.rst
+004   top        detail place  -181.6     -61,382      not read  not read --    7,555        004_top_engine_stage5.rst
 ===== ========== ============= ========== ============ ========= ======== ===== ============ ==========================
