@@ -33,7 +33,7 @@ pbuf_clk WNS (ps)  -159.1       -181.6
 pbuf_clk TNS (ps)  -30,544      -29,186
 csr_clk WNS (ps)   +177.9       +136.1
 lane clocks WNS    +1,340.6     +1,340.4
-cell area (um2)    4,231        7,554.8
+cell area (um2)    7,128        7,554.8
 utilization        48.7%        50.2%
 ================== ============ ============
 
