@@ -152,6 +152,12 @@ reports overflow when its view of the occupancy reaches ``EB_DEPTH``, which
 happens when another lane of the port has stopped. Overflow is a loss of
 alignment.
 
+Skew beyond the tolerance is not always seen as overflow. A lane-side write
+that finds the buffer full is dropped before the core's delayed view of the
+occupancy reaches ``EB_DEPTH``, so at 5 blocks of skew damaged frames can pass
+without a realignment. This was seen in simulation of the partition and is an
+open weakness of the design, not a case of normal operation.
+
 4 Hold pipeline depth
 =====================
 
