@@ -5,6 +5,8 @@
 LAD_PORT_BUILD     := build/lad_port
 LAD_PORT_FLOW      := flow/lad_port
 LAD_PORT_CONFIG    := $(LAD_PORT_FLOW)/config.mk
+LAD_PORT_LAYOUT    := $(LAD_PORT_FLOW)/layout.mk
+LAD_PORT_VIEWS_SDC := constraints/lad_port_views.sdc
 LAD_PORT_SDC       := constraints/lad_port_func.sdc
 LAD_PORT_COMMON    := $(sort $(wildcard flow/common/*.tcl))
 LAD_PORT_THREADS   := 4
@@ -19,7 +21,8 @@ LAD_PORT_RTL       ?= $(filter-out $(LAD_PORT_TOP_ONLY:%=rtl/%.sv) rtl/lad_sram_
 # config overwrites it, plus DFFHQx4, which has no scan twin.
 LAD_PORT_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-LAD_PORT_STAGES    := synth floorplan pdn taps scan place detail
+LAD_PORT_STAGES    := synth floorplan pdn taps scan place detail stitch cts groute
+LAD_PORT_LATE      := route eco finish views
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -38,9 +41,16 @@ LAD_PORT_KEY_taps      = $(call lad_port_key,$(LAD_PORT_FLOW)/taps.tcl,$(LAD_POR
 LAD_PORT_KEY_scan      = $(call lad_port_key,$(LAD_PORT_FLOW)/scan.tcl,$(LAD_PORT_KEY_taps))
 LAD_PORT_KEY_place     = $(call lad_port_key,$(LAD_PORT_FLOW)/place.tcl $(LAD_PORT_SDC),$(LAD_PORT_KEY_scan))
 LAD_PORT_KEY_detail    = $(call lad_port_key,$(LAD_PORT_FLOW)/detail.tcl,$(LAD_PORT_KEY_place))
+LAD_PORT_KEY_stitch    = $(call lad_port_key,$(LAD_PORT_FLOW)/stitch.tcl,$(LAD_PORT_KEY_detail))
+LAD_PORT_KEY_cts       = $(call lad_port_key,$(LAD_PORT_FLOW)/cts.tcl $(LAD_PORT_LAYOUT),$(LAD_PORT_KEY_stitch))
+LAD_PORT_KEY_groute    = $(call lad_port_key,$(LAD_PORT_FLOW)/groute.tcl,$(LAD_PORT_KEY_cts))
+LAD_PORT_KEY_route     = $(call lad_port_key,$(LAD_PORT_FLOW)/route.tcl,$(LAD_PORT_KEY_groute))
+LAD_PORT_KEY_eco       = $(call lad_port_key,$(LAD_PORT_FLOW)/eco.tcl,$(LAD_PORT_KEY_route))
+LAD_PORT_KEY_finish    = $(call lad_port_key,$(LAD_PORT_FLOW)/finish.tcl,$(LAD_PORT_KEY_eco))
+LAD_PORT_KEY_views     = $(call lad_port_key,$(LAD_PORT_FLOW)/views.tcl $(LAD_PORT_VIEWS_SDC),$(LAD_PORT_KEY_finish))
 
 .PHONY: lad_port-always
-$(LAD_PORT_STAGES:%=$(LAD_PORT_BUILD)/%.key): $(LAD_PORT_BUILD)/%.key: lad_port-always
+$(LAD_PORT_STAGES:%=$(LAD_PORT_BUILD)/%.key) $(LAD_PORT_LATE:%=$(LAD_PORT_BUILD)/%.key): $(LAD_PORT_BUILD)/%.key: lad_port-always
 	@mkdir -p $(@D)
 	@echo $(LAD_PORT_KEY_$*) | cmp -s - $@ || echo $(LAD_PORT_KEY_$*) > $@
 
@@ -96,14 +106,77 @@ $(LAD_PORT_BUILD)/place.odb: $(LAD_PORT_BUILD)/place.key $(LAD_PORT_BUILD)/scan.
 $(LAD_PORT_BUILD)/detail.odb: $(LAD_PORT_BUILD)/detail.key $(LAD_PORT_BUILD)/place.odb
 	$(call lad_port_stage,detail)
 
-.PHONY: $(LAD_PORT_STAGES:%=lad_port-%)
+$(LAD_PORT_BUILD)/stitch.odb: $(LAD_PORT_BUILD)/stitch.key $(LAD_PORT_BUILD)/detail.odb
+	$(call lad_port_stage,stitch)
+
+$(LAD_PORT_BUILD)/cts.odb: $(LAD_PORT_BUILD)/cts.key $(LAD_PORT_BUILD)/stitch.odb
+	$(call lad_port_stage,cts)
+
+$(LAD_PORT_BUILD)/groute.odb: $(LAD_PORT_BUILD)/groute.key $(LAD_PORT_BUILD)/cts.odb
+	$(call lad_port_stage,groute)
+
+$(LAD_PORT_BUILD)/5_route.odb: $(LAD_PORT_BUILD)/route.key $(LAD_PORT_BUILD)/groute.odb
+	$(call lad_port_stage,route)
+
+$(LAD_PORT_BUILD)/eco.odb: $(LAD_PORT_BUILD)/eco.key $(LAD_PORT_BUILD)/5_route.odb
+	$(call lad_port_stage,eco)
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+
+# KLayout finds the LEFs named in its technology file relative to the DEF's
+# folder, so the file is made for the build folder. A DEF streamed with LEF
+# paths that miss loses its vias with warnings only.
+LAD_PORT_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+LAD_PORT_FLAVOURS  := L R SL
+LAD_PORT_CELL_LEFS := $(LAD_PORT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                      $(LAD_PORT_FLAVOURS:%=$(LAD_PORT_PLATFORM)/lef/asap7sc7p5t_28_%_1x_220121a.lef)
+LAD_PORT_CELL_GDS  := $(LAD_PORT_FLAVOURS:%=$(LAD_PORT_PLATFORM)/gds/asap7sc7p5t_28_%_220121a.gds)
+
+$(LAD_PORT_BUILD)/6_final.odb: $(LAD_PORT_BUILD)/finish.key $(LAD_PORT_BUILD)/eco.odb
+	$(call lad_port_stage,finish)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(LAD_PORT_PLATFORM)/KLayout/asap7.lyt --output $(LAD_PORT_BUILD)/klayout.lyt \
+	    --lef-files $(LAD_PORT_CELL_LEFS) --reference-dir $(LAD_PORT_BUILD)
+	klayout -zz -rd design_name=lad_port -rd in_def=$(LAD_PORT_BUILD)/6_final.def \
+	    -rd in_files="$(LAD_PORT_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
+	    -rd out_file=$(LAD_PORT_BUILD)/6_final.gds.partial -rd tech_file=$(LAD_PORT_BUILD)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LAD_PORT_BUILD)/gds.log 2>&1 || { cat $(LAD_PORT_BUILD)/gds.log; exit 1; }
+	mv $(LAD_PORT_BUILD)/6_final.gds.partial $(LAD_PORT_BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One session a corner, each from the views SDC (see its header)
+LAD_PORT_VIEWS     := $(LAD_PORT_BUILD)/lad_port.lef \
+                      $(foreach corner,slow typical fast,$(LAD_PORT_BUILD)/lad_port_$(corner).lib)
+
+$(LAD_PORT_BUILD)/views.done: $(LAD_PORT_BUILD)/views.key $(LAD_PORT_BUILD)/6_final.odb
+	for corner in slow typical fast; do \
+	    export VIEW_CORNER=$$corner VIEWS_SDC=$(LAD_PORT_VIEWS_SDC); \
+	    $(call lad_port_stage,views) || exit 1; \
+	    mv $(LAD_PORT_BUILD)/views.log $(LAD_PORT_BUILD)/views_$$corner.log; \
+	done
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Stage targets
+# ----------------------------------------------------------------------------
+
+.PHONY: $(LAD_PORT_STAGES:%=lad_port-%) $(LAD_PORT_LATE:%=lad_port-%)
 $(LAD_PORT_STAGES:%=lad_port-%): lad_port-%: $(LAD_PORT_BUILD)/%.odb
+lad_port-route:  $(LAD_PORT_BUILD)/5_route.odb
+lad_port-eco:    $(LAD_PORT_BUILD)/eco.odb
+lad_port-finish: $(LAD_PORT_BUILD)/6_final.odb
+lad_port-views:  $(LAD_PORT_BUILD)/views.done
 
 # Plain stage names only when this file is run on its own, so that the top's
 # fragment can use them too.
 ifeq ($(firstword $(MAKEFILE_LIST)),flow/lad_port.mk)
-.PHONY: $(LAD_PORT_STAGES)
-$(LAD_PORT_STAGES): %: lad_port-%
+.PHONY: $(LAD_PORT_STAGES) $(LAD_PORT_LATE)
+$(LAD_PORT_STAGES) $(LAD_PORT_LATE): %: lad_port-%
 endif
 
 # Layout picture of the placed partition, for the run records
