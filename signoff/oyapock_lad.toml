@@ -2,7 +2,7 @@
 # oyapock_lad.toml : sign-off configuration of the block top
 # ============================================================================
 
-include  = "signoff/oyapock_lad.limits.toml"
+include  = ["signoff/oyapock_lad.limits.toml", "signoff/oyapock_lad.power.toml"]
 design   = "design.json"
 patience = 4
 
