@@ -150,3 +150,10 @@ foreach port {0 1 2 3 4 5 6 7} {
 # crossings and have no hold relation to any clock.
 set_max_delay 500.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# The 500 ps bound of core_rst_n is shared between the levels. The top takes
+# 320 ps from the block port to each partition pin, and the partition 180 ps
+# from its pin to its synchronizer. The partition views carry no check on the
+# pin, because a model arc is taken against the partition's clock insertion,
+# which this bound ignores.
+set_max_delay 320.0 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_port*/core_rst_n]

@@ -33,6 +33,7 @@ export SYNTH_BLACKBOXES = lad_port
 
 export SYNTH_HDL_FRONTEND     = slang
 export CORNER                 = WC
-export ASAP7_USE_VT           = LVT RVT
+export ASAP7_USE_VT           = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 853
+export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =

@@ -19,6 +19,19 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 detailed_placement
 optimize_mirroring
+
+# ----------------------------------------------------------------------------
+# Repair after legalization
+# ----------------------------------------------------------------------------
+
+# Legalization moves cells in the crowded spines by up to 50 um, so setup is
+# repaired once more on the legal placement, and the new buffers legalized.
+estimate_parasitics -placement
+repair_design -max_wire_length 80
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_design -max_wire_length 80
+detailed_placement
+optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -4,12 +4,6 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 read_timing_views 0
-
-# The partition's flow also maps to SLVT, and a cell without its Liberty view
-# cuts every arc through it, so eg_valid, sp_valid and others lost theirs.
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_SLVT_SS_nldm_2*.lib*]
-}
 read_db $::env(PARTITION_DB)
 read_sdc $::env(PARTITION_SDC)
 set_parasitics
@@ -29,5 +23,10 @@ if {$clock_sinks > 64} {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The reset pin gets no check arc. Its bound ignores clock latency, while a
+# model arc would be taken against the partition's clock insertion, so the
+# top bounds its share of the reset to the pin instead.
+set_false_path -from [get_ports core_rst_n]
 
 write_timing_model -library_name lad_port_placed $abstract/lad_port.lib

@@ -10,14 +10,102 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Global placement
+# Tie cells
 # ----------------------------------------------------------------------------
 
 # One tie cell per load, placed beside it, so that no tie net spans the block
 repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 
+# ----------------------------------------------------------------------------
+# Pass-through stages
+# ----------------------------------------------------------------------------
+
+# Stages are placed for equal slack on the input, stage-to-stage and output
+# crossings. Each budget is what the period leaves for repeated wire after
+# uncertainty, port delay, clock to output, port buffer and setup, and the
+# wire figure is the slower slope measured on the bus of the first real
+# placement.
+set micron         [$block getDefUnits]
+set die_width      [expr {[[$block getDieArea] dx] / double($micron)}]
+set wire_ps_per_um 1.4
+set input_budget   475.0
+set middle_budget  856.0
+set output_budget  395.0
+set crossing_slack [expr {($input_budget + $middle_budget + $output_budget - $wire_ps_per_um * $die_width) / 3.0}]
+set stage_x(stage1) [expr {($input_budget - $crossing_slack) / $wire_ps_per_um}]
+set stage_x(pt_out) [expr {$die_width - ($output_budget - $crossing_slack) / $wire_ps_per_um}]
+puts [format "pass-through crossings: %.0f ps slack each, stages at x %.1f and %.1f um" \
+  $crossing_slack $stage_x(stage1) $stage_x(pt_out)]
+
+# North band rows above the partitions
+set band_floor 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lad_port"} {
+    set band_floor [expr {max($band_floor, [[$inst getBBox] yMax])}]
+  }
+}
+
+# Rows of the north band that span a stage whole, by origin
+proc band_rows {block floor left right} {
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $floor && [$box xMin] <= $left && [$box xMax] >= $right} {
+      dict set rows [$box yMin] [$row getOrient]
+    }
+  }
+  return [lsort -integer -stride 2 -index 0 $rows]
+}
+
+# Each stage's flops stand as an array at half density, with bit order
+# following the pins of pt_in, so that the bus runs straight between the
+# stages. They are fixed while the rest is placed around them, because
+# fences of whole stages took in thousands of repeaters and failed
+# legalization. The legalizer may then shift them by a few sites.
+set bits {}
+for {set bit 0} {$bit < 528} {incr bit} {
+  set box [[lindex [[$block findBTerm "pt_in\[$bit\]"] getBPins] 0] getBBox]
+  lappend bits [list $bit [$box yMin]]
+}
+set bits [lmap item [lsort -integer -index 1 $bits] { lindex $item 0 }]
+
+# Flop names keep the netlist's escaped brackets.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set pitch      [expr {2 * [[[$block findInst "u_pass_through.stage1\\\[0\\\]\$_DFF_P_"] getMaster] getWidth]}]
+set pitch      [expr {int(ceil(double($pitch) / $site_width)) * $site_width}]
+set pass_flops {}
+foreach stage {stage1 pt_out} {
+  set rows [band_rows $block $band_floor [expr {round(($stage_x($stage) - 25) * $micron)}] \
+    [expr {round(($stage_x($stage) + 25) * $micron)}]]
+  set row_count [expr {[llength $rows] / 2}]
+  set columns   [expr {int(ceil(528.0 / $row_count))}]
+  set left [expr {round($stage_x($stage) * $micron - $columns * $pitch / 2.0)}]
+  set left [expr {$left / $site_width * $site_width}]
+  set rank 0
+  foreach bit $bits {
+    set inst [$block findInst "u_pass_through.$stage\\\[$bit\\\]\$_DFF_P_"]
+    if {$inst eq "NULL"} { error "pass-through flop $stage\[$bit\] not found" }
+    set y [lindex $rows [expr {2 * ($rank % $row_count)}]]
+    $inst setOrient [dict get $rows $y]
+    $inst setLocation [expr {$left + ($rank / $row_count) * $pitch}] $y
+    $inst setPlacementStatus FIRM
+    lappend pass_flops $inst
+    incr rank
+  }
+  puts [format "%s: %d flops in %d rows from x %.1f to %.1f um" $stage $rank $row_count \
+    [expr {$left / double($micron)}] [expr {($left + $columns * $pitch) / double($micron)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
 global_placement -density 0.62 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+foreach inst $pass_flops {
+  $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -17,7 +17,7 @@ set_thread_count 4
 proc read_physical_views {} {
   global platform abstract
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {L R} {
+  foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $platform/lef/fakeram_256x64.lef
@@ -31,7 +31,7 @@ proc read_physical_views {} {
 
 proc read_timing_views {{with_partition 1}} {
   global platform abstract
-  foreach vt {L R} {
+  foreach vt {L R SL} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*]
     }
