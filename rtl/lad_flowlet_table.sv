@@ -25,6 +25,7 @@ module lad_flowlet_table (
   // engine stage 5 and write-back in cycle 6
   input  logic [1:0]       late_valid,
   input  logic [1:0][10:0] late_index,
+  // Not read, because a write-back always follows its late valid by a cycle.
   input  logic [1:0]       wb_valid,
   input  logic [1:0][10:0] wb_index,
   input  logic [1:0][63:0] wb_data
@@ -37,7 +38,6 @@ module lad_flowlet_table (
 
   logic [READERS-1:0]       reader_given;
   logic [READERS-1:0][10:0] reader_index;
-  logic [READERS-1:0]       writer_valid;
   logic [READERS-1:0][10:0] writer_index;
   logic [READERS-1:0][57:0] writer_data;
   logic [READERS-1:0]       writer_late;
@@ -45,7 +45,6 @@ module lad_flowlet_table (
 
   logic             scrub_late;
   logic [10:0]      scrub_late_index;
-  logic             scrub_wb_valid;
   logic [10:0]      scrub_wb_index;
   logic [57:0]      scrub_wb_data;
 
@@ -53,7 +52,6 @@ module lad_flowlet_table (
   assign reader_index[0]      = lane_flow_hash[0][10:0];
   assign reader_index[1]      = lane_flow_hash[1][10:0];
   assign reader_index[2]      = scrub_index;
-  assign writer_valid         = {scrub_wb_valid, wb_valid};
   assign writer_index[0]      = wb_index[0];
   assign writer_index[1]      = wb_index[1];
   assign writer_index[2]      = scrub_wb_index;
@@ -78,6 +76,29 @@ module lad_flowlet_table (
     end else if (!init_done) begin
       init_word <= init_word + 8'd1;
       init_done <= init_word == 8'd255;
+    end
+  end
+
+  // ==========================================================================
+  // Address checks shared by the banks, cycle 2
+  // ==========================================================================
+
+  // A reader reads one bank, so its word matches a writer's whole index, and
+  // a bank's bypass select then takes these by the grant.
+  logic [READERS-1:0]              late_match;
+  logic [READERS-1:0][READERS-1:0] push_match;
+  logic [READERS-1:0]              push_zero;
+
+  always_comb begin
+    for (int reader = 0; reader < READERS; reader++) begin
+      late_match[reader] = 1'b0;
+      for (int writer = 0; writer < READERS; writer++) begin
+        if (writer_late[writer] & (writer_late_index[writer] == reader_index[reader])) late_match[reader] = 1'b1;
+        push_match[reader][writer] = writer_index[writer][10:3] == reader_index[reader][10:3];
+      end
+    end
+    for (int writer = 0; writer < READERS; writer++) begin
+      push_zero[writer] = writer_index[writer][10:3] == 8'd0;
     end
   end
 
@@ -133,11 +154,22 @@ module lad_flowlet_table (
     logic [57:0]        slot_data    [4];
     logic [3:0]         slot_valid;
 
+    // Each write-back is the late writer of the cycle before with the same
+    // index, so the bank match is registered a cycle ahead.
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        pushing <= '0;
+      end else begin
+        for (int writer = 0; writer < READERS; writer++) begin
+          pushing[writer] <= writer_late[writer] & (writer_late_index[writer][2:0] == 3'(bank));
+        end
+      end
+    end
+
     always_comb begin
       push_address = '0;
       push_data    = '0;
       for (int writer = 0; writer < READERS; writer++) begin
-        pushing[writer] = writer_valid[writer] & (writer_index[writer][2:0] == 3'(bank));
         if (pushing[writer]) begin
           push_address = writer_index[writer][10:3];
           push_data    = writer_data[writer];
@@ -217,30 +249,58 @@ module lad_flowlet_table (
     // write-back formed in the next cycle (a lookup three cycles older), the
     // write-back pushed now, and the newest queued copy. The select is set
     // here and applied to the data in cycle 3. No slot is popped in between,
-    // because the bank is read now.
-    logic       late_hit;
-    logic       queue_hit;
-    logic [1:0] queue_slot;
-    logic       read_late;
-    logic       read_queue;
-    logic [1:0] read_slot;
+    // because the bank is read now. It is found for each reader and for no
+    // read (address 0) in parallel, and the grant picks one of them.
+    logic [READERS:0]      pick;
+    logic [READERS:0][7:0] candidate_address;
+    logic [READERS:0]      candidate_push;
+    logic [READERS:0]      candidate_hit;
+    logic [READERS:0][1:0] candidate_slot;
+    logic [READERS-1:0]    last_push;
+    logic                  read_late_next;
+    logic                  read_queue_next;
+    logic [1:0]            read_slot_next;
+    logic                  read_late;
+    logic                  read_queue;
+    logic [1:0]            read_slot;
+
+    assign pick[2] = reading[2];
+    assign pick[1] = reading[1] & ~reading[2];
+    assign pick[0] = reading[0] & ~reading[1] & ~reading[2];
+    assign pick[3] = ~read;
+
+    assign last_push[2] = pushing[2];
+    assign last_push[1] = pushing[1] & ~pushing[2];
+    assign last_push[0] = pushing[0] & ~pushing[1] & ~pushing[2];
 
     always_comb begin
-      late_hit   = 1'b0;
-      queue_hit  = 1'b0;
-      queue_slot = head;
-      for (int writer = 0; writer < READERS; writer++) begin
-        if (writer_late[writer] & (writer_late_index[writer] == {read_word_address, 3'(bank)})) late_hit = 1'b1;
+      for (int candidate = 0; candidate < READERS; candidate++) begin
+        candidate_address[candidate] = reader_index[candidate][10:3];
+        candidate_push[candidate]    = |(last_push & push_match[candidate]);
       end
-      for (int age = 0; age < 4; age++) begin
-        if (slot_valid[2'(head + 2'(age))] & (slot_address[2'(head + 2'(age))] == read_word_address)) begin
-          queue_hit  = 1'b1;
-          queue_slot = 2'(head + 2'(age));
+      candidate_address[READERS] = '0;
+      candidate_push[READERS]    = |(last_push & push_zero);
+
+      for (int candidate = 0; candidate <= READERS; candidate++) begin
+        candidate_hit[candidate]  = 1'b0;
+        candidate_slot[candidate] = head;
+        for (int age = 0; age < 4; age++) begin
+          if (slot_valid[2'(head + 2'(age))] & (slot_address[2'(head + 2'(age))] == candidate_address[candidate])) begin
+            candidate_hit[candidate]  = 1'b1;
+            candidate_slot[candidate] = 2'(head + 2'(age));
+          end
+        end
+        if (candidate_push[candidate]) begin
+          candidate_hit[candidate]  = 1'b1;
+          candidate_slot[candidate] = tail;
         end
       end
-      if (push & (push_address == read_word_address)) begin
-        queue_hit  = 1'b1;
-        queue_slot = tail;
+
+      read_late_next  = |(pick[READERS-1:0] & late_match);
+      read_queue_next = |(pick[READERS-1:0] & candidate_hit[READERS-1:0]);
+      read_slot_next  = '0;
+      for (int candidate = 0; candidate <= READERS; candidate++) begin
+        if (pick[candidate]) read_slot_next = read_slot_next | candidate_slot[candidate];
       end
     end
 
@@ -250,9 +310,9 @@ module lad_flowlet_table (
         read_queue <= 1'b0;
         read_slot  <= '0;
       end else begin
-        read_late  <= read & late_hit;
-        read_queue <= read & queue_hit;
-        read_slot  <= queue_slot;
+        read_late  <= read_late_next;
+        read_queue <= read_queue_next;
+        read_slot  <= read_slot_next;
       end
     end
 
@@ -307,8 +367,10 @@ module lad_flowlet_table (
   logic        scrub_check;
   logic [10:0] scrub_check_index;
   logic [57:0] scrub_check_data;
-  logic [57:0] scrub_cleared;
-  logic [57:0] scrub_late_data;
+  logic [1:0]  scrub_check_expired;
+  logic [57:0] scrub_late_entry;
+  logic [1:0]  scrub_late_expired;
+  logic [57:0] scrub_written;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -323,45 +385,53 @@ module lad_flowlet_table (
   end
 
   // An entry is cleared when it is valid, passes its parity check and is
-  // older than its gap. Clearing the valid bit also flips the parity bit.
+  // older than its gap. The check stage compares and the late stage clears,
+  // which flips the parity bit with the valid bit. The word is written back
+  // in the same cycle as before.
   for (genvar half = 0; half < 2; half++) begin : g_expire
     logic [28:0] entry;
     logic [15:0] age;
-    logic [15:0] limit;
-    logic        expired;
+    logic        over_gap;
+    logic        over_long;
+    logic [28:0] late_entry;
 
-    assign entry   = scrub_check_data[29*half +: 29];
-    assign age     = now - entry[18:3];
-    assign limit   = entry[27] ? gap_long : gap;
-    assign expired = entry[26] & ~(^entry) & (age > limit);
-    assign scrub_cleared[29*half +: 29] = expired ? {~entry[28], entry[27], 1'b0, entry[25:0]} : entry;
+    assign entry     = scrub_check_data[29*half +: 29];
+    assign age       = now - entry[18:3];
+    assign over_gap  = age > gap;
+    assign over_long = age > gap_long;
+    assign scrub_check_expired[half] = entry[26] & ~(^entry) & (entry[27] ? over_long : over_gap);
+
+    assign late_entry = scrub_late_entry[29*half +: 29];
+    assign scrub_written[29*half +: 29] = scrub_late_expired[half]
+                                        ? {~late_entry[28], late_entry[27], 1'b0, late_entry[25:0]}
+                                        : late_entry;
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      scrub_read        <= 1'b0;
-      scrub_read_index  <= '0;
-      scrub_check       <= 1'b0;
-      scrub_check_index <= '0;
-      scrub_check_data  <= '0;
-      scrub_late        <= 1'b0;
-      scrub_late_index  <= '0;
-      scrub_late_data   <= '0;
-      scrub_wb_valid    <= 1'b0;
-      scrub_wb_index    <= '0;
-      scrub_wb_data     <= '0;
+      scrub_read         <= 1'b0;
+      scrub_read_index   <= '0;
+      scrub_check        <= 1'b0;
+      scrub_check_index  <= '0;
+      scrub_check_data   <= '0;
+      scrub_late         <= 1'b0;
+      scrub_late_index   <= '0;
+      scrub_late_entry   <= '0;
+      scrub_late_expired <= '0;
+      scrub_wb_index     <= '0;
+      scrub_wb_data      <= '0;
     end else begin
-      scrub_read        <= scrub_grant;
-      scrub_read_index  <= scrub_index;
-      scrub_check       <= scrub_read;
-      scrub_check_index <= scrub_read_index;
-      scrub_check_data  <= scrub_word;
-      scrub_late        <= scrub_check;
-      scrub_late_index  <= scrub_check_index;
-      scrub_late_data   <= scrub_cleared;
-      scrub_wb_valid    <= scrub_late;
-      scrub_wb_index    <= scrub_late_index;
-      scrub_wb_data     <= scrub_late_data;
+      scrub_read         <= scrub_grant;
+      scrub_read_index   <= scrub_index;
+      scrub_check        <= scrub_read;
+      scrub_check_index  <= scrub_read_index;
+      scrub_check_data   <= scrub_word;
+      scrub_late         <= scrub_check;
+      scrub_late_index   <= scrub_check_index;
+      scrub_late_entry   <= scrub_check_data;
+      scrub_late_expired <= scrub_check_expired;
+      scrub_wb_index     <= scrub_late_index;
+      scrub_wb_data      <= scrub_written;
     end
   end
 

@@ -14,17 +14,18 @@ the top's run 001 used a stand-in netlist made before its lookup units
 existed, and its TNS adds the ``core_clk`` and ``pbuf_clk`` totals. Run 003 failed legalization and gives its slack at the end of repair. No run has been routed yet,
 so no DRC count exists.
 
-===== ========== ============= ========== ============ ========= ======== ===== ============ ==============================
-run   level      stage         WNS (ps)   TNS (ps)     hold (ps) overflow DRC   area (um2)   record
-===== ========== ============= ========== ============ ========= ======== ===== ============ ==============================
-001   lad_port   global place  -519.4     -4,292,212   not run   not read --    about 8,450  001_port_first_place.rst
-002   lad_port   global place  -1,960.1   -12,026,434  not run   not read --    not read     002_port_scan_enable.rst
-003   lad_port   global place  -469.0     -4,523,817   not run   1.35     --    about 8,790  002_port_scan_enable.rst
-004   lad_port   detail place  -43.0      -354.2       +39.6     1.35     --    8,790        004_port_placed.rst
-005   lad_port   detail place  -3.0       -3.0         not read  0.88     --    8,691        005_port_counter_events.rst
-001   top        detail place  -21.8      -50.5        not run   not read --    2,164        001_top_flow_bring_up.rst
-002   top        detail place  -187.8     -66,031      +38.2     82.1     --    7,128        002_top_first_real_placement.rst
+===== ========== ============= ========== ============= ========= ======== ===== ============ ==============================
+run   level      stage         WNS (ps)   TNS (ps)      hold (ps) overflow DRC   area (um2)   record
+===== ========== ============= ========== ============= ========= ======== ===== ============ ==============================
+001   lad_port   global place  -519.4     -4,292,212    not run   not read --    about 8,450  001_port_first_place.rst
+002   lad_port   global place  -1,960.1   -12,026,434   not run   not read --    not read     002_port_scan_enable.rst
+003   lad_port   global place  -469.0     -4,523,817    not run   1.35     --    about 8,790  002_port_scan_enable.rst
+004   lad_port   detail place  -43.0      -354.2        +39.6     1.35     --    8,790        004_port_placed.rst
+005   lad_port   detail place  -3.0       -3.0          not read  0.88     --    8,691        005_port_counter_events.rst
+001   top        detail place  -21.8      -50.5         not run   not read --    2,164        001_top_flow_bring_up.rst
+002   top        detail place  -187.8     -66,031       +38.2     82.1     --    7,128        002_top_first_real_placement.rst
 003   top        place repair  -108.8     about -30,500 not run   --       --    7,128        003_top_engine_and_bus_fences.rst
-004   top        detail place  -181.6     -61,382      not read  not read --    7,555        004_top_engine_stage5.rst
-005   top        detail place  -40.9      -421.1       +38.1     49.2     --    7,500        005_top_bus_stages_placed.rst
-===== ========== ============= ========== ============ ========= ======== ===== ============ ==============================
+004   top        detail place  -181.6     -61,382       not read  not read --    7,555        004_top_engine_stage5.rst
+005   top        detail place  -40.9      -421.1        +38.1     49.2     --    7,500        005_top_bus_stages_placed.rst
+006   top        detail place  -30.0      -124.8        +25.0     16.4     --    7,553        006_top_table_select.rst
+===== ========== ============= ========== ============= ========= ======== ===== ============ ==============================
