@@ -41,8 +41,17 @@ module lad_block_lock (
   // Aligned block
   always_ff @(posedge clk) begin
     if (take) begin
+      block <= 66'(window >> offset);
+    end
+  end
+
+  // The first header after reset is read from this word, so it is cleared to
+  // make that first decision a slip rather than an unknown.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous <= '0;
+    end else if (take) begin
       previous <= word;
-      block    <= 66'(window >> offset);
     end
   end
 
