@@ -658,12 +658,12 @@ The core's reset state likewise reaches each lane before the core's read
 pointer moves, so a core reset never makes a lane see a stale or repeated
 block.
 
-Every reset reaches its domain through a synchronizer, which releases the
-domain 3 cycles of its clock after the reset port. Outputs are defined from
-that release on. ``csr_phase`` is the one output that is not held at a reset
-value while ``core_rst_n`` is asserted, because the CSR clock keeps running
-then (configuration chapter, section 2.2), so its phase is arbitrary until 3
-core cycles after the release of ``core_rst_n``.
+Every reset reaches its domain through a two-stage synchronizer, which
+releases the domain on the second rising edge of its clock after the reset
+port rises. ``csr_phase`` is the one output that is not held at a reset value
+while ``core_rst_n`` is asserted, because the CSR clock keeps running then
+(configuration chapter, section 2.2). Its phase is arbitrary until the third
+rising edge of ``core_clk`` after the release of ``core_rst_n``.
 
 6.3 Access in the first cycle after a reset
 -------------------------------------------
