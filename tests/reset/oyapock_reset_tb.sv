@@ -273,12 +273,21 @@ module oyapock_reset_tb;
     end
   endtask
 
+  // csr_phase keeps toggling through a core reset, so it is defined only from
+  // the third rising core edge after core_rst_n rises (Oyapock-LAD interface
+  // and register map, section 6.2).
+  integer core_edges_up = 0;
+
+  always @(posedge core_clk) begin
+    core_edges_up = core_rst_n === 1'b1 ? core_edges_up + 1 : 0;
+  end
+
   // Handshake outputs count in every cycle, their qualifiers while valid
   always @(negedge core_clk) begin
     integer port;
     if (checking) begin
       checked_cycles = checked_cycles + 1;
-      if (^csr_phase === 1'bx) note_unknown(0, 0, csr_phase);
+      if (core_edges_up >= 3 && ^csr_phase === 1'bx) note_unknown(0, 0, csr_phase);
       if (^{axi_awready, axi_wready, axi_arready} === 1'bx) note_unknown(1, 0, {axi_awready, axi_wready, axi_arready});
       if (^{axi_bvalid, axi_rvalid} === 1'bx) note_unknown(2, 0, {axi_bvalid, axi_rvalid});
       if (axi_bvalid === 1'b1 && ^axi_bresp === 1'bx) note_unknown(3, 0, axi_bresp);
