@@ -51,6 +51,11 @@ checks: check-utilization check-flat-timing check-clock-tree check-gray-pointer 
 # Netlists of the databases
 # ----------------------------------------------------------------------------
 
+# The final stage of each level writes its netlist and SPEF beside its
+# database.
+$(CHECKS_PORT_NETLIST) $(CHECKS_PORT_SPEF): build/lad_port/6_final.odb ;
+$(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF): build/oyapock_lad/6_final.odb ;
+
 $(CHECKS_BUILD)/lad_port_latest.v: $(CHECKS_LATEST_PORT_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(CHECKS_OPENROAD) scripts/write_netlist.tcl > $@.log

@@ -7,7 +7,6 @@ source [file dirname [info script]]/flat_session.tcl
 # The specification's limits in ps
 set skew_limit  120.0
 set delay_limit 500.0
-set bits        4
 
 sta::find_timing
 
@@ -43,8 +42,12 @@ foreach partition $partitions {
     foreach lane $lanes {
         foreach side {wr rd} {
             set bus ${partition}g_lane\[$lane\].u_elastic_buffer.u_${side}_gray_sync
+            # Every bus has the width of the first, which the buffer depth sets
             set stages [get_cells -quiet $bus.meta*]
-            if {[llength $stages] != $bits} {
+            if {![info exists bits]} {
+                set bits [llength $stages]
+            }
+            if {[llength $stages] != $bits || $bits < 2} {
                 error "$bus has [llength $stages] first-stage flops, $bits expected"
             }
 

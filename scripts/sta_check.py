@@ -185,6 +185,12 @@ def main():
     except (CheckError, OSError, ValueError) as error:
         print(f"RESULT {options.check} FAIL level={options.level} estimate={estimate} reason=\"{error}\"")
         return 1
+    for name, parsed in sessions:
+        for group in parsed["groups"]:
+            print(f"{name:<10} {group[0]:<14} setup {group[1]:>9} {group[2]:>12} {group[3]:>7}  "
+                  f"hold {group[4]:>9} {group[5]:>12} {group[6]:>7}")
+        for clock in parsed["clocks"]:
+            print(f"{name:<10} {clock[0]:<14} sinks {clock[1]:>7} skew {clock[4]:>8} insertion {clock[5]:>8}")
     print(f"RESULT {options.check} {'PASS' if passed else 'FAIL'} level={options.level} estimate={estimate} {fields}")
     return 0 if passed else 1
 
