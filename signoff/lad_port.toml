@@ -33,6 +33,38 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after synthesis"
 
 # ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# Synthesis merges lane_active with the first bit of lane_reset_delay, so
+# either name may carry the lane's active flag.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane[*].u_elastic_buffer.write_gray", "g_lane[*].u_elastic_buffer.read_gray_core",
+          "g_lane[*].u_elastic_buffer.core_active", "g_lane[*].u_elastic_buffer.lane_active",
+          "g_lane[*].u_elastic_buffer.lane_reset_delay"]
+reason = "Gray-coded elastic buffer pointers and the lane and core active flags, each through lad_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_lane[*].u_elastic_buffer.g_slot[*].held"]
+to     = ["g_lane[*].u_elastic_buffer.word"]
+reason = "elastic buffer slots, read by the core only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "lane*_rst_n"]
+to     = ["u_core_reset_sync.*", "g_lane_reset[*].u_lane_reset_sync.*"]
+reason = "asynchronous assertion, release through lad_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "lane*_rst_n"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly"
+
+# ----------------------------------------------------------------------------
 # Port budgets, derived from the block's in the partition's constraints
 # ----------------------------------------------------------------------------
 
