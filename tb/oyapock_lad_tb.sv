@@ -481,6 +481,32 @@ module oyapock_lad_tb;
     .pt_out   (pt_out)
   );
 
+  // CSR phase and AXI4-Lite output timing. The AXI4-Lite outputs are driven
+  // on the CSR clock, so they change only after a core edge that ended a
+  // cycle with csr_phase at 1. A CSR cycle may be lengthened by one core
+  // cycle when the core domain leaves reset, and is never shortened.
+  logic [40:0] axi_outputs;
+  logic [40:0] axi_outputs_last;
+  logic        phase_last;
+  int          phase_low_cycles = 0;
+
+  assign axi_outputs = {axi_awready, axi_wready, axi_bresp, axi_bvalid, axi_arready, axi_rdata, axi_rresp,
+                        axi_rvalid};
+
+  always @(negedge core_clk) begin
+    if (cycle > 8) begin
+      if (csr_phase && phase_last) fail("bench: csr_phase 1 in two cycles in a row");
+      phase_low_cycles = csr_phase ? 0 : phase_low_cycles + 1;
+      if (phase_low_cycles > 2) fail("bench: csr_phase 0 in three cycles in a row");
+      if (axi_outputs !== axi_outputs_last && !phase_last) begin
+        fail($sformatf("bench: AXI4-Lite outputs changed from 0x%011h to 0x%011h away from a CSR edge",
+                       axi_outputs_last, axi_outputs));
+      end
+    end
+    phase_last       = csr_phase;
+    axi_outputs_last = axi_outputs;
+  end
+
   // Lane sources and traffic feeders
   bit feed_on    [8] = '{default: 1'b0};
   int feed_first [8] = '{default: 0};
@@ -626,7 +652,10 @@ module oyapock_lad_tb;
     return {live, 2'(rate), 5'(port)};
   endfunction
 
+  logic [31:0] staged_high = '0;
+
   task automatic write_map(input int group, input logic [63:0] word);
+    staged_high = word[63:32];
     u_axi.write(REG_MAP_GROUP, 32'(group));
     u_axi.write(REG_MAP_DATA_LO, word[31:0]);
     u_scoreboard.map_write_begin(group, word);
@@ -675,6 +704,7 @@ module oyapock_lad_tb;
     for (int port = 0; port < 8; port++) begin
       u_axi.write(port_register(port, PORT_AM_INTERVAL), AM_INTERVAL);
       u_axi.write(port_register(port, PORT_CTRL), DEFAULT_GROUP_BASE + port);
+      u_scoreboard.default_group[port] = DEFAULT_GROUP_BASE + port;
     end
     u_axi.write(REG_GAP, GAP_TICKS);
     u_axi.write(REG_GAP_LONG, GAP_LONG_TICKS);
@@ -724,9 +754,17 @@ module oyapock_lad_tb;
                                     REG_PARITY_ERRORS, REG_MAP_FORCED};
 
   // Reset, configuration and alignment of every port
+  // Each run turns the PCS lanes of every port by its own amount, so that
+  // over four runs every physical lane carries every PCS lane.
+  int lane_rotation = 0;
+  bit lane_map_own  = 1'b0;
+
   task automatic start_block(input logic [7:0] ports);
+    int first;
     for (int port = 0; port < 8; port++) begin
       `ON_SOURCE(port, set_am_interval(AM_INTERVAL))
+      first = port + lane_rotation;
+      if (!lane_map_own) `ON_SOURCE(port, set_lane_map(first % 4, (first + 1) % 4, (first + 2) % 4, (first + 3) % 4))
     end
     wait_cycles(40);
     csr_rst_n  = 1'b1;
@@ -747,6 +785,10 @@ module oyapock_lad_tb;
       frames  += u_scoreboard.frames_received[port];
       repicks += u_scoreboard.repicks[port];
       if (ports[port]) begin
+        if (u_scoreboard.spill_frames[port].size() != 0 || u_scoreboard.desc_waiting[port].size() != 0) begin
+          fail($sformatf("bench: port %0d has %0d spilled frames without descriptor and %0d descriptors without frame",
+                         port, u_scoreboard.spill_frames[port].size(), u_scoreboard.desc_waiting[port].size()));
+        end
         u_axi.expect_read(port_register(port, PORT_FRAMES), '1, u_scoreboard.frames_received[port], "FRAMES");
         u_axi.expect_read(port_register(port, PORT_ERROR_FRAMES), '1, 0, "ERROR_FRAMES");
         u_axi.expect_read(port_register(port, PORT_SPILLS), '1, u_scoreboard.descriptors[port], "SPILLS");
@@ -777,6 +819,7 @@ module oyapock_lad_tb;
   localparam logic [15:0] BIT_SPILL  = 16'h0400;
   localparam logic [15:0] BIT_DROP   = 16'h0800;
   localparam logic [15:0] BIT_REPICK = 16'h1000;
+  localparam logic [15:0] BIT_NONE   = 16'h2000;
   localparam logic [15:0] BIT_WAITED = 16'h8000;
   localparam logic [15:0] MEMBER     = 16'h00E0;
 
@@ -883,6 +926,7 @@ module oyapock_lad_tb;
   // All ports in phase on separate banks: no conflict, latency 8
   task automatic test_phase();
     logic [31:0] latency;
+    logic [15:0] decision;
     int          waits;
     start_block(8'hFF);
     u_axi.write(REG_MAX_LATENCY, 0);
@@ -896,6 +940,13 @@ module oyapock_lad_tb;
     $display("phase: MAX_LATENCY %0d, decisions with a wait %0d", latency[7:0], waits);
     if (latency[7:0] != 8) fail($sformatf("bench: MAX_LATENCY %0d with all ports in phase", latency[7:0]));
     if (waits != 0) fail("bench: decisions waited with every port on its own bank");
+
+    // Each port alone, so every slice's latency sample is seen
+    for (int port = 0; port < 8; port++) begin
+      u_axi.write(REG_MAX_LATENCY, 0);
+      send_and_wait(port, FLOW_PHASE + port, decision);
+      u_axi.expect_read(REG_MAX_LATENCY, 32'hFFFF_FFFF, 8, $sformatf("MAX_LATENCY of port %0d alone", port));
+    end
     u_axi.expect_read(REG_CONFLICTS, '1, 0, "CONFLICTS");
     check_counters(8'hFF, 1'b1);
   endtask
@@ -951,9 +1002,13 @@ module oyapock_lad_tb;
   endtask
 
   // Two ports on one flowlet word at request distances of a few cycles
+  // The ninth pair is a workload flow and a group-pair flow that share a
+  // word of bank 7, which no word pair reaches.
   task automatic test_word();
-    int          first_port [8] = '{0, 0, 0, 0, 2, 4, 1, 6};
-    int          second_port[8] = '{2, 4, 6, 1, 3, 5, 3, 7};
+    localparam int BANK7_FIRST  = 50;
+    localparam int BANK7_SECOND = FLOW_GROUP_PAIRS;
+    int          first_port [9] = '{0, 0, 0, 0, 2, 4, 1, 6, 3};
+    int          second_port[9] = '{2, 4, 6, 1, 3, 5, 3, 7, 6};
     int          distance_seen[9];
     int          first_flow;
     int          second_flow;
@@ -962,10 +1017,10 @@ module oyapock_lad_tb;
     int          distance;
     start_block(8'hFF);
     foreach (distance_seen[index]) distance_seen[index] = 0;
-    for (int pair = 0; pair < 8; pair++) begin
+    for (int pair = 0; pair < 9; pair++) begin
       for (int offset = 0; offset < 6; offset++) begin
-        first_flow  = FLOW_WORD_PAIRS + 2 * pair;
-        second_flow = offset[0] ? first_flow : first_flow + 1;
+        first_flow  = pair < 8 ? FLOW_WORD_PAIRS + 2 * pair : BANK7_FIRST;
+        second_flow = offset[0] ? first_flow : (pair < 8 ? first_flow + 1 : BANK7_SECOND);
         send(first_port[pair], first_flow, 64);
         wait_cycles(2 * offset);
         send(second_port[pair], second_flow, 64);
@@ -995,6 +1050,83 @@ module oyapock_lad_tb;
     check_counters(8'hFF, 1'b1);
   endtask
 
+  // Staged member-map word, read back twice so that a read changes nothing
+  task automatic check_map_staging(input logic [31:0] group, input logic [31:0] low);
+    u_axi.write(REG_MAP_GROUP, group);
+    u_axi.write(REG_MAP_DATA_LO, low);
+    repeat (2) begin
+      u_axi.expect_read(REG_MAP_GROUP, '1, {25'd0, group[6:0]}, "staged MAP_GROUP");
+      u_axi.expect_read(REG_MAP_DATA_LO, '1, low, "staged MAP_DATA_LO");
+      u_axi.expect_read(REG_MAP_DATA_HI, '1, staged_high, "staged MAP_DATA_HI");
+    end
+  endtask
+
+  // Accesses answered with SLVERR, and offsets of a port window without a
+  // register, which read 0 and ignore writes
+  task automatic check_refused(input logic [15:0] address, input bit write_access, input logic [3:0] strobe);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    if (write_access) begin
+      u_axi.write_full(address, 32'hFFFF_FFFF, strobe, 1'b0, response, done);
+    end else begin
+      u_axi.read_full(address, 1'b0, data, response, done);
+    end
+    if (!done || response !== 2'b10 || (!write_access && data !== '0)) begin
+      fail($sformatf("bench: %s of 0x%04h with strobe %b ended %0d resp %b data 0x%08h, expected SLVERR",
+                     write_access ? "write" : "read", address, strobe, done, response, data));
+    end
+  endtask
+
+  task automatic check_register_map();
+    check_map_staging(32'hFFFF_FFD5, 32'hA5A5_5A5A);
+    check_map_staging(32'h0000_002A, 32'h5A5A_A5A5);
+    check_refused(REG_GAP, 1'b1, 4'h3);
+    check_refused(REG_GAP_LONG, 1'b1, 4'hE);
+    u_axi.expect_read(REG_GAP, '1, GAP_TICKS, "GAP after a refused write");
+    u_axi.expect_read(REG_GAP_LONG, '1, GAP_LONG_TICKS, "GAP_LONG after a refused write");
+    check_refused(16'h0030, 1'b0, 4'hF);
+    check_refused(16'h0034, 1'b1, 4'hF);
+    check_refused(16'h004C, 1'b0, 4'hF);
+    check_refused(16'h0800, 1'b0, 4'hF);
+    check_refused(16'h1800, 1'b0, 4'hF);
+    check_refused(port_register(6, PORT_CTRL), 1'b1, 4'h1);
+    u_axi.expect_read(port_register(6, PORT_CTRL), '1, DEFAULT_GROUP_BASE + 6, "CTRL after a refused write");
+    u_axi.write(port_register(3, 8'h3C), 32'hFFFF_FFFF);
+    u_axi.expect_read(port_register(3, 8'h3C), '1, 0, "port offset without a register");
+  endtask
+
+  // Untagged frames take the port's default group. Group 127 is never
+  // written after a reset, so it must read as cleared.
+  task automatic check_group_127();
+    localparam int PORT = 4;
+    logic [15:0] decision;
+    u_axi.write(port_register(PORT, PORT_CTRL), 127);
+    u_scoreboard.default_group[PORT] = 127;
+    repeat (2) begin
+      send_and_wait(PORT, FLOW_WORKLOAD + 32 * PORT + 24, decision);
+      expect_bits("group 127 cleared at reset", decision, BIT_NONE, BIT_NONE);
+    end
+    u_axi.write(port_register(PORT, PORT_CTRL), DEFAULT_GROUP_BASE + PORT);
+    u_scoreboard.default_group[PORT] = DEFAULT_GROUP_BASE + PORT;
+  endtask
+
+  // Picks whose rank changes with a low bit of the member hash: flow 9 with
+  // seven live members, and port 0's untagged flows in the five live members
+  // of port 5's default group
+  task automatic check_member_rank();
+    logic [15:0] decision;
+    logic [63:0] word;
+    for (int member = 0; member < 8; member++) begin
+      word[8*member +: 8] = member_byte((2 * 8 + member) % 32, 2 + (member & 1), member != 7);
+    end
+    write_map(2, word);
+    send_and_wait(5, FLOW_WORKLOAD + 9, decision);
+    word[63] = 1'b1;
+    write_map(2, word);
+    for (int flow = 24; flow < 32; flow++) send_and_wait(5, FLOW_WORKLOAD + flow, decision);
+  endtask
+
   // Two groups on one flow index: the owner keeps its member
   task automatic test_groups();
     logic [15:0] owner;
@@ -1004,6 +1136,9 @@ module oyapock_lad_tb;
     int          owner_port;
     int          guest_port;
     start_block(8'hFF);
+    check_register_map();
+    check_group_127();
+    check_member_rank();
     for (int pair = 0; pair < 2; pair++) begin
       owner_flow = FLOW_GROUP_PAIRS + 2 * pair;
       guest_flow = owner_flow + 1;
@@ -1111,6 +1246,24 @@ module oyapock_lad_tb;
     send_and_wait(PORT, FLOW_SPILL + 2, decision);
     expect_bits("past GAP_LONG", decision, BIT_SPILL | BIT_REPICK | MEMBER, BIT_REPICK | 16'(fast_member << 5));
 
+    // Every other port spills with its own credits
+    word = '0;
+    word[7:0]  = member_byte(20, 0, 1'b1);
+    word[15:8] = member_byte(21, 1, 1'b1);
+    write_map(SPILL_GROUP, word);
+    for (int port = 0; port < 8; port++) begin
+      if (port != PORT) begin
+        repeat (2) begin
+          send_and_wait(port, FLOW_SPILL + 3 + port % 5, decision);
+          expect_bits("spill on every port", decision, BIT_SPILL | BIT_DROP, BIT_SPILL);
+        end
+        if (u_scoreboard.descriptors[port] != 2) begin
+          fail($sformatf("bench: port %0d sent %0d descriptors for two spilled frames", port,
+                         u_scoreboard.descriptors[port]));
+        end
+      end
+    end
+
     drain(1000);
     check_counters(8'hFF, 1'b1);
   endtask
@@ -1148,7 +1301,10 @@ module oyapock_lad_tb;
     logic [1:0]  response;
     bit          done;
     logic [31:0] status;
+    logic [63:0] word;
     start_block(8'hFF);
+    for (int member = 0; member < 8; member++) word[8*member +: 8] = member_byte(member, 3, 1'b1);
+    write_map(127, word);
     for (int port = 0; port < 8; port++) feed(port, FLOW_WORKLOAD + 32 * port, 32, 64);
     wait_cycles(700);
 
@@ -1185,6 +1341,7 @@ module oyapock_lad_tb;
       u_scoreboard.set_lenient(port, 1'b0);
     end
     clear_counters();
+    check_group_127();
     for (int port = 0; port < 8; port++) feed(port, FLOW_WORKLOAD + 32 * port, 32, 64);
     wait_cycles(1200);
     stop_feeds();
@@ -1192,9 +1349,14 @@ module oyapock_lad_tb;
     check_counters(8'hFF, 1'b1);
   endtask
 
-  // A lane reset alone, then a CSR reset alone with an access outstanding
+  // Lane resets alone, then a CSR reset alone with an access outstanding
   task automatic test_lane_reset();
-    localparam int PORT = 3;
+    int            reset_port[2] = '{3, 2};
+    int            reset_lane[2] = '{1, 3};
+    int            port;
+    localparam int HEADER_PORT = 7;
+    bit          lost;
+    int          injected;
     logic [31:0] data;
     logic [31:0] value;
     logic [1:0]  response;
@@ -1203,21 +1365,51 @@ module oyapock_lad_tb;
     for (int port = 0; port < 8; port++) feed(port, FLOW_WORKLOAD + 32 * port, 32, 64);
     wait_cycles(600);
 
-    // Lane reset at its minimum length
-    u_scoreboard.set_lenient(PORT, 1'b1);
-    g_port[PORT].u_source.pulse_lane_reset(1, LANE_RESET_CYCLES);
-    feed_on[PORT] = 1'b0;
-    wait_aligned(8'h01 << PORT, 6000);
-    write_off(PORT);
-    u_axi.read(port_register(PORT, PORT_REALIGNS), value);
-    if (value == 0) fail("bench: lane reset left REALIGNS at 0");
-    u_axi.write(port_register(PORT, PORT_REALIGNS), 0);
-    u_axi.write(port_register(PORT, PORT_ERROR_FRAMES), 0);
-    u_axi.write(port_register(PORT, PORT_FRAMES), 0);
-    u_scoreboard.frames_received[PORT] = 0;
-    u_scoreboard.set_lenient(PORT, 1'b0);
-    u_scoreboard.restart_tags(PORT);
-    feed_on[PORT] = 1'b1;
+    // Lane resets at their minimum length
+    for (int index = 0; index < 2; index++) begin
+      port = reset_port[index];
+      u_scoreboard.set_lenient(port, 1'b1);
+      `ON_SOURCE(port, pulse_lane_reset(reset_lane[index], LANE_RESET_CYCLES))
+      feed_on[port] = 1'b0;
+      wait_aligned(8'h01 << port, 6000);
+      write_off(port);
+      u_axi.read(port_register(port, PORT_REALIGNS), value);
+      if (value == 0) fail($sformatf("bench: lane reset left REALIGNS of port %0d at 0", port));
+      u_axi.write(port_register(port, PORT_REALIGNS), 0);
+      u_axi.write(port_register(port, PORT_ERROR_FRAMES), 0);
+      u_axi.write(port_register(port, PORT_FRAMES), 0);
+      u_scoreboard.frames_received[port] = 0;
+      u_scoreboard.set_lenient(port, 1'b0);
+      u_scoreboard.restart_tags(port);
+      feed_on[port] = 1'b1;
+      wait_cycles(400);
+    end
+
+    // A bad sync header every ten blocks on one lane. Lock must be lost once
+    // 65 of them fall within a window of 1,024 headers. The port carries no
+    // frames meanwhile, because a frame cut inside its header would be
+    // looked up under an index that the scoreboard cannot know.
+    feed_on[HEADER_PORT] = 1'b0;
+    for (int waited = 0; waited < 2000 && (waiting_on(HEADER_PORT) != 0
+                                           || u_scoreboard.expected_frames[HEADER_PORT].size() != 0); waited += 8) begin
+      wait_cycles(8);
+    end
+    lost     = 1'b0;
+    injected = 0;
+    while (injected < 200 && !lost) begin
+      g_port[HEADER_PORT].u_source.inject_bad_headers(0, 1);
+      injected++;
+      wait_cycles(30);
+      if (injected % 16 == 0) begin
+        u_axi.read(port_register(HEADER_PORT, PORT_REALIGNS), value);
+        lost = value != 0;
+      end
+    end
+    $display("lane_reset: block lock of port %0d lost after %0d bad headers", HEADER_PORT, injected);
+    if (!lost) fail("bench: a bad sync header every ten blocks never broke block lock");
+    wait_aligned(8'h01 << HEADER_PORT, 6000);
+    u_axi.write(port_register(HEADER_PORT, PORT_REALIGNS), 0);
+    feed_on[HEADER_PORT] = 1'b1;
     wait_cycles(400);
 
     // CSR reset with a read outstanding, then a read in the first CSR cycle
@@ -1341,6 +1533,7 @@ module oyapock_lad_tb;
       end
       `ON_SOURCE(port, set_lane_map(port % 4, (port + 1) % 4, (port + 3) % 4, (port + 2) % 4))
     end
+    lane_map_own = 1'b1;
     start_block(8'hFF);
     for (int port = 0; port < 8; port++) begin
       u_axi.expect_read(port_register(port, PORT_LANE_MAP), 32'hFF,
@@ -1384,6 +1577,12 @@ module oyapock_lad_tb;
     case (test_name)
       "member", "all_resets", "spill": watchdog_ns = 40000;
       default: watchdog_ns = 30000;
+    endcase
+    case (test_name)
+      "workload", "groups", "lane_reset": lane_rotation = 0;
+      "phase", "spill", "all_resets":     lane_rotation = 1;
+      "line_rate", "member", "egress":    lane_rotation = 2;
+      default:                            lane_rotation = 3;
     endcase
     $display("bench: test %s, seed %0d, core period %0.6f ns", test_name, seed, period_ns);
 

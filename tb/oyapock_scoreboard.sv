@@ -74,6 +74,10 @@ module oyapock_scoreboard #(
     return flow_record[flow][550:544];
   endfunction
 
+  function automatic bit flow_tagged(input int flow);
+    return flow_record[flow][12*8 +: 16] == 16'h0081;
+  endfunction
+
   function automatic logic [7:0] frame_byte(input int id, input int position);
     int flow;
     flow = frame_flow[id];
@@ -106,10 +110,10 @@ module oyapock_scoreboard #(
   longint    entry_time_lo[4096];
   longint    entry_time_hi[4096];
 
-  logic [63:0] map_word      [128];
-  logic [63:0] map_previous  [128];
-  longint      map_change_from[128];
-  longint      map_change_to [128];
+  logic [63:0] map_word      [128] = '{default: '0};
+  logic [63:0] map_previous  [128] = '{default: '0};
+  longint      map_change_from[128] = '{default: 0};
+  longint      map_change_to [128] = '{default: 0};
 
   int     gap           = 16;
   int     gap_long      = 256;
@@ -130,6 +134,7 @@ module oyapock_scoreboard #(
   int  latency_limit [8] = '{default: 48};
   bit  lenient       [8] = '{default: 1'b0};
   int  drop_rule     [8] = '{default: 0};
+  int  default_group [8] = '{default: -1};
   bit  tag_known     [8] = '{default: 1'b1};
   int  tag_next      [8] = '{default: 0};
 
@@ -368,6 +373,7 @@ module oyapock_scoreboard #(
     flow        = frame_flow[id];
     index       = int'(flow_index(flow));
     group       = flow_group(flow);
+    if (!flow_tagged(flow) && default_group[port] >= 0) group = 7'(default_group[port]);
     member_hash = flow_member_hash(flow);
     now_range(sop_cycle, latency_limit[port], now_low, now_high);
 
