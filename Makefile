@@ -12,6 +12,8 @@ export FLOW_HOME PYTHON_EXE
 
 include flow/lad_port.mk
 include flow/oyapock_lad.mk
+include flow/checks.mk
+include flow/checks_reset.mk
 
 # ----------------------------------------------------------------------------
 # Tests run on every landing
