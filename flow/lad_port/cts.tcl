@@ -21,6 +21,45 @@ estimate_parasitics -placement
 repair_clock_inverters
 clock_tree_synthesis -buf_list [setting CLOCK_BUFFER] -root_buf [setting CLOCK_BUFFER] \
     -sink_clustering_enable -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Port buffers at their pins
+# ----------------------------------------------------------------------------
+
+# Global placement pulls port buffers toward their loads, up to 100 um from
+# the pin, and the SDC's BUFx2 driver then ramps slowly into the long wire
+# (70 ps into sp_credit). Each buffer at a port, the clock trees' roots
+# included, is moved next to its pin and legalized with the rest.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set buffers {}
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            lappend buffers [$iterm getInst]
+        }
+    } elseif {[$net getFirstOutput] ne "NULL"} {
+        lappend buffers [[$net getFirstOutput] getInst]
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    foreach inst $buffers {
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        lassign [$inst getLocation] old_x old_y
+        if {abs($old_x - $x) + abs($old_y - $y) > 5 * [$block getDbUnitsPerMicron]} {
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+}
+puts "Port buffers moved to their pins: $moved"
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
