@@ -7,9 +7,10 @@ Run records
 
 Each run that decided something is listed in the table below. Slacks are at
 the SS corner with 5% OCV derates and the SDC's uncertainty, with ideal
-clocks before the clock tree. Hold is the worst hold slack at that point.
+clocks before the clock tree. Hold is the worst hold slack at that point, at FF from the partition's
+clock tree on.
 Overflow is the global placer's final routing overflow estimate (GPL-0041),
-and the area is the standard-cell area with taps. Runs are numbered per level;
+or the global router's total overflow for a routed stage, and the area is the standard-cell area with taps. Runs are numbered per level;
 the top's run 001 used a stand-in netlist made before its lookup units
 existed, and its TNS adds the ``core_clk`` and ``pbuf_clk`` totals. Run 003 failed legalization and gives its slack at the end of repair. No run has been routed yet,
 so no DRC count exists.
@@ -22,6 +23,8 @@ run   level      stage         WNS (ps)   TNS (ps)      hold (ps) overflow DRC  
 003   lad_port   global place  -469.0     -4,523,817    not run   1.35     --    about 8,790  002_port_scan_enable.rst
 004   lad_port   detail place  -43.0      -354.2        +39.6     1.35     --    8,790        004_port_placed.rst
 005   lad_port   detail place  -3.0       -3.0          not read  0.88     --    8,691        005_port_counter_events.rst
+006   lad_port   clock tree    -12.7      -12.7         +4.6      --       --    9,567        006_port_scan_and_trees.rst
+007   lad_port   global route  +1.8       0             +4.1      0        --    9,790        007_port_global_route.rst
 001   top        detail place  -21.8      -50.5         not run   not read --    2,164        001_top_flow_bring_up.rst
 002   top        detail place  -187.8     -66,031       +38.2     82.1     --    7,128        002_top_first_real_placement.rst
 003   top        place repair  -108.8     about -30,500 not run   --       --    7,128        003_top_engine_and_bus_fences.rst
