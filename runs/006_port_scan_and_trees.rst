@@ -1,6 +1,6 @@
-==============================================
+=================================================
 006 Port partition, scan chains and clock trees
-==============================================
+=================================================
 
 1 Run
 =====
