@@ -1347,6 +1347,43 @@ module oyapock_lad_tb;
     stop_feeds();
     drain(2000);
     check_counters(8'hFF, 1'b1);
+    check_table_cleared();
+  endtask
+
+  // A core reset clears every flowlet entry. After the reset the timer is run
+  // fast until it passes the entries' last-seen time again, so that an entry
+  // left over would still be fresh and kept.
+  task automatic check_table_cleared();
+    logic [31:0] earlier;
+    logic [31:0] now;
+    for (int port = 0; port < 8; port++) send(port, FLOW_PHASE + port, 64);
+    drain(1000);
+    u_axi.read(REG_TIMER, earlier);
+    core_rst_n = 1'b0;
+    u_scoreboard.clear_model();
+    wait_cycles(CORE_RESET_CYCLES);
+    u_axi.csr_step();
+    core_rst_n = 1'b1;
+    configure();
+    wait_aligned(8'hFF, 6000);
+    clear_counters();
+
+    u_axi.write(REG_TIMER_TICK, 1);
+    do u_axi.read(REG_TIMER, now); while (now[15:0] < earlier[15:0] + 2);
+    u_axi.write(REG_TIMER_TICK, TIMER_TICK);
+    u_axi.read(REG_TIMER, now);
+    u_scoreboard.set_timer(longint'(now[15:0]), u_scoreboard.cycle - 6, TICK_CYCLES);
+    if (now[15:0] > earlier[15:0] + GAP_TICKS - 8) begin
+      fail($sformatf("bench: timer at %0d after the reset, too far past %0d to show a kept entry", now[15:0],
+                     earlier[15:0]));
+    end
+    for (int port = 0; port < 8; port++) send(port, FLOW_PHASE + port, 64);
+    drain(1000);
+    for (int port = 0; port < 8; port++) begin
+      expect_bits("first lookup after a core reset", u_scoreboard.last_decision[port], BIT_REPICK, BIT_REPICK);
+    end
+    $display("core_reset: timer %0d before the reset, %0d at the lookups after it", earlier[15:0], now[15:0]);
+    check_counters(8'hFF, 1'b1);
   endtask
 
   // Lane resets alone, then a CSR reset alone with an access outstanding
