@@ -1355,6 +1355,18 @@ module lad_port_tb;
       close_window($sformatf("after foreign markers on lane %0d", lane));
     end
 
+    // One lane a block later than the others, so its markers leave the round.
+    // The lanes are idle meanwhile, because the rounds read before the next
+    // marker mix blocks of two rounds and no frame could be matched.
+    traffic_on = 1'b0;
+    while (u_source.frames_waiting() > 0 || u_source.frames_started != u_source.frames_ended) wait_cycles(10);
+    wait_cycles(200);
+    open_window();
+    u_source.set_skew(2, u_source.lane_skew[2] + 1);
+    count_realigns++;
+    close_window("after one lane fell a block behind");
+    traffic_on = 1'b1;
+
     open_window();
     u_source.stop_lane(3, 1'b0);
     wait_cycles(200);
