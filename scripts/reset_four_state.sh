@@ -102,7 +102,7 @@ else
       read_liberty+="read_liberty -ignore_miss_func $library/asap7sc7p5t_$file; "
     done
   done
-  yosys -q -l "$out/cells.log" -p "$read_liberty delete ICGx1_ASAP7_75t_R; write_verilog -noattr $out/cells.v" \
+  yosys -q -l "$out/cells.log" -p "$read_liberty write_verilog -noattr $out/cells.v" \
     || fail "Yosys could not model the cells, see $out/cells.log"
   sources=("$netlist" "$out/cells.v" sim/ICGx1_ASAP7_75t_R.sv)
 
