@@ -37,11 +37,11 @@ floorplan-test: $(LAD_PORT_BUILD)/place.odb
 	bash tests/floorplan/run.sh
 
 function-port:
-	signoff run signoff/lad_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) \
+	signoff run signoff/lad_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) \
 	    --out build/signoff/lad_port.function
 
 function-top:
-	signoff run signoff/oyapock_lad.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) \
+	signoff run signoff/oyapock_lad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) \
 	    --out build/signoff/oyapock_lad.function
 
 early-port: $(LAD_PORT_BUILD)/place.odb

@@ -394,8 +394,9 @@ markers. The lane-skew tolerance is ``EB_DEPTH - 4`` blocks between the
 earliest and the latest lane.
 
 The port loses alignment, drops every lane's block and marker lock and starts
-again when any of these happens: a lane loses block or marker lock, a lane's
-elastic buffer overflows, a lane enters reset, or the core domain is reset.
+again when any of these happens: a lane loses block or marker lock, a round
+of lane heads holds markers on some lanes only, a lane's elastic buffer
+overflows, a lane enters reset, or the core domain is reset.
 A frame in progress is then ended with ``pP_eg_error`` at 1, the loss is
 counted in ``REALIGNS``, and no beat is sent until the port is aligned again.
 
