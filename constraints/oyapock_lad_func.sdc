@@ -61,6 +61,16 @@ set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Each lookup of a clock's mean arrival walks every register, so it is made
+# once per clock each time this file is read.
+array unset ::clock_reference
+proc outside {clock} {
+  if {![info exists ::clock_reference($clock)]} {
+    set ::clock_reference($clock) [at_mean_arrival $clock]
+  }
+  return $::clock_reference($clock)
+}
+
 # ----------------------------------------------------------------------------
 # Lanes
 # ----------------------------------------------------------------------------
@@ -69,8 +79,8 @@ foreach port {0 1 2 3 4 5 6 7} {
   foreach lane {0 1 2 3} {
     set clock  p${port}_lane${lane}_clk
     set inputs [get_ports "p${port}_lane${lane}_block* p${port}_lane${lane}_valid"]
-    set_input_delay {*}[at_mean_arrival $clock] -max 1000.0 $inputs
-    set_input_delay {*}[at_mean_arrival $clock] -min  150.0 $inputs
+    set_input_delay {*}[outside $clock] -max 1000.0 $inputs
+    set_input_delay {*}[outside $clock] -min  150.0 $inputs
   }
 }
 
@@ -81,10 +91,10 @@ foreach port {0 1 2 3 4 5 6 7} {
 set north_inputs  [get_ports "p*_eg_ready p*_sp_credit"]
 set north_outputs [get_ports "p*_eg_data* p*_eg_valid p*_eg_sop p*_eg_eop p*_eg_empty* p*_eg_error p*_eg_decision* p*_sp_valid p*_sp_desc* p*_sp_restart csr_phase"]
 
-set_input_delay  {*}[at_mean_arrival core_clk] -max 400.0 $north_inputs
-set_input_delay  {*}[at_mean_arrival core_clk] -min   0.0 $north_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 400.0 $north_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min   0.0 $north_outputs
+set_input_delay  {*}[outside core_clk] -max 400.0 $north_inputs
+set_input_delay  {*}[outside core_clk] -min   0.0 $north_inputs
+set_output_delay {*}[outside core_clk] -max 400.0 $north_outputs
+set_output_delay {*}[outside core_clk] -min   0.0 $north_outputs
 
 # ----------------------------------------------------------------------------
 # AXI4-Lite
@@ -93,19 +103,19 @@ set_output_delay {*}[at_mean_arrival core_clk] -min   0.0 $north_outputs
 set axi_inputs  [get_ports "axi_awaddr* axi_awprot* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arprot* axi_arvalid axi_rready"]
 set axi_outputs [get_ports "axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid"]
 
-set_input_delay  {*}[at_mean_arrival csr_clk] -max 700.0 $axi_inputs
-set_input_delay  {*}[at_mean_arrival csr_clk] -min   0.0 $axi_inputs
-set_output_delay {*}[at_mean_arrival csr_clk] -max 700.0 $axi_outputs
-set_output_delay {*}[at_mean_arrival csr_clk] -min   0.0 $axi_outputs
+set_input_delay  {*}[outside csr_clk] -max 700.0 $axi_inputs
+set_input_delay  {*}[outside csr_clk] -min   0.0 $axi_inputs
+set_output_delay {*}[outside csr_clk] -max 700.0 $axi_outputs
+set_output_delay {*}[outside csr_clk] -min   0.0 $axi_outputs
 
 # ----------------------------------------------------------------------------
 # Pass-through bus
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}[at_mean_arrival pbuf_clk] -max 450.0 [get_ports pt_in*]
-set_input_delay  {*}[at_mean_arrival pbuf_clk] -min   0.0 [get_ports pt_in*]
-set_output_delay {*}[at_mean_arrival pbuf_clk] -max 450.0 [get_ports pt_out*]
-set_output_delay {*}[at_mean_arrival pbuf_clk] -min   0.0 [get_ports pt_out*]
+set_input_delay  {*}[outside pbuf_clk] -max 450.0 [get_ports pt_in*]
+set_input_delay  {*}[outside pbuf_clk] -min   0.0 [get_ports pt_in*]
+set_output_delay {*}[outside pbuf_clk] -max 450.0 [get_ports pt_out*]
+set_output_delay {*}[outside pbuf_clk] -min   0.0 [get_ports pt_out*]
 
 # ----------------------------------------------------------------------------
 # Scan ports
@@ -123,10 +133,10 @@ proc scan_chain_clock {chain} {
 
 for {set chain 0} {$chain < 71} {incr chain} {
   set clock [scan_chain_clock $chain]
-  set_input_delay  {*}[at_mean_arrival $clock] -max 400.0 [get_ports "scan_in\[$chain\]"]
-  set_input_delay  {*}[at_mean_arrival $clock] -min   0.0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}[at_mean_arrival $clock] -max 400.0 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}[at_mean_arrival $clock] -min   0.0 [get_ports "scan_out\[$chain\]"]
+  set_input_delay  {*}[outside $clock] -max 400.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}[outside $clock] -min   0.0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}[outside $clock] -max 400.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}[outside $clock] -min   0.0 [get_ports "scan_out\[$chain\]"]
 }
 
 # ----------------------------------------------------------------------------
@@ -136,12 +146,14 @@ for {set chain 0} {$chain < 71} {incr chain} {
 set resets [get_ports "core_rst_n csr_rst_n p*_lane*_rst_n"]
 
 # Each reset is referred to its own domain's clock, so that no input is left
-# without a delay. The bound below replaces its recovery check.
-set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival csr_clk]  0.0 [get_ports csr_rst_n]
+# without a delay. The bound below replaces its recovery check. No reference
+# pin is given, because a delay counted from the mean clock arrival would add
+# the tree's insertion to a bound that ignores clock latency.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock csr_clk  0.0 [get_ports csr_rst_n]
 foreach port {0 1 2 3 4 5 6 7} {
   foreach lane {0 1 2 3} {
-    set_input_delay {*}[at_mean_arrival p${port}_lane${lane}_clk] 0.0 [get_ports p${port}_lane${lane}_rst_n]
+    set_input_delay -clock p${port}_lane${lane}_clk 0.0 [get_ports p${port}_lane${lane}_rst_n]
   }
 }
 

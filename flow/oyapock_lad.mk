@@ -1,5 +1,5 @@
 # ============================================================================
-# oyapock_lad.mk : top implementation stages through placement
+# oyapock_lad.mk : top implementation stages
 # ============================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -25,7 +25,7 @@ TOP_COMMON    := $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP_ABSTRACT)/lad_port.lef $
 # DONT_USE_CELLS, so it is given on the command line.
 TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_STAGES    := synth abstract floorplan pdn taps scan place detail
+TOP_STAGES    := synth abstract floorplan pdn taps scan place detail cts
 
 oyapock_lad-synth:     $(TOP_BUILD)/1_synth.v
 oyapock_lad-abstract:  $(TOP_ABSTRACT)/lad_port.lef
@@ -35,6 +35,7 @@ oyapock_lad-taps:      $(TOP_BUILD)/taps.odb
 oyapock_lad-scan:      $(TOP_BUILD)/scan.odb
 oyapock_lad-place:     $(TOP_BUILD)/place.odb
 oyapock_lad-detail:    $(TOP_BUILD)/detail.odb
+oyapock_lad-cts:       $(TOP_BUILD)/cts.odb
 .PHONY: $(TOP_STAGES:%=oyapock_lad-%)
 
 # The partition's fragment uses the same stage names, so the short names are
@@ -104,3 +105,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON
 
 $(TOP_BUILD)/detail.odb: $(TOP_BUILD)/place.odb $(TOP_FLOW)/detail.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) $(TOP_FLOW)/detail.tcl > $(TOP_BUILD)/logs/detail.log 2>&1
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/detail.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/cts.log 2>&1
+
