@@ -141,9 +141,9 @@ $(LAD_PORT_BUILD)/6_final.odb: $(LAD_PORT_BUILD)/finish.key $(LAD_PORT_BUILD)/ec
 	    --lef-files $(LAD_PORT_CELL_LEFS) --reference-dir $(LAD_PORT_BUILD)
 	klayout -zz -rd design_name=lad_port -rd in_def=$(LAD_PORT_BUILD)/6_final.def \
 	    -rd in_files="$(LAD_PORT_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
-	    -rd out_file=$(LAD_PORT_BUILD)/6_final.gds.partial -rd tech_file=$(LAD_PORT_BUILD)/klayout.lyt \
+	    -rd out_file=$(LAD_PORT_BUILD)/6_final.partial.gds -rd tech_file=$(LAD_PORT_BUILD)/klayout.lyt \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LAD_PORT_BUILD)/gds.log 2>&1 || { cat $(LAD_PORT_BUILD)/gds.log; exit 1; }
-	mv $(LAD_PORT_BUILD)/6_final.gds.partial $(LAD_PORT_BUILD)/6_final.gds
+	mv $(LAD_PORT_BUILD)/6_final.partial.gds $(LAD_PORT_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -178,6 +178,11 @@ ifeq ($(firstword $(MAKEFILE_LIST)),flow/lad_port.mk)
 .PHONY: $(LAD_PORT_STAGES) $(LAD_PORT_LATE)
 $(LAD_PORT_STAGES) $(LAD_PORT_LATE): %: lad_port-%
 endif
+
+# Layout picture of the final partition, from the streamed DEF
+.PHONY: lad_port-final-picture
+lad_port-final-picture: $(LAD_PORT_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(LAD_PORT_FLOW)/picture.py $(LAD_PORT_BUILD)/6_final.def $(LAD_PORT_BUILD)/6_final.png
 
 # Layout picture of the placed partition, for the run records
 .PHONY: lad_port-picture

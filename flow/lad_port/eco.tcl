@@ -1,0 +1,86 @@
+# ============================================================================
+# eco.tcl : timing ECO on the routed partition
+# ============================================================================
+
+foreach file [glob flow/common/*.tcl] { source $file }
+read_settings $::env(SETTINGS)
+read_settings $::env(FLOW_DIR)/layout.mk
+set ::clock_tree_built 1
+open_stage_corners $::env(BUILD_DIR)/5_route.odb
+
+set layers [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment $layers [setting ROUTING_ADJUSTMENT]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
+}
+
+# ----------------------------------------------------------------------------
+# Misses on the extracted route
+# ----------------------------------------------------------------------------
+
+set misses 0
+foreach corner {slow fast} {
+    foreach side {max min} {
+        set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
+        if {[llength $paths] && [get_property [lindex $paths 0] slack] < 0} {
+            puts [format "ECO: %s %s worst slack %.1f ps" $corner $side [get_property [lindex $paths 0] slack]]
+            incr misses
+        }
+    }
+}
+if {!$misses} {
+    puts "ECO: nothing fails at either corner, the routed database passes through"
+    save_stage eco
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Repair reads routed estimates, since new cells have no extracted wires.
+# Only new and resized cells may move in legalization.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set before $inst [[$inst getMaster] getName]
+    }
+}
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [setting SETUP_MARGIN] -skip_last_gasp
+repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent 10
+
+set changed {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend changed $inst
+    }
+}
+detailed_placement
+dict for {inst master} $before {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "ECO: [llength $changed] cells added or resized"
+
+# The changed cells' nets are routed again from new guides.
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -verbose 1
+check_placement -verbose
+global_connect
+save_stage eco
