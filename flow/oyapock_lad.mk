@@ -25,7 +25,7 @@ TOP_COMMON    := $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP_ABSTRACT)/lad_port.lef $
 # DONT_USE_CELLS, so it is given on the command line.
 TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_STAGES    := synth abstract floorplan pdn taps scan place detail cts
+TOP_STAGES    := synth abstract floorplan pdn taps scan place detail cts groute route finish
 
 oyapock_lad-synth:     $(TOP_BUILD)/1_synth.v
 oyapock_lad-abstract:  $(TOP_ABSTRACT)/lad_port.lef
@@ -36,6 +36,9 @@ oyapock_lad-scan:      $(TOP_BUILD)/scan.odb
 oyapock_lad-place:     $(TOP_BUILD)/place.odb
 oyapock_lad-detail:    $(TOP_BUILD)/detail.odb
 oyapock_lad-cts:       $(TOP_BUILD)/cts.odb
+oyapock_lad-groute:    $(TOP_BUILD)/groute.odb
+oyapock_lad-route:     $(TOP_BUILD)/route.odb
+oyapock_lad-finish:    $(TOP_BUILD)/final.gds
 .PHONY: $(TOP_STAGES:%=oyapock_lad-%)
 
 # The partition's fragment uses the same stage names, so the short names are
@@ -109,3 +112,36 @@ $(TOP_BUILD)/detail.odb: $(TOP_BUILD)/place.odb $(TOP_FLOW)/detail.tcl $(TOP_COM
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/detail.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/cts.log 2>&1
 
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/groute.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) $(TOP_FLOW)/groute.tcl > $(TOP_BUILD)/logs/groute.log 2>&1
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/logs/route.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+
+# KLayout finds the LEFs named in its technology file relative to the DEF's
+# folder, so the file is made for the build folder. The SRAMs have no GDS in
+# the platform, and the partition's GDS is merged once it exists.
+TOP_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+TOP_FLAVOURS  := L R SL
+TOP_CELL_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(TOP_FLAVOURS:%=$(TOP_PLATFORM)/lef/asap7sc7p5t_28_%_1x_220121a.lef) \
+                 $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(TOP_PLATFORM)/lef/fakeram7_128x64.lef \
+                 $(abspath $(TOP_ABSTRACT))/lad_port.lef
+TOP_CELL_GDS  := $(TOP_FLAVOURS:%=$(TOP_PLATFORM)/gds/asap7sc7p5t_28_%_220121a.gds)
+PARTITION_GDS ?= $(wildcard build/lad_port/6_final.gds)
+TOP_EMPTY     := fakeram.*$(if $(PARTITION_GDS),,|lad_port)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/route.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON)
+	$(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl > $(TOP_BUILD)/logs/finish.log 2>&1
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(TOP_PLATFORM)/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
+	    --lef-files $(TOP_CELL_LEFS) --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY="$(TOP_EMPTY)" klayout -zz -rd design_name=oyapock_lad -rd in_def=$(TOP_BUILD)/final.def \
+	    -rd in_files="$(TOP_CELL_GDS) $(abspath $(PARTITION_GDS))" -rd seal_file="" -rd layer_map="" \
+	    -rd out_file=$(TOP_BUILD)/final.gds.partial -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	mv $(TOP_BUILD)/final.gds.partial $(TOP_BUILD)/final.gds

@@ -1,0 +1,55 @@
+# ============================================================================
+# groute.tcl : global route of the top and repair on its estimates
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+source [file dirname $::env(FLOW_DIR)]/common/reports.tcl
+set ::clock_tree_built 1
+load_stage cts
+set_parasitics
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer M5
+
+# The top routes signals on M2 to M7. Over a partition only M7 and the
+# corridor's M4 and M6 are free, which its abstract already says.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The tree builder gives its nets a double-spacing rule, and the router then
+# drops those rules one net at a time, each with a new round of 50 overflow
+# iterations. The rules are taken off before routing instead.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary $reports/groute_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design -max_wire_length 80
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
+check_placement -verbose
+global_connect
+save_stage groute
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_timing_summary $reports/groute_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt

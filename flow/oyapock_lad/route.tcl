@@ -1,0 +1,28 @@
+# ============================================================================
+# route.tcl : detailed route of the top
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+source [file dirname $::env(FLOW_DIR)]/common/reports.tcl
+set ::clock_tree_built 1
+load_stage groute
+set_parasitics
+set_routing_layers -signal M2-M7 -clock M2-M7
+if {![grt::have_routes]} {
+  error "groute.odb holds no global route"
+}
+
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+save_stage route
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
+report_timing_summary $reports/route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
