@@ -102,13 +102,13 @@ module oyapock_scoreboard #(
   // Lookup model state
   // --------------------------------------------------------------------------
 
-  bit        entry_valid  [4096];
-  bit        entry_unknown[4096];
-  bit [2:0]  entry_member [4096];
-  bit [6:0]  entry_group  [4096];
-  bit        entry_spill  [4096];
-  longint    entry_time_lo[4096];
-  longint    entry_time_hi[4096];
+  bit        entry_valid  [4096] = '{default: 1'b0};
+  bit        entry_unknown[4096] = '{default: 1'b0};
+  bit [2:0]  entry_member [4096] = '{default: 3'd0};
+  bit [6:0]  entry_group  [4096] = '{default: 7'd0};
+  bit        entry_spill  [4096] = '{default: 1'b0};
+  longint    entry_time_lo[4096] = '{default: 0};
+  longint    entry_time_hi[4096] = '{default: 0};
 
   logic [63:0] map_word      [128] = '{default: '0};
   logic [63:0] map_previous  [128] = '{default: '0};

@@ -57,11 +57,16 @@ module oyapock_spill_model (
   // --------------------------------------------------------------------------
 
   always @(negedge core_clk) begin
+    bit settling;
     cycle++;
     for (int port = 0; port < 8; port++) begin
 
+      // The port's outputs are undefined until a core reset has passed its
+      // synchronizer, so the first two cycles of a reset are not judged.
+      settling = core_rst_n === 1'b0 && since_reset[port] > -2;
+
       // Descriptors
-      if (sp_valid[port] === 1'b1) begin
+      if (sp_valid[port] === 1'b1 && !settling) begin
         if (sp_restart[port] === 1'b1) begin
           $error("spill: port %0d sends a descriptor during sp_restart", port);
           errors++;
@@ -102,7 +107,7 @@ module oyapock_spill_model (
                  since_reset[port]);
           errors++;
         end
-      end else if (restarting[port]) begin
+      end else if (restarting[port] && !settling) begin
         restarting[port] = 1'b0;
         to_grant[port]   = slots[port] - occupied[port];
         if (since_reset[port] < 5) begin
