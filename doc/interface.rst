@@ -636,8 +636,9 @@ after the packet buffer leaves its own reset is never lost.
 ``core_rst_n`` alone returns the top and the core side of every partition to
 their reset state. The register values of sections 5.1 and 5.2 return to their
 reset values and the member map and flowlet table are cleared afresh
-(section 4.6). While it is asserted, ``pP_eg_valid`` and ``pP_sp_valid`` are
-0, ``pP_sp_restart`` is 1 and lane words are discarded. A frame in progress on
+(section 4.6). From the first rising edge of ``core_clk`` after it is
+asserted until it is released, ``pP_eg_valid`` and ``pP_sp_valid`` are 0,
+``pP_sp_restart`` is 1 and lane words are discarded. A frame in progress on
 the egress stream is not ended; the egress crossbar shares ``core_rst_n`` and
 ends it. The AXI4-Lite port takes no access while the core domain is in reset,
 and an access that was under way on the register bus is answered with SLVERR.
