@@ -61,8 +61,9 @@ module oyapock_spill_model (
     cycle++;
     for (int port = 0; port < 8; port++) begin
 
-      // The port's outputs are undefined until a core reset has passed its
-      // synchronizer, so the first two cycles of a reset are not judged.
+      // A reset held from time zero reaches the port's registers only at the
+      // second core edge, because the synchronizer sees no falling edge to
+      // clear it at once. The first two cycles of a reset are not judged.
       settling = core_rst_n === 1'b0 && since_reset[port] > -2;
 
       // Descriptors
