@@ -54,6 +54,22 @@ early-top: $(TOP_BUILD)/1_synth.v
 # Outside CI
 # ----------------------------------------------------------------------------
 
+# Every level from its RTL to GDS, the sign-off command at each level and the
+# project's own measurements. Run it as make -k signoff, so that one level's
+# misses do not stop the rest. The top leaves drc out until everything else
+# passes, because the deck takes most of a top's run.
+TOP_SIGNOFF_CHECKS := function,logic,layout,lvs,timing,project
+
+.PHONY: signoff signoff-port signoff-top
+signoff: signoff-port signoff-top checks reset-check reset-check-netlist
+
+signoff-port: lad_port-views
+	signoff run signoff/lad_port.toml -j $(SIGNOFF_J) --out build/signoff/lad_port
+
+signoff-top: lad_port-views oyapock_lad-finish
+	signoff run signoff/oyapock_lad.toml --only $(TOP_SIGNOFF_CHECKS) -j $(SIGNOFF_J) \
+	    --out build/signoff/oyapock_lad
+
 .PHONY: model
 model:
 	bash model/murphi/run_models.sh

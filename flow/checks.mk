@@ -10,17 +10,17 @@ CHECKS_JOBS       := 2
 # Routed views of each level, which the measurements need
 CHECKS_PORT_NETLIST ?= build/lad_port/6_final.v
 CHECKS_PORT_SPEF    ?= build/lad_port/6_final.spef
-CHECKS_TOP_NETLIST  ?= build/oyapock_lad/6_final.v
-CHECKS_TOP_SPEF     ?= build/oyapock_lad/6_final.spef
+CHECKS_TOP_NETLIST  ?= build/oyapock_lad/final.v
+CHECKS_TOP_SPEF     ?= build/oyapock_lad/final.spef
 
 # The final databases once they exist, else the placed ones
 CHECKS_PORT_DB    ?= $(firstword $(wildcard build/lad_port/6_final.odb) build/lad_port/detail.odb)
-CHECKS_TOP_DB     ?= $(firstword $(wildcard build/oyapock_lad/6_final.odb) build/oyapock_lad/detail.odb)
+CHECKS_TOP_DB     ?= $(firstword $(wildcard build/oyapock_lad/final.odb) build/oyapock_lad/detail.odb)
 
 # The latest database of each level, for estimates before routing
 CHECKS_LATEST_PORT_DB ?= $(firstword $(wildcard $(addprefix build/lad_port/,6_final.odb eco.odb 5_route.odb \
                            groute.odb cts.odb stitch.odb)) build/lad_port/detail.odb)
-CHECKS_LATEST_TOP_DB  ?= $(firstword $(wildcard build/oyapock_lad/6_final.odb build/oyapock_lad/cts.odb) \
+CHECKS_LATEST_TOP_DB  ?= $(firstword $(wildcard build/oyapock_lad/final.odb build/oyapock_lad/cts.odb) \
                            build/oyapock_lad/detail.odb)
 
 # Scan chains of the stitched partition
@@ -55,7 +55,8 @@ checks: check-utilization check-flat-timing check-clock-tree check-gray-pointer 
 # The final stage of each level writes its netlist and SPEF beside its
 # database.
 $(CHECKS_PORT_NETLIST) $(CHECKS_PORT_SPEF): build/lad_port/6_final.odb ;
-$(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF): build/oyapock_lad/6_final.odb ;
+$(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF): build/oyapock_lad/final.odb ;
+build/oyapock_lad/final.odb: build/oyapock_lad/final.gds ;
 
 $(CHECKS_BUILD)/lad_port_latest.v: $(CHECKS_LATEST_PORT_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/oyapock_lad/1_synth.v"
-odb   = "build/oyapock_lad/6_final.odb"
-gds   = "build/oyapock_lad/6_final.gds"
+odb   = "build/oyapock_lad/final.odb"
+gds   = "build/oyapock_lad/final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
