@@ -60,9 +60,21 @@ and hold at -3.0 ps on 2, and the second round met both. The global route
 used 55% of M2, 60% of M3, 18% of M4, 29% of M5 and 2% of M6, with no
 overflow on any layer.
 
-3 Not checked
+3 Detailed route
+================
+
+The first detailed route of this global route was killed by the kernel's
+out-of-memory handler after 46 minutes, in its second iteration, with
+19.4 GB resident while other sessions on the machine held about 24 GB. The
+second attempt ran the first iteration in 33 minutes to 31,913 violations,
+at up to 16 GB, and the second iteration took over 40 minutes. A detailed
+route of this partition therefore needs about 20 GB free and more than an
+hour at four threads.
+
+4 Not checked
 =============
 
 Skew and insertion rose between the tree and the global route, as the trees
 were rerouted and extracted from routes instead of the M5 estimate. The
-detailed route, extraction and sign-off come in run 008.
+detailed route had not finished when this record was written, so no
+extracted timing, DRC count, GDS, views or sign-off run exists for it yet.
