@@ -65,11 +65,15 @@ almost half of all demand on it.
 4 Next
 ======
 
-The band cannot carry this traffic at its planned height, and this is a
-change of the floorplan, so it goes to the plan's review first. The options
-are a taller north band, bus repeaters kept out of the band with the bus
-routed unbuffered on M6 in the corridor (about 400 ps for 400 um against an
-856 ps crossing budget), or stage arrays nearer the corridor ends so that the
-bus spends less of its length in the band. ``route.tcl`` and ``finish.tcl``
+One cause was ruled out. A placement in ``build/oyapock_lad`` with the 528
+nets between the stages left unbuffered (driven by SDFHx4 and held from
+repair) gave nearly the same first pass (total overflow 848,849, of which
+182,423 horizontal in the band against 194,025), so the bus repeaters are not
+what fills the band. That placement also broke the slew limit on those nets
+(1,121 ps against 320 ps) and was not kept.
+
+The band cannot carry this traffic at its planned height, and a taller band
+or moving the port slices' wiring out of it is a change of the floorplan, so
+it goes to the plan's review first. ``route.tcl`` and ``finish.tcl``
 (detailed route, fill, DEF, netlist, SPEF and GDS) and their make targets are
 written but have not been run.
