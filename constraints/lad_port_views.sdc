@@ -27,3 +27,12 @@ set_propagated_clock [all_clocks]
 # Functional mode, with the scan enable left free as in the flow, so that
 # the model keeps the scan ports' arcs for the top's shift mode.
 set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# The core reset pin gets no check arc. Its bound ignores clock latency,
+# while a model arc would be taken against the partition's clock insertion,
+# so the top bounds its own share of the reset to the pin instead.
+set_false_path -from [get_ports core_rst_n]
