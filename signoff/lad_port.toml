@@ -119,3 +119,24 @@ output_ns = [0.0, 1.6]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["sp_desc[5]", "sp_desc[6]", "sp_desc[7]"]
+reason = "the descriptor's port field is the 5-bit member port zero-extended to 8 bits (interface, section 3.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["dec_decision[11]"]
+reason = "the partition sets the drop bit itself from its own spill credit count when the frame is released, so the top's drop bit is not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every writable field of the port registers lies in bits 15:0 of the 32-bit register bus (interface, section 5.2)"
