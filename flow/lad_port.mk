@@ -11,6 +11,10 @@ LAD_PORT_SDC       := constraints/lad_port_func.sdc
 LAD_PORT_COMMON    := $(sort $(wildcard flow/common/*.tcl))
 LAD_PORT_THREADS   := 4
 
+# Detailed routing takes most of the flow's time and scales with threads.
+# It needs about 20 GB at this size.
+LAD_PORT_ROUTE_THREADS := 12
+
 LAD_PORT_TOP_ONLY  := lad_port_slice lad_lookup_xbar lad_flowlet_table lad_flowlet_engine \
                       lad_rate_check lad_csr lad_clock_divider lad_pass_through lad_timer \
                       lad_member_map
@@ -84,8 +88,8 @@ $(LAD_PORT_BUILD)/synth.odb: $(LAD_PORT_BUILD)/synth.key
 # fails the target on any Tcl error.
 lad_port_stage = cd $(CURDIR) && env BUILD_DIR=$(LAD_PORT_BUILD) FLOW_DIR=$(LAD_PORT_FLOW) \
                  SETTINGS=$(LAD_PORT_CONFIG) SDC_FILE=$(LAD_PORT_SDC) \
-                 DONT_USE_CELLS="$(LAD_PORT_DONT_USE)" THREADS=$(LAD_PORT_THREADS) \
-                 openroad -no_init -no_splash -threads $(LAD_PORT_THREADS) -exit \
+                 DONT_USE_CELLS="$(LAD_PORT_DONT_USE)" THREADS=$(or $(2),$(LAD_PORT_THREADS)) \
+                 openroad -no_init -no_splash -threads $(or $(2),$(LAD_PORT_THREADS)) -exit \
                  -log $(LAD_PORT_BUILD)/$(1).log $(LAD_PORT_FLOW)/$(1).tcl
 
 $(LAD_PORT_BUILD)/floorplan.odb: $(LAD_PORT_BUILD)/floorplan.key $(LAD_PORT_BUILD)/synth.odb
@@ -116,7 +120,7 @@ $(LAD_PORT_BUILD)/groute.odb: $(LAD_PORT_BUILD)/groute.key $(LAD_PORT_BUILD)/cts
 	$(call lad_port_stage,groute)
 
 $(LAD_PORT_BUILD)/5_route.odb: $(LAD_PORT_BUILD)/route.key $(LAD_PORT_BUILD)/groute.odb
-	$(call lad_port_stage,route)
+	$(call lad_port_stage,route,$(LAD_PORT_ROUTE_THREADS))
 
 $(LAD_PORT_BUILD)/eco.odb: $(LAD_PORT_BUILD)/eco.key $(LAD_PORT_BUILD)/5_route.odb
 	$(call lad_port_stage,eco)
