@@ -10,7 +10,7 @@ the SS corner with 5% OCV derates and the SDC's uncertainty, with ideal
 clocks before the clock tree and propagated clocks from it on. Hold is the worst hold slack at that point, at FF from the partition's
 clock tree on.
 Overflow is the global placer's final routing overflow estimate (GPL-0041),
-or the global router's total overflow for a routed stage (the top's run 008 gives its first pass), and the area is the standard-cell area with taps. Runs are numbered per level;
+or the global router's total overflow for a routed stage (the top's runs 008 and 009 give its first pass), and the area is the standard-cell area with taps. Runs are numbered per level;
 the top's run 001 used a stand-in netlist made before its lookup units
 existed, and its TNS adds the ``core_clk`` and ``pbuf_clk`` totals. Run 003 failed legalization and gives its slack at the end of repair. The top's run 007 reads hold at SS, because only slow views of the partition exist. No run has been routed yet,
 so no DRC count exists.
@@ -33,4 +33,5 @@ run   level      stage         WNS (ps)   TNS (ps)      hold (ps) overflow DRC  
 006   top        detail place  -30.0      -124.8        +25.0     16.4     --    7,553        006_top_table_select.rst
 007   top        clock tree    -110.1     -4,983.8      +15.1     --       --    8,373        007_top_clock_trees.rst
 008   top        global route  not read   not read      not read  869,722  --    8,373        008_top_global_route.rst
+009   top        detail place  -34.3      -1,444.8      not read  699,605  --    not read     009_top_taller_north_band.rst
 ===== ========== ============= ========== ============= ========= ======== ===== ============ ==============================

@@ -69,7 +69,7 @@ set site_width   0.054
 set row_height   0.270
 set pin_grid     0.048
 set utilization  0.52
-set north_band   12.0
+set north_band   24.0
 set south_strip  4.0
 set end_strip    3.0
 set corridor     24.0
