@@ -52,7 +52,19 @@ slices, the crossbar and the bus between the two pass-through stages all
 meet, and leaves the band over the outer partitions nearly empty. A taller
 band adds resource everywhere, while the demand stays where it was.
 
-4 Next
+4 Lower placement density
+=========================
+
+A second run, in ``build/oyapock_lad_band2``, placed the same floorplan with
+a global placement target density of 0.40 instead of 0.62, to spread the
+band's logic. It made things worse and was not kept. Spreading lengthened
+the nets into the central block, and repair added buffers, so M2 demand
+rose from 967,197 to 1,308,778 (175.8% usage), the total overflow from
+699,605 to 1,045,968, and placed ``core_clk`` fell from -34.3 to
+-62.5 ps. The cure is therefore to move the band's logic towards its
+partitions, not to lower its density everywhere.
+
+5 Next
 ======
 
 The band's logic must be spread along it. The port slices can be held over
