@@ -28,7 +28,6 @@ name = "lad_port"
 lef  = "build/lad_port/lad_port.lef"
 gds  = "build/lad_port/6_final.gds"
 lib  = { slow = "build/lad_port/lad_port_slow.lib", typical = "build/lad_port/lad_port_typical.lib", fast = "build/lad_port/lad_port_fast.lib" }
-model = ["build/lad_port/6_final.v"]
 
 # ----------------------------------------------------------------------------
 # Modes
