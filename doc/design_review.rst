@@ -157,3 +157,17 @@ M5   The write queue is checked only on  serious   Full counts queued write-back
      queued words, so one bank read in             reads given the bank and not yet
      eight cycles in a row overflows it.           written back.
 ==== =================================== ========= ================================== ===============================
+
+The physical design found the case below. It is open.
+
+==== =================================== ========= ================================== ===============================
+id   failing case                        severity  fix                                covered by
+==== =================================== ========= ================================== ===============================
+P1   Cells placed in the feed-over       serious   Open. Either the global route is   Partition run 008 (detailed
+     corridor cannot reach M5, because             kept off M4 over the corridor, so  route, 952 M4 shorts against
+     every via from M3 to M5 needs M4,             that those nets leave it on M3,    the corridor's obstruction)
+     which the corridor blocks. The                or the corridor is kept free of
+     global route still puts M4                    cells.
+     segments there, and the detailed
+     route cannot remove them.
+==== =================================== ========= ================================== ===============================
