@@ -66,7 +66,10 @@ signoff: signoff-port signoff-top checks reset-check reset-check-netlist
 signoff-port: lad_port-views
 	signoff run signoff/lad_port.toml -j $(SIGNOFF_J) --out build/signoff/lad_port
 
-signoff-top: lad_port-views oyapock_lad-finish
+# The top's GDS rule looks for the partition's GDS when make reads it, so
+# the top is finished by a second make once the partition's views exist.
+signoff-top: lad_port-views
+	$(MAKE) oyapock_lad-finish
 	signoff run signoff/oyapock_lad.toml --only $(TOP_SIGNOFF_CHECKS) -j $(SIGNOFF_J) \
 	    --out build/signoff/oyapock_lad
 
