@@ -26,7 +26,7 @@ LAD_PORT_RTL       ?= $(filter-out $(LAD_PORT_TOP_ONLY:%=rtl/%.sv) rtl/lad_sram_
 LAD_PORT_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 LAD_PORT_STAGES    := synth floorplan pdn taps scan place detail stitch cts groute
-LAD_PORT_LATE      := route eco eco_shift finish views
+LAD_PORT_LATE      := route eco eco_shift eco_route finish views
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -49,9 +49,10 @@ LAD_PORT_KEY_stitch    = $(call lad_port_key,$(LAD_PORT_FLOW)/stitch.tcl,$(LAD_P
 LAD_PORT_KEY_cts       = $(call lad_port_key,$(LAD_PORT_FLOW)/cts.tcl $(LAD_PORT_LAYOUT),$(LAD_PORT_KEY_stitch))
 LAD_PORT_KEY_groute    = $(call lad_port_key,$(LAD_PORT_FLOW)/groute.tcl,$(LAD_PORT_KEY_cts))
 LAD_PORT_KEY_route     = $(call lad_port_key,$(LAD_PORT_FLOW)/route.tcl,$(LAD_PORT_KEY_groute))
-LAD_PORT_KEY_eco       = $(call lad_port_key,$(LAD_PORT_FLOW)/eco.tcl $(LAD_PORT_FLOW)/eco_route.tcl,$(LAD_PORT_KEY_route))
-LAD_PORT_KEY_eco_shift = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_shift.tcl $(LAD_PORT_FLOW)/eco_route.tcl constraints/lad_port_shift.sdc,$(LAD_PORT_KEY_eco))
-LAD_PORT_KEY_finish    = $(call lad_port_key,$(LAD_PORT_FLOW)/finish.tcl,$(LAD_PORT_KEY_eco_shift))
+LAD_PORT_KEY_eco       = $(call lad_port_key,$(LAD_PORT_FLOW)/eco.tcl $(LAD_PORT_FLOW)/eco_edit.tcl,$(LAD_PORT_KEY_route))
+LAD_PORT_KEY_eco_shift = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_shift.tcl $(LAD_PORT_FLOW)/eco_edit.tcl constraints/lad_port_shift.sdc,$(LAD_PORT_KEY_eco))
+LAD_PORT_KEY_eco_route = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_route.tcl,$(LAD_PORT_KEY_eco_shift))
+LAD_PORT_KEY_finish    = $(call lad_port_key,$(LAD_PORT_FLOW)/finish.tcl,$(LAD_PORT_KEY_eco_route))
 LAD_PORT_KEY_views     = $(call lad_port_key,$(LAD_PORT_FLOW)/views.tcl $(LAD_PORT_VIEWS_SDC),$(LAD_PORT_KEY_finish))
 
 .PHONY: lad_port-always
@@ -142,7 +143,10 @@ LAD_PORT_CELL_GDS  := $(LAD_PORT_FLAVOURS:%=$(LAD_PORT_PLATFORM)/gds/asap7sc7p5t
 $(LAD_PORT_BUILD)/eco_shift.odb: $(LAD_PORT_BUILD)/eco_shift.key $(LAD_PORT_BUILD)/eco.odb
 	$(call lad_port_stage,eco_shift,$(LAD_PORT_ROUTE_THREADS))
 
-$(LAD_PORT_BUILD)/6_final.odb: $(LAD_PORT_BUILD)/finish.key $(LAD_PORT_BUILD)/eco_shift.odb
+$(LAD_PORT_BUILD)/eco_route.odb: $(LAD_PORT_BUILD)/eco_route.key $(LAD_PORT_BUILD)/eco_shift.odb
+	$(call lad_port_stage,eco_route,$(LAD_PORT_ROUTE_THREADS))
+
+$(LAD_PORT_BUILD)/6_final.odb: $(LAD_PORT_BUILD)/finish.key $(LAD_PORT_BUILD)/eco_route.odb
 	$(call lad_port_stage,finish)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(LAD_PORT_PLATFORM)/KLayout/asap7.lyt --output $(LAD_PORT_BUILD)/klayout.lyt \
@@ -178,6 +182,7 @@ $(LAD_PORT_STAGES:%=lad_port-%): lad_port-%: $(LAD_PORT_BUILD)/%.odb
 lad_port-route:  $(LAD_PORT_BUILD)/5_route.odb
 lad_port-eco:    $(LAD_PORT_BUILD)/eco.odb
 lad_port-eco_shift: $(LAD_PORT_BUILD)/eco_shift.odb
+lad_port-eco_route: $(LAD_PORT_BUILD)/eco_route.odb
 lad_port-finish: $(LAD_PORT_BUILD)/6_final.odb
 lad_port-views:  $(LAD_PORT_BUILD)/views.done
 

@@ -1,17 +1,16 @@
 # ============================================================================
-# eco.tcl : timing ECO on the routed partition
+# eco.tcl : functional-mode timing ECO on the routed partition
 # ============================================================================
+
+# Edits placement only. The eco_route stage routes the block again, once the
+# shift-mode edits are in too.
 
 foreach file [glob flow/common/*.tcl] { source $file }
 read_settings $::env(SETTINGS)
 read_settings $::env(FLOW_DIR)/layout.mk
-source $::env(FLOW_DIR)/eco_route.tcl
+source $::env(FLOW_DIR)/eco_edit.tcl
 set ::clock_tree_built 1
 open_stage_corners $::env(BUILD_DIR)/5_route.odb
-
-set layers [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
-set_routing_layers -signal $layers -clock $layers
-set_global_routing_layer_adjustment $layers [setting ROUTING_ADJUSTMENT]
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
 }
@@ -20,77 +19,38 @@ foreach corner {slow fast} {
 # Misses on the extracted route
 # ----------------------------------------------------------------------------
 
-# One path comes back for each path group, so every one is read.
+# The route's own extraction gave the same slew misses as sign-off's (118
+# pins on partition run 010), where routed estimates showed one. Repair reads
+# that extraction, not estimates, so that it edits only what fails.
 set misses 0
 foreach corner {slow fast} {
     foreach side {max min} {
-        set worst ""
-        foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} { set worst $slack }
-        }
+        set worst [worst_group_slack $corner $side]
         if {$worst ne "" && $worst < 0} {
             puts [format "ECO: %s %s worst slack %.1f ps" $corner $side $worst]
             incr misses
         }
     }
 }
-if {!$misses} {
-    puts "ECO: nothing fails at either corner, the routed database passes through"
-    save_stage eco
-    exit
-}
+report_check_types -max_slew -max_capacitance -violators > $::env(BUILD_DIR)/eco_electrical_before.rpt
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Repair reads routed estimates, since new cells have no extracted wires.
-# Only new and resized cells may move in legalization.
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set before $inst [[$inst getMaster] getName]
-    }
-}
-estimate_parasitics -global_routing
-global_route -start_incremental
+set before [eco_snapshot]
 repair_design
-# Sign-off's own extraction read the worst setup path of partition run 010
-# 4.4 ps slower than the flow's, so setup is repaired with 10 ps to spare.
-repair_timing -setup -setup_margin 10 -skip_last_gasp
-# Hold is repaired to zero here. The flow's margin would add thousands of
-# buffers to a routed block, and each moves the neighbours of untouched pins.
-repair_timing -hold -hold_margin 0 -max_buffer_percent 10
-
-set changed {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-    } elseif {[$inst getPlacementStatus] ne "FIRM"} {
-        lappend changed $inst
-    }
+if {$misses} {
+    # Sign-off's extraction read the worst setup path of partition run 010
+    # 4.4 ps slower than the flow's, so setup is repaired with 10 ps to
+    # spare. Hold is repaired to zero: the flow's margin would add thousands
+    # of buffers to a routed block.
+    repair_timing -setup -setup_margin 10 -skip_last_gasp
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 10
 }
-detailed_placement
-dict for {inst master} $before {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+set changed [eco_legalize $before]
 puts "ECO: [llength $changed] cells added or resized"
-
-# The changed cells' nets are routed again from new guides.
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt
-eco_detailed_route $::env(BUILD_DIR)/eco_drc.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(BUILD_DIR)/eco_electrical_after.rpt
 check_placement -verbose
 global_connect
 save_stage eco

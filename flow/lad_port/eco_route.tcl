@@ -1,39 +1,49 @@
 # ============================================================================
-# eco_route.tcl : detailed route of an ECO with pin access retries
+# eco_route.tcl : route the partition again after the ECO edits
 # ============================================================================
 
-# On a routed database the router can stop with DRT-1231 on a pin of an
-# untouched cell whose neighbour moved, since that pin's old wire blocks its
-# only access point. The nets of those pins are unrouted, keeping their
-# guides, and the route is tried again.
-proc eco_detailed_route {drc_report} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 6} {incr attempt} {
-        set text ""
-        if {![catch {tee -variable text [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
-            return
-        }
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-        if {![llength $pins]} {
-            error "detailed route failed: $message"
-        }
-        set nets {}
-        foreach {match pin} $pins {
-            set slash [string last / $pin]
-            set name [string range $pin 0 [expr {$slash - 1}]]
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-            if {$inst eq "NULL"} { error "DRT-1231 names $pin, which is not in the database" }
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                lappend nets [$net getName]
-            }
-        }
-        puts "ECO route attempt $attempt: [llength $nets] nets unrouted for pin access"
-        if {![llength $nets]} {
-            error "detailed route failed on pins whose nets hold no wire: $message"
-        }
+# An incremental detailed route on the routed block stopped with DRT-1231 on
+# untouched pins next to moved cells, and each retry started from the partial
+# route of the one before (1,003 violations after three iterations). The
+# block is routed again from new guides instead; only the ECO's cells moved,
+# so the placement is the one that partition run 010 routed clean.
+
+foreach file [glob flow/common/*.tcl] { source $file }
+read_settings $::env(SETTINGS)
+read_settings $::env(FLOW_DIR)/layout.mk
+set ::clock_tree_built 1
+open_stage_corners $::env(BUILD_DIR)/eco_shift.odb
+
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
-    error "detailed route still fails on pin access after six attempts"
 }
+puts "ECO route: $destroyed nets unrouted"
+
+set layers [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment $layers [setting ROUTING_ADJUSTMENT]
+pin_access
+global_route -congestion_report_file $::env(BUILD_DIR)/eco_route_congestion.rpt -verbose
+detailed_route -output_drc $::env(BUILD_DIR)/eco_route_drc.rpt \
+    -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $::env(BUILD_DIR)/eco_route_antennas.rpt
+save_stage eco_route
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/eco_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/eco_route.spef
+}
+report_corner_summary $::env(BUILD_DIR)/eco_route_corners.rpt
+report_timing_summary $::env(BUILD_DIR)/eco_route_timing.rpt
+report_clock_tree_summary $::env(BUILD_DIR)/eco_route_clocks.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(BUILD_DIR)/eco_route_electrical.rpt
