@@ -75,9 +75,10 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_FLOW)/config.mk
 PARTITION_VIEWS ?= $(wildcard build/lad_port/views.done)
 
 ifneq ($(PARTITION_VIEWS),)
-$(TOP_ABSTRACT)/lad_port.lef $(TOP_ABSTRACT)/lad_port.lib: $(PARTITION_VIEWS)
+$(TOP_ABSTRACT)/lad_port.lef $(TOP_ABSTRACT)/lad_port.lib: $(PARTITION_VIEWS) $(TOP_FLOW)/corridor_obstructions.py
 	mkdir -p $(TOP_ABSTRACT)
-	cp build/lad_port/lad_port.lef $(TOP_ABSTRACT)/lad_port.lef
+	python3 $(TOP_FLOW)/corridor_obstructions.py build/lad_port/lad_port.lef $(TOP_ABSTRACT)/lad_port.lef \
+	  $(TOP_ABSTRACT)/corridor_obstructions.txt 24
 	cp build/lad_port/lad_port_slow.lib $(TOP_ABSTRACT)/lad_port.lib
 	echo "routed build/lad_port" > $(TOP_ABSTRACT)/source.txt
 else ifneq ($(PARTITION_DB),)

@@ -118,6 +118,37 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block [$tech findLayer M2] [$box xMin] $corridor_floor [$box xMax] [$box yMax]
 }
 
+# A routed partition's own wires in the corridor come as a list of shapes
+# taken out of its abstract (see corridor_obstructions.py) and stand here as
+# obstructions of the top's block over each partition, mirrored with it.
+set source [string trim [read [open $abstract/source.txt]]]
+if {[string match routed* $source]} {
+  set shapes 0
+  foreach line [split [read [open $abstract/corridor_obstructions.txt]] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 5} { error "corridor_obstructions.txt: unparsed line: $line" }
+    lassign $line layer x1 y1 x2 y2
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "lad_port"} continue
+      set box   [$inst getBBox]
+      set width [[$inst getMaster] getWidth]
+      set left  [expr {round($x1 * $micron)}]
+      set right [expr {round($x2 * $micron)}]
+      switch [$inst getOrient] {
+        R0 { set xa [expr {[$box xMin] + $left}]; set xb [expr {[$box xMin] + $right}] }
+        MY { set xa [expr {[$box xMin] + $width - $right}]; set xb [expr {[$box xMin] + $width - $left}] }
+        default { error "[$inst getName]: orientation [$inst getOrient] is not handled" }
+      }
+      odb::dbObstruction_create $block [$tech findLayer $layer] $xa \
+        [expr {[$box yMin] + round($y1 * $micron)}] $xb [expr {[$box yMin] + round($y2 * $micron)}]
+      incr shapes
+    }
+  }
+  puts "pdn: $shapes corridor obstructions of the routed partitions placed"
+} else {
+  puts "pdn: the partition abstract is $source, with no routed corridor"
+}
+
 # ----------------------------------------------------------------------------
 # Bump source points
 # ----------------------------------------------------------------------------
