@@ -39,7 +39,10 @@ report_check_types -max_slew -max_capacitance -violators > $::env(BUILD_DIR)/eco
 # ----------------------------------------------------------------------------
 
 set before [eco_snapshot]
-repair_design
+# The route after the edits moves slews too: run 011 repaired every slew miss
+# on the old extraction and sign-off still found 34 pins over on the new
+# route, worst 410 ps. Design rules are repaired with 20% to spare.
+repair_design -slew_margin 20
 if {$misses} {
     # Sign-off's extraction read the worst setup path of partition run 010
     # 4.4 ps slower than the flow's, so setup is repaired with 10 ps to

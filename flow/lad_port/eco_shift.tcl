@@ -51,7 +51,9 @@ if {!$misses} {
 # ----------------------------------------------------------------------------
 
 set before [eco_snapshot]
-repair_timing -hold -hold_margin 0 -max_buffer_percent 10
+# Repaired to zero in run 011, sign-off read -2.1 ps at FF on six input
+# paths after the new route, so hold is repaired with 5 ps to spare.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set changed [eco_legalize $before]
 puts "ECO shift: [llength $changed] cells added or resized"
 check_placement -verbose
