@@ -69,7 +69,11 @@ set site_width   0.054
 set row_height   0.270
 set pin_grid     0.048
 set utilization  0.52
-set north_band   36.0
+# The band carries the partitions' pin nets and the central block's traffic.
+# At 36 um, with the routed partition's corridor wires as obstructions, the
+# global route kept 222 overflow after 50 iterations, all at the partitions'
+# pin row beside the central block. TOP_NORTH_BAND overrides it for trials.
+set north_band   [expr {[info exists ::env(TOP_NORTH_BAND)] ? $::env(TOP_NORTH_BAND) : 44.0}]
 set south_strip  4.0
 set end_strip    3.0
 set corridor     24.0

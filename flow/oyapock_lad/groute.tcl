@@ -29,7 +29,20 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+# The route is saved with any overflow left after 20 iterations, so that its
+# congestion can be read; the route stage starts only from zero overflow.
+set log ""
+tee -variable log [list global_route -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $reports/groute_congestion.rpt -verbose]
+set totals [regexp -all -inline {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log]
+if {![llength $totals]} {
+  error "global route: no total overflow in its report"
+}
+set overflow [lindex $totals end]
+set channel [open $reports/groute_overflow.txt w]
+puts $channel $overflow
+close $channel
+puts "global route: total overflow $overflow"
 estimate_parasitics -global_routing
 report_timing_summary $reports/groute_before.rpt
 

@@ -10,6 +10,10 @@ set ::clock_tree_built 1
 # thread count, which is therefore fixed.
 set_thread_count 12
 load_stage groute
+set overflow [string trim [read [open $reports/groute_overflow.txt]]]
+if {$overflow != 0} {
+  error "global route left $overflow overflow; detailed routing starts only from zero"
+}
 set_parasitics
 set_routing_layers -signal M2-M7 -clock M2-M7
 if {![grt::have_routes]} {
