@@ -34,14 +34,14 @@ three iterations; it was stopped.
 
 From ``eco_route_corners.rpt`` (the route's own extraction):
 
-========== ====== ========== =========
-clock      corner setup (ps) hold (ps)
-========== ====== ========== =========
-core_clk   SS     +5.0       +11.9
-core_clk   FF     +177.0     0.0
-lane clocks SS    +1,272.8   +24.4
-lane clocks FF    +1,355.4   +4.3
-========== ====== ========== =========
+=========== ====== ========== =========
+clock       corner setup (ps) hold (ps)
+=========== ====== ========== =========
+core_clk    SS     +5.0       +11.9
+core_clk    FF     +177.0     0.0
+lane clocks SS     +1,272.8   +24.4
+lane clocks FF     +1,355.4   +4.3
+=========== ====== ========== =========
 
 3 Sign-off run
 ==============
