@@ -52,6 +52,11 @@ its floorplan on the views of partition run 011 with ``make -f
 flow/oyapock_lad.mk oyapock_lad-groute``. Die 619.344 x 291.870 um.
 A trial at 50 um also reached zero overflow (13 iterations).
 
+.. image:: 013_top_corridor_obstructions.png
+
+The picture shows the top after its clock tree stage (partitions in blue,
+their corridors lighter, SRAMs in orange, cells in green).
+
 ============================ ============
 figure                       run 013
 ============================ ============
