@@ -188,8 +188,11 @@ foreach column {A B C} {
 # Halos and blockages
 # ----------------------------------------------------------------------------
 
-# Rows under the partitions and macros are cut with a 1 um halo when the taps
-# are placed.
+# Rows under the partitions and macros are cut with a 1 um halo once the
+# macros stand (below, after the pins), ahead of the power grid: the grid's
+# M1 and M2 rails follow the rows, and on rows cut only when the taps were
+# placed, they ran across every partition (903 rails on each layer over each
+# one) and over the SRAMs, on top of the partition's own M1 and M2.
 
 # The member-map copies (fakeram7_128x64) have a pin on every third M4 track,
 # twice as dense as the banks. In the detailed route of top run 014 about 80%
@@ -320,6 +323,12 @@ set north_ports [get_ports "axi_* csr_phase core_clk core_rst_n csr_rst_n scan_e
 set_io_pin_constraint -region top:[edge_range $central_x0 $central_x1] -pin_names $north_ports
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+# The taps stage cuts with the same halo, so its rows stay as they are here.
+# The slivers left between the outer partitions and the die's east and west
+# edges (2.0 um) are dropped: the grid has no M5 strap in them and stopped
+# on them (PDN-0179).
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 5.0
 
 # ----------------------------------------------------------------------------
 # Report
