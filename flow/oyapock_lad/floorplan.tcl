@@ -325,10 +325,7 @@ set_io_pin_constraint -region top:[edge_range $central_x0 $central_x1] -pin_name
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
 # The taps stage cuts with the same halo, so its rows stay as they are here.
-# The slivers left between the outer partitions and the die's east and west
-# edges (2.0 um) are dropped: the grid has no M5 strap in them and stopped
-# on them (PDN-0179).
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 5.0
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 
 # ----------------------------------------------------------------------------
 # Report

@@ -44,6 +44,30 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+
+# The rows east of the last partition are 2 um wide, between its 1 um halo and
+# the die's edge, and hold the pass-through bus's output buffers beside their
+# pins. The regular M5 pitch puts no strap there (the west strip has the
+# first one), and with the rows cut around the partitions before the grid
+# nothing else feeds them. In a trial without these rows the buffers moved
+# into the band and global route overflowed by 3,771 at the east corner. One
+# M5 pair stands in the middle of the strip. The M8 straps end at their last
+# M9 connection, which for VDD lies west of the strip, and the grid stopped
+# with the strip's M5 VDD strap unconnected (PDN-0179); one more M9 VDD strap
+# at the east edge gives it one.
+set east_x0 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lad_port"} {
+    set east_x0 [expr {max($east_x0, [[$inst getBBox] xMax] / double($micron) + 1.0)}]
+  }
+}
+set die_x1 [expr {[[$block getDieArea] xMax] / double($micron)}]
+set east_offset [expr {round(($east_x0 + ($die_x1 - $east_x0 - 0.312) / 2.0) / 0.012) * 0.012}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $east_offset -number_of_straps 1
+# It is given before the regular M9 straps: given after them, the grid
+# stopped as before (PDN-0179).
+add_pdn_stripe -grid top -layer M9 -width $strap_width -pitch $strap_pitch \
+  -offset [expr {$die_x1 - 2.0 - $strap_width}] -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 set half_pitch  [expr {$strap_pitch / 2.0}]
 
@@ -119,6 +143,32 @@ pdngen
 
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
+}
+
+# ----------------------------------------------------------------------------
+# No rail over a partition or macro
+# ----------------------------------------------------------------------------
+
+# The floorplan cuts the rows there before the grid. Drawn on full rows, the
+# M1 and M2 rails ran across every partition, on its own rails of the other
+# supply and over its corridor wiring.
+set over 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ni {M1 M2}} continue
+        if {[$sbox xMax] > [$box xMin] && [$sbox xMin] < [$box xMax] && [$sbox yMax] > [$box yMin] && [$sbox yMin] < [$box yMax]} {
+          incr over
+        }
+      }
+    }
+  }
+}
+if {$over} {
+  error "pdn: $over M1 or M2 rails lie over a partition or macro"
 }
 
 # A placed partition's abstract shows its rows on M1 and M2 only, while its
