@@ -71,8 +71,17 @@ foreach round {1 2} {
   }
   repair_design
   repair_timing -setup -setup_margin 0 -skip_last_gasp
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  # Hold is repaired on placement parasitics. On the global route's, every
+  # hold buffer re-routed the dirty nets globally (FastRoute's overflow check
+  # over the whole grid each time, as a stack trace of the running repair
+  # showed), and with 2,146 endpoints to repair it printed no progress past
+  # its first line in 22 minutes. The incremental route is opened first, so
+  # that it takes the new buffers' nets: opened after the repair, the
+  # legalizer's moves reached nets that it did not know, and it crashed
+  # (signal 11 in GlobalRouter::addDirtyNet).
   global_route -start_incremental
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 }
