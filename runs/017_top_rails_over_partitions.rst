@@ -110,8 +110,30 @@ the partition's hand-off views of section 1:
 
 The detailed route (``make -f flow/oyapock_lad.mk oyapock_lad-route``,
 twelve threads) started at 15:06 UTC and had not ended when this record was
-written; the first iteration read 2,391 violations at 10% and 12,291 at
-20%.
+written (16:17 UTC). Violations at the end of each iteration, from the
+router's log:
+
+========= ========== ========= ==========
+iteration violations iteration violations
+========= ========== ========= ==========
+0         44,020     5         185
+1         8,308      6         166
+2         5,617      7         143
+3         501        8         129
+4         219        9         110
+========= ========== ========= ==========
+
+Record 015's route stood at 1,049 after iteration 3 and 694 after iteration
+5. The report after iteration 5 (``route_drc.rpt-5.rpt``, 185 markers) has
+3 at the member-map SRAMs' pin edge, where record 015 had 485, so the
+columns on the M4 grid cleared them. 164 lie at y 236 to 248 um, 149 of
+them from 245.7 um up to the partitions' north edge (247.83 um): 6 to 26 over
+each partition and 6 in the west port strip; 156 of them are a top net against obstructions, mostly M5 shorts
+and spacing: the top's wires to the north pins run into the partition's
+own M5 wires there, which stand as the top's obstructions. 14 lie in the
+band and 4 elsewhere. The route, then the ECO stage (which takes the wires
+off every net named in a violation and routes them again) and the finish
+stage were left running in the build folder.
 
 5 Not done
 ==========
