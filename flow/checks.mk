@@ -10,12 +10,15 @@ CHECKS_JOBS       := 2
 # Routed views of each level, which the measurements need
 CHECKS_PORT_NETLIST ?= build/lad_port/6_final.v
 CHECKS_PORT_SPEF    ?= build/lad_port/6_final.spef
-CHECKS_TOP_NETLIST  ?= build/oyapock_lad/final.v
-CHECKS_TOP_SPEF     ?= build/oyapock_lad/final.spef
+# The top's finished database: final, or route_final for the detailed
+# route's before its ECO
+CHECKS_TOP_STAGE    ?= final
+CHECKS_TOP_NETLIST  ?= build/oyapock_lad/$(CHECKS_TOP_STAGE).v
+CHECKS_TOP_SPEF     ?= build/oyapock_lad/$(CHECKS_TOP_STAGE).spef
 
 # The final databases once they exist, else the placed ones
 CHECKS_PORT_DB    ?= $(firstword $(wildcard build/lad_port/6_final.odb) build/lad_port/detail.odb)
-CHECKS_TOP_DB     ?= $(firstword $(wildcard build/oyapock_lad/final.odb) build/oyapock_lad/detail.odb)
+CHECKS_TOP_DB     ?= $(firstword $(wildcard build/oyapock_lad/$(CHECKS_TOP_STAGE).odb) build/oyapock_lad/detail.odb)
 
 # The latest database of each level, for estimates before routing
 CHECKS_LATEST_PORT_DB ?= $(firstword $(wildcard $(addprefix build/lad_port/,6_final.odb eco_swap.odb eco_route.odb 5_route.odb \
@@ -55,8 +58,8 @@ checks: check-utilization check-flat-timing check-clock-tree check-gray-pointer 
 # The final stage of each level writes its netlist and SPEF beside its
 # database.
 $(CHECKS_PORT_NETLIST) $(CHECKS_PORT_SPEF): build/lad_port/6_final.odb ;
-$(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF): build/oyapock_lad/final.odb ;
-build/oyapock_lad/final.odb: build/oyapock_lad/final.gds ;
+$(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF): build/oyapock_lad/$(CHECKS_TOP_STAGE).odb ;
+build/oyapock_lad/$(CHECKS_TOP_STAGE).odb: build/oyapock_lad/$(CHECKS_TOP_STAGE).gds ;
 
 $(CHECKS_BUILD)/lad_port_latest.v: $(CHECKS_LATEST_PORT_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)

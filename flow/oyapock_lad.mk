@@ -151,16 +151,30 @@ TOP_CELL_GDS  := $(TOP_FLAVOURS:%=$(TOP_PLATFORM)/gds/asap7sc7p5t_28_%_220121a.g
 PARTITION_GDS ?= $(wildcard build/lad_port/6_final.gds)
 TOP_EMPTY     := fakeram.*$(if $(PARTITION_GDS),,|lad_port)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON)
-	$(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl > $(TOP_BUILD)/logs/finish.log 2>&1
+# top_finish,FROM,TO: fill and hand-off files of the routed database FROM.odb
+# as TO.odb, .def, .v and .spef, and its GDS as TO.gds.
+define top_finish
+	FINISH_FROM=$(1) FINISH_TO=$(2) $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl > $(TOP_BUILD)/logs/$(2).log 2>&1
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(TOP_PLATFORM)/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
 	    --lef-files $(TOP_CELL_LEFS) --reference-dir $(TOP_BUILD)
-	GDS_ALLOW_EMPTY="$(TOP_EMPTY)" klayout -zz -rd design_name=oyapock_lad -rd in_def=$(TOP_BUILD)/final.def \
+	GDS_ALLOW_EMPTY="$(TOP_EMPTY)" klayout -zz -rd design_name=oyapock_lad -rd in_def=$(TOP_BUILD)/$(2).def \
 	    -rd in_files="$(TOP_CELL_GDS) $(abspath $(PARTITION_GDS))" -rd seal_file="" -rd layer_map="" \
-	    -rd out_file=$(TOP_BUILD)/final.gds.partial -rd tech_file=$(TOP_BUILD)/klayout.lyt \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
-	mv $(TOP_BUILD)/final.gds.partial $(TOP_BUILD)/final.gds
+	    -rd out_file=$(TOP_BUILD)/$(2).partial.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/$(2)_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$(2)_gds.log; exit 1; }
+	mv $(TOP_BUILD)/$(2).partial.gds $(TOP_BUILD)/$(2).gds
+endef
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON)
+	$(call top_finish,eco,final)
+
+# The detailed route's database finished as it is, before the ECO, so that
+# sign-off can judge the route while the ECO runs:
+#   signoff run signoff/oyapock_lad.toml -D stage=route_final
+.PHONY: oyapock_lad-route-final
+oyapock_lad-route-final: $(TOP_BUILD)/route_final.gds
+$(TOP_BUILD)/route_final.gds: $(TOP_BUILD)/route.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON)
+	$(call top_finish,route,route_final)
 
 # ----------------------------------------------------------------------------
 # Layout picture for the run records

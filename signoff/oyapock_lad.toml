@@ -6,10 +6,15 @@ include  = ["signoff/oyapock_lad.limits.toml", "signoff/oyapock_lad.power.toml"]
 design   = "design.json"
 patience = 4
 
+# stage = "route_final" judges the detailed route's database before its ECO
+# (make -f flow/oyapock_lad.mk oyapock_lad-route-final).
+[vars]
+stage = "final"
+
 [files]
 synth = "build/oyapock_lad/1_synth.v"
-odb   = "build/oyapock_lad/final.odb"
-gds   = "build/oyapock_lad/final.gds"
+odb   = "build/oyapock_lad/$stage.odb"
+gds   = "build/oyapock_lad/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -23,9 +28,15 @@ model = ["sim/fakeram_256x64.sv"]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# The top is laid out on its own copy of the partition's abstract
+# (flow/oyapock_lad/corridor_obstructions.py): the obstructions in the
+# feed-over corridor are moved from the abstract to the top's own block
+# obstructions, the same shapes over each partition, and obstructions are cut
+# back 0.1 um around the pins so that the top's router finds access to them.
+# That copy is the LEF the layout was made with.
 [[macro]]
 name = "lad_port"
-lef  = "build/lad_port/lad_port.lef"
+lef  = "build/oyapock_lad/abstract/lad_port.lef"
 gds  = "build/lad_port/6_final.gds"
 lib  = { slow = "build/lad_port/lad_port_slow.lib", typical = "build/lad_port/lad_port_typical.lib", fast = "build/lad_port/lad_port_fast.lib" }
 
@@ -60,3 +71,42 @@ name      = ["scan_*", "test_mode"]
 modes     = ["func"]
 input_ns  = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "csr_rst_n"]
+to     = ["u_core_reset_sync.*", "u_csr_reset_sync.*"]
+reason = "asynchronous assertion, release through lad_reset_sync on core_clk"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["p*_lane*_rst_n"]
+to     = ["u_port*.lane*_rst_n"]
+reason = "each lane reset goes straight to its partition, which releases it through lad_reset_sync in the lane's domain; the partition's own sign-off checks that crossing"
+
+[[crossing]]
+scheme = "static"
+modes  = ["func"]
+from   = ["u_port*.sp_desc[5]", "u_port*.sp_desc[6]", "u_port*.sp_desc[7]"]
+to     = ["p*_sp_desc[5]", "p*_sp_desc[6]", "p*_sp_desc[7]"]
+reason = "constant 0 inside the partition: the descriptor's port field is the 5-bit member port zero-extended to 8 bits (interface, section 3.5), so the partition's view gives these outputs no clock"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the configuration port answers only OKAY (00) or SLVERR (10), so bit 0 of each response is 0 (interface, section 2.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "the configuration port ignores the protection inputs and the low two address bits of its 32-bit registers (interface, section 2.5)"
