@@ -59,18 +59,38 @@ if {$markers == 0 && $setup >= 0 && $hold >= $hold_margin} {
   puts "ECO: nothing to repair"
   save_stage eco
 } else {
+  # On a routed block the resizer times unchanged nets from the extraction
+  # and re-routes each net it edits globally, through the global router's
+  # callbacks. With no global route in the session the first threshold swap
+  # crashed there (signal 11 in GlobalRouter::addDirtyNet, on top run 018's
+  # route), so the block is routed globally first and the repair runs inside
+  # an incremental global route, as in the global-route stage.
+  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 20 -congestion_report_file $reports/eco_congestion.rpt
+  global_route -start_incremental
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/route.spef
+  }
   set before [eco_snapshot]
+  # Buffering rebuilds a net from its global route, and on the top's route
+  # it stopped the stage (RSZ-0074: a route to 1 of 59 pins of a net that
+  # fans out from the central block, top run 018). Setup is repaired by
+  # sizing, threshold swaps and pin swaps only.
   if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -skip_last_gasp
+    repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning
   }
   if {$hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
   }
   set changed [eco_legalize $before]
+  global_route -end_incremental
   puts "ECO: [llength $changed] cells added or resized"
 
   # Nets on a changed cell and nets named in a violation are routed again
-  # from new wires.
+  # from new wires. The detailed router keeps the wires that are left and
+  # routes the unrouted nets along the global route.
   set nets $marked
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -86,14 +106,6 @@ if {$markers == 0 && $setup >= 0 && $hold >= $hold_margin} {
     }
   }
   puts "ECO: [llength $nets] nets unrouted"
-
-  # Repair with the incremental global route active stopped with GRT-0703 in
-  # a trial on the global-route database, so the block is routed globally
-  # again once the edits are made. The detailed router keeps the wires that
-  # are left and routes the unrouted nets.
-  set_routing_layers -signal M2-M7 -clock M2-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_iterations 20 -congestion_report_file $reports/eco_congestion.rpt
   detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   check_placement -verbose
   global_connect
