@@ -172,7 +172,10 @@ CHECKS_BUILD=build/checks_route ...``):
   skew 132.2 ps against 100 ps over 78,949 sinks (insertion 583.6 ps, within
   595 ps), ``csr_clk`` insertion 426.2 ps against 420 ps (skew 6.8 ps); the
   lane clocks (31.4 ps, 167.4 ps) and ``pbuf_clk`` (38.2 ps, 516.0 ps) meet
-  theirs.
+  theirs;
+- arrival skew and delay on the 64 Gray pointer buses of the flat routed
+  block (``scripts/gray_pointer.tcl``): **pass**, worst skew 92.8 ps
+  (limit 120 ps) and delay 117.1 ps (limit 500 ps).
 
 5 The ECO stage on the routed top
 =================================
