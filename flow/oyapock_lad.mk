@@ -39,7 +39,7 @@ oyapock_lad-cts:       $(TOP_BUILD)/cts.odb
 oyapock_lad-csr_hold:  $(TOP_BUILD)/csr_hold.odb
 oyapock_lad-groute:    $(TOP_BUILD)/groute.odb
 oyapock_lad-route:     $(TOP_BUILD)/route.odb
-oyapock_lad-eco:       $(TOP_BUILD)/eco.odb
+oyapock_lad-eco:       $(TOP_BUILD)/eco_vt.odb
 oyapock_lad-finish:    $(TOP_BUILD)/final.gds
 .PHONY: $(TOP_STAGES:%=oyapock_lad-%)
 
@@ -168,6 +168,16 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_csr_shift.odb $(TOP_FLOW)/eco_shift.tcl c
 	SHIFT_SDC=$(abspath constraints/oyapock_lad_shift.sdc) $(TOP_OPENROAD) $(TOP_FLOW)/eco_shift.tcl \
 	  > $(TOP_BUILD)/logs/eco_shift.log 2>&1
 
+# Functional setup on the rerouted block by threshold swaps, at SS alone,
+# then the swaps that broke hold put back at FF alone (eco_vt.tcl)
+$(TOP_BUILD)/eco_vt_setup.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/eco_vt.tcl $(TOP_COMMON)
+	ECO_VT_PASS=setup ECO_VT_FROM=eco ECO_VT_TO=eco_vt_setup ECO_VT_SPEF=eco \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/eco_vt.tcl > $(TOP_BUILD)/logs/eco_vt_setup.log 2>&1
+
+$(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco_vt_setup.odb
+	ECO_VT_PASS=hold ECO_VT_FROM=eco_vt_setup ECO_VT_TO=eco_vt ECO_VT_SPEF=eco \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/eco_vt.tcl > $(TOP_BUILD)/logs/eco_vt_hold.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
@@ -199,8 +209,8 @@ define top_finish
 	mv $(TOP_BUILD)/$(2).partial.gds $(TOP_BUILD)/$(2).gds
 endef
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON)
-	$(call top_finish,eco,final)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco_vt.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON)
+	$(call top_finish,eco_vt,final)
 
 # The detailed route's database finished as it is, before the ECO, so that
 # sign-off can judge the route while the ECO runs:

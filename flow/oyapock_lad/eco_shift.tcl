@@ -44,11 +44,16 @@ if {!$bounds} { error "ECO shift: no set_max_delay on core_rst_n in $::env(SDC_F
 puts "ECO shift: $bounds functional bounds on core_rst_n kept"
 set hold [worst_slack -min]
 puts [format "ECO shift: hold %.1f ps" $hold]
+# The repair times the route's wires, and the block is routed again below.
+# On top run 023, repaired to 0 ps, this session read -5.2 ps at FF on the
+# new route and sign-off -11.3 ps on 54 of the table's scan inputs, so the
+# shift repair keeps a margin of 6 ps.
+set hold_margin 6.0
 set changed {}
-if {$hold < 0} {
+if {$hold < $hold_margin} {
   set before [eco_snapshot]
   set strips [end_strip_blockages $block]
-  repair_timing -hold -hold_margin 0 -max_buffer_percent 10
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   set changed [eco_legalize $before]
   foreach strip $strips { odb::dbBlockage_destroy $strip }
 }
