@@ -47,8 +47,13 @@ puts [format "ECO shift: hold %.1f ps" $hold]
 # The repair times the route's wires, and the block is routed again below.
 # On top run 023, repaired to 0 ps, this session read -5.2 ps at FF on the
 # new route and sign-off -11.3 ps on 54 of the table's scan inputs, so the
-# shift repair keeps a margin of 6 ps.
-set hold_margin 6.0
+# table's registers get 6 ps more hold uncertainty, as the partitions' pins
+# do. A margin of 6 ps on every endpoint (top run 024) put in 263 buffers
+# where run 023's repair put 160, and the route of the whole block stood at
+# 758 violations after ten iterations, nearly all within 10 um of the die's
+# west edge above u_port0, on pass-through inputs' and repair buffers' nets.
+set_clock_uncertainty -hold 16.0 [get_pins u_table.*/CLK]
+set hold_margin 0.0
 set changed {}
 if {$hold < $hold_margin} {
   set before [eco_snapshot]
