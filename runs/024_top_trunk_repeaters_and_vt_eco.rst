@@ -174,9 +174,14 @@ The commands of ``flow/checks.mk`` with ``CHECKS_TOP_STAGE=../top024/final``:
   run 023 239.8 ps) and insertion 574.9 ps (limit 595 ps, met);
   ``csr_clk`` 12.1 ps and **453.9 ps** (limit 420 ps; run 023 435.8 ps);
   ``pbuf_clk`` 31.1 ps and 517.0 ps; lane clocks 31.4 ps and 167.4 ps.
-- flat timing (``scripts/flat_timing.tcl``): started at 01:15 UTC and not
-  finished when this record was written; its figures stand for run 023
-  in ``signoff/pending``.
+- flat timing (``scripts/flat_timing.tcl``), functional mode: setup at SS
+  **-90.8 ps** on ``core_clk`` (1,379 endpoints; run 023 -68.8 ps), worst
+  from ``p6_sp_credit`` to ``u_port6/u_spill_request.credit_count[3]``,
+  the north input clocked late inside the partition (section 7); hold at
+  FF **-8.9 ps** on ``core_clk`` (63 endpoints) and -2.3 ps on
+  ``pbuf_clk`` (5). The shift sessions had not finished after 30 minutes
+  and were stopped by their process ids; shift is not measured on this
+  run.
 
 7 The core clock as routed
 ==========================
