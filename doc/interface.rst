@@ -111,13 +111,16 @@ port                 dir   width   function
 ==================== ===== ======= ==========================================
 
 ``pP_sp_valid`` is 1 for exactly one cycle for each descriptor, and is only 1
-when the port holds at least one credit. The credit count is 0 after reset and
-counts at most 31. Rules for the credit count:
+when the port holds at least one credit. The descriptor is sent, and the
+credit count checked, when the frame's first beat leaves the hold pipeline, at
+the latest in the first cycle in which that beat is offered on the egress
+stream. The credit count is 0 after reset and counts at most 31. Rules for the
+credit count:
 
 * In a cycle with ``pP_sp_valid`` and ``pP_sp_credit`` both 1, the count is
   unchanged.
-* A credit returned when the count is 31 is lost and counted in the port's
-  ``CREDIT_ERRORS`` register.
+* A credit returned at a count of 31 in a cycle without a descriptor is lost
+  and counted in the port's ``CREDIT_ERRORS`` register.
 * ``pP_sp_restart`` is 1 while the core domain is in reset and for 4 cycles
   after it leaves reset. While it is 1, ``pP_sp_credit`` is ignored and no
   descriptor is sent.
@@ -170,8 +173,9 @@ pending in the same cycle, the write is taken first. The response follows when
 the register has been written or read. These accesses are answered with SLVERR
 and change nothing: an address outside section 5, a write with ``axi_wstrb``
 other than ``1111``, and an access that was under way on the register bus when
-the core domain entered reset. A read answered with SLVERR returns 0. The low
-two address bits are ignored.
+the core domain entered reset. A read answered with SLVERR returns 0. An
+offset of a port window without a register reads 0 with OKAY and ignores
+writes. The low two address bits are ignored.
 
 2.6 Pass-through bus
 --------------------
@@ -267,11 +271,16 @@ type      meaning
 
 A frame's first byte is byte 0 of the block after its start block. The egress
 beats carry the frame from its destination address to the end of its FCS, 16
-bytes a beat, byte 0 first. The FCS is not checked. A frame is ended with
-``pP_eg_error`` at 1 when any of these happens inside it: a control block
-other than terminate, an invalid sync header, a start block, the loss of
-alignment of its port (section 4.1), or the loss of beats in the hold
-pipeline (section 4.3). A frame so ended keeps the beats already sent.
+bytes a beat, byte 0 first. The FCS is not checked. Data and terminate blocks
+outside a frame are ignored. A frame that ends before its first data byte is
+not sent and is counted in no register.
+
+A frame is ended with ``pP_eg_error`` at 1 when a control block other than
+terminate, an invalid sync header or a start block arrives inside it. A frame
+so ended keeps the beats already sent and ends on the last byte before the
+damaged block. A start block inside a frame also starts a new frame. A frame
+is also ended with ``pP_eg_error`` at 1 by the loss of alignment of its port
+(section 4.1) and by the loss of beats in the hold pipeline (section 4.3).
 
 3.3 Flow key and hashes
 -----------------------
@@ -391,14 +400,17 @@ lock a lane takes marker lock on two markers of the same lane number
 missing or wrong. The port is aligned once all four lanes have marker lock
 with four different lane numbers and the lanes have been deskewed on their
 markers. The lane-skew tolerance is ``EB_DEPTH - 4`` blocks between the
-earliest and the latest lane.
+earliest and the latest lane. Skew is the difference in arrival time at the
+lane inputs of the blocks of one round, at any bit offset of the lane words
+and any phase of the lane clocks, as IEEE 802.3 measures it.
 
 The port loses alignment, drops every lane's block and marker lock and starts
 again when any of these happens: a lane loses block or marker lock, a round
 of lane heads holds markers on some lanes only, a lane's elastic buffer
 overflows, a lane enters reset, or the core domain is reset.
-A frame in progress is then ended with ``pP_eg_error`` at 1, the loss is
-counted in ``REALIGNS``, and no beat is sent until the port is aligned again.
+A frame in progress is then ended with ``pP_eg_error`` at 1 on its last kept
+beat, and the loss is counted in ``REALIGNS``. Frames already held are still
+sent, and no frame starts until the port is aligned again.
 
 A lane's elastic buffer overflows when the core has not read it for as long as
 the buffer holds, which happens when another lane of the port stops. The
@@ -409,11 +421,14 @@ core side detects it from the pointers, so a lane whose clock stops or whose
 4.2 Lookups
 -----------
 
-Each frame is looked up once, when its first 64 bytes have been parsed or its
-end has arrived, whichever is first. The top completes up to two lookups a
-cycle. A lookup reads the frame's flowlet entry and its group's member map
-word, picks the member and writes the entry back. The pick among the live
-members ``live`` (an 8-bit mask) of the group, with member hash ``h``, is:
+Each frame admitted to the hold pipeline (section 4.3) is looked up once, when
+its first 64 bytes have been parsed or its end has arrived, whichever is
+first. A frame that ends within its first 64 bytes, cut or damaged, is looked
+up on the bytes kept, the rest reading as 0. The top completes up to two
+lookups a cycle. A lookup reads the frame's flowlet entry and its group's
+member map word, picks the member and writes the entry back. The pick among
+the live members ``live`` (an 8-bit mask) of the group, with member hash
+``h``, is:
 
 * ``n`` = number of ones in ``live``; if ``n`` is 0 the decision is ``none``;
 * ``k`` = ``(h x n) >> 16``;
@@ -491,18 +506,20 @@ When it has no room for a beat, because the decision is late or
 ``pP_eg_ready`` has been 0 too long, the rest of the frame being written is
 discarded, the frame is ended with ``pP_eg_error`` at 1 on its last beat that
 was kept, and the loss is counted in ``HOLD_OVERFLOWS``. A frame of which no
-beat was kept is not sent at all and is counted in the same register.
+beat was kept is not sent at all and is counted in the same register. A frame
+is also not admitted while 8 frames are held or 4 requests wait, and is then
+not sent and is counted in ``HOLD_OVERFLOWS``.
 
 4.4 Frame tags
 --------------
 
-Each frame of a port gets a 4-bit tag, counting up from 0 after a core reset
-and continuing across losses of alignment. The tag travels with its lookup
-and comes back with its decision. A frame cut by a loss of alignment keeps its
-lookup, so every request is answered by its own decision and tags are never
-reused while a decision is outstanding. A decision whose tag is not that of
-the oldest frame waiting for one, or that comes with no frame waiting, is
-discarded.
+Each frame that is looked up gets a 4-bit tag, the next value of its port's
+count, which starts at 0 after a core reset and continues across losses of
+alignment. The tag travels with its lookup and comes back with its decision. A
+frame cut by a loss of alignment keeps its lookup, so every request is
+answered by its own decision and tags are never reused while a decision is
+outstanding. A decision whose tag is not that of the oldest frame waiting for
+one, or that comes with no frame waiting, is discarded.
 
 4.5 Member-map writes
 ---------------------
@@ -535,7 +552,11 @@ Bits not listed read 0 and ignore writes. Counters are 32 bits, stop at
 5.1 Top registers
 -----------------
 
-The top's registers are in the core domain and are reset by ``core_rst_n``.
+The top's registers are in the core domain and are reset by ``core_rst_n``,
+except the three staging registers ``MAP_GROUP``, ``MAP_DATA_LO`` and
+``MAP_DATA_HI``. These are held in the CSR front (configuration chapter,
+sections 3.2 and 6), so ``csr_rst_n`` clears them and a core reset alone keeps
+them.
 
 ======= ===================== ===== ========== ==============================
 address name                  type  reset      function
@@ -583,7 +604,7 @@ offset  name                  type  reset     function
 ======= ===================== ===== ========= ==============================
 0x00    ``CTRL``              RW    0         bits 6:0 ``DEFAULT_GROUP``
 0x04    ``AM_INTERVAL``       RW    16384     bits 15:0, blocks between
-                                              markers on a lane; at least 16
+                                              markers on a lane
 0x08    ``STATUS``            RO    0         bits 3:0 block lock of each
                                               physical lane, bits 7:4 marker
                                               lock, bit 8 aligned, bit 9
@@ -602,9 +623,9 @@ offset  name                  type  reset     function
                                               31
 ======= ===================== ===== ========= ==============================
 
-An ``AM_INTERVAL`` below 16 is taken as 16. A write changes the marker interval
-of a lane from its next marker search, so the port should be realigned after
-it.
+An ``AM_INTERVAL`` below 16 is taken as 16 and reads back as written. A write
+changes the marker interval of a lane from its next marker search, so the port
+should be realigned after it.
 
 6 Resets
 ========
@@ -634,15 +655,16 @@ after the packet buffer leaves its own reset is never lost.
 --------------------
 
 ``core_rst_n`` alone returns the top and the core side of every partition to
-their reset state. The register values of sections 5.1 and 5.2 return to their
-reset values and the member map and flowlet table are cleared afresh
-(section 4.6). From the first rising edge of ``core_clk`` after it is
-asserted until it is released, ``pP_eg_valid`` and ``pP_sp_valid`` are 0,
-``pP_sp_restart`` is 1 and lane words are discarded. A frame in progress on
-the egress stream is not ended; the egress crossbar shares ``core_rst_n`` and
-ends it. The AXI4-Lite port takes no access while the core domain is in reset,
-and an access that was under way on the register bus is answered with SLVERR.
-Each port realigns after the reset.
+their reset state. The registers of sections 5.1 and 5.2 return to their reset
+values, except ``MAP_GROUP``, ``MAP_DATA_LO`` and ``MAP_DATA_HI``, which keep
+theirs. The member map and flowlet table are cleared afresh (section 4.6).
+From the first rising edge of ``core_clk`` after it is asserted until it is
+released, ``pP_eg_valid`` and ``pP_sp_valid`` are 0, ``pP_sp_restart`` is 1
+and lane words are discarded. A frame in progress on the egress stream is not
+ended; the egress crossbar shares ``core_rst_n`` and ends it. The AXI4-Lite
+port takes no access while the core domain is in reset, and an access that was
+under way on the register bus is answered with SLVERR. Each port realigns
+after the reset.
 
 ``csr_rst_n`` alone resets the AXI4-Lite slave. The configuration and the
 traffic are unaffected, except that a member-map word being staged is lost.
@@ -709,7 +731,7 @@ register write and traffic        a port register write takes effect in the
                                   cycle after it is done; ``GAP`` and
                                   ``GAP_LONG`` apply to lookups decided after
 spill and credit, one cycle       count unchanged (section 2.4)
-credit at count 31                lost and counted
+credit at count 31, no descriptor lost and counted
 credit during ``pP_sp_restart``   ignored
 ================================= ===========================================
 
@@ -750,10 +772,12 @@ port                   dir   width   function
 A request is transferred in a cycle in which ``lkup_slot``, ``lkup_ready`` and
 ``lkup_valid`` are all 1. ``lkup_valid`` and the request stay unchanged until
 then, and ``lkup_valid``, ``lkup_*`` and ``reg_ack`` come straight from
-registers. ``lkup_slot`` and ``lkup_ready`` come from registers in the top.
-The decision for a request transferred in cycle 0 stands on ``dec_*`` in cycle
-7, or later by the distance to the port's next slot for each wait, and the partition's egress register
-takes it at the end of that cycle, so that it stands on ``eg_decision`` in
-cycle 8 when the frame's first beat is at the head of the hold pipeline and
-``eg_ready`` is 1. The partition sets ``drop`` itself. The register bus has
-one access outstanding at a time.
+registers. ``lkup_valid`` and ``reg_ack`` are 0 from the first rising edge of
+``core_clk`` after ``core_rst_n`` is asserted until the partition leaves
+reset. ``lkup_slot`` and ``lkup_ready`` come from registers in the top. The
+decision for a request transferred in cycle 0 stands on ``dec_*`` in cycle 7,
+or later by the distance to the port's next slot for each wait, and the
+partition's egress register takes it at the end of that cycle, so that it
+stands on ``eg_decision`` in cycle 8 when the frame's first beat is at the
+head of the hold pipeline and ``eg_ready`` is 1. The partition sets ``drop``
+itself. The register bus has one access outstanding at a time.

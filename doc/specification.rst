@@ -354,7 +354,9 @@ reset              run              required
 ``core_rst_n``     ``core_reset``   The access under way ends with SLVERR. An access presented
                                     during the reset is taken after the release and answered
                                     normally, as is one presented in the first CSR cycle after
-                                    it. The registers read their reset values, credits sent
+                                    it. The registers read their reset values, except
+                                    ``MAP_GROUP``, ``MAP_DATA_LO`` and ``MAP_DATA_HI``, which
+                                    keep the values staged before the reset. Credits sent
                                     during ``pP_sp_restart`` are ignored, and every port
                                     realigns and sends exact frames again.
 ``csr_rst_n``      ``lane_reset``   The read under way is not answered, and the first access
@@ -363,7 +365,7 @@ reset              run              required
 ``pP_laneL_rst_n`` ``lane_reset``   All 32, one at a time, each 40 to 47 data blocks into a
                                     512-byte frame. The frame in progress ends with
                                     ``pP_eg_error``, and each port counts exactly one
-                                    realignment and one cut frame a reset. No beat leaves
+                                    realignment and one cut frame a reset. No frame starts
                                     before the port is aligned again, frames stay in order,
                                     tags go on counting, and the other ports stay exact. An
                                     access in the first CSR cycle after each reset is answered
