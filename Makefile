@@ -50,7 +50,7 @@ unit:
 	    echo "== $$script"; bash $$script || exit 1; \
 	done
 
-floorplan-test: $(LAD_PORT_BUILD)/detail.odb
+floorplan-test: $(LAD_PORT_BUILD)/detail.odb $(LAD_PORT_BUILD)/stitch.odb
 	bash tests/floorplan/run.sh
 
 function-port:

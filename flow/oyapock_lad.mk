@@ -123,7 +123,14 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/taps.odb $(TOP_FLOW)/scan.tcl flow/common/sc
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/logs/place.log 2>&1
 
-$(TOP_BUILD)/detail.odb: $(TOP_BUILD)/place.odb $(TOP_FLOW)/detail.tcl $(TOP_COMMON)
+# The chains stitched in placement are held to the scan targets before the
+# flow goes on.
+$(TOP_BUILD)/scan_order.txt: $(TOP_BUILD)/place.odb scripts/check_floorplan.py
+	openroad -no_init -no_splash -python -exit scripts/check_floorplan.py oyapock_lad $< scan > $@.part 2>&1 \
+	  || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+$(TOP_BUILD)/detail.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/scan_order.txt $(TOP_FLOW)/detail.tcl $(TOP_COMMON)
 	$(TOP_OPENROAD) $(TOP_FLOW)/detail.tcl > $(TOP_BUILD)/logs/detail.log 2>&1
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/detail.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_COMMON)

@@ -2,7 +2,8 @@
 # check_floorplan.py : floorplan and scan targets of a placed level
 # ============================================================================
 
-# Run as: openroad -no_init -python -exit scripts/check_floorplan.py LEVEL DB
+# Run as: openroad -no_init -python -exit scripts/check_floorplan.py LEVEL DB [scan]
+# With "scan", only the scan flops and chains are judged (the top's flow).
 
 import fnmatch
 import re
@@ -20,6 +21,12 @@ ROUTING_LAYERS = {"lad_port": "M6", "oyapock_lad": "M7"}
 # buffers and upsizing, which come on top of the synthesized area.
 UTILIZATION_BELOW = 2.0
 UTILIZATION_ABOVE = 6.0
+
+# A chain may run this many times the length of a serpentine over 10 um
+# columns of its own flops. Chains are stitched on global placement, and
+# legalization and repair move flops after it.
+SCAN_COLUMN = 10.0
+SCAN_DETOUR = 1.5
 
 # Widest strip along the partition's north edge that its corridor blockages
 # may leave open for the vias of its pins, in um.
@@ -208,23 +215,57 @@ def clock_port(inst):
 
 
 def next_link(net):
-    """The scan input or scan output that a chain net reaches, through buffers."""
+    """The scan input or scan output that a chain net reaches, through buffers.
+
+    A flop's QN also drives its function, through buffers of its own, so every
+    buffer is followed, nearest first, until a scan input or scan output."""
+    nets, seen = [net], set()
+    for _ in range(16):
+        following = []
+        for net in nets:
+            if net is None or net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            for iterm in net.getITerms():
+                if iterm.getMTerm().getName() == "SI":
+                    return iterm.getInst()
+            for bterm in net.getBTerms():
+                if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+                    return bterm
+            for iterm in net.getITerms():
+                if iterm.isInputSignal() and BUFFERS.match(iterm.getInst().getMaster().getName()):
+                    following += [other.getNet() for other in iterm.getInst().getITerms() if other.isOutputSignal()]
+        if not following:
+            return None
+        nets = following
+    return None
+
+
+def enters_partition(net):
+    """Whether a scan input reaches a hardened partition, through buffers."""
     for _ in range(64):
-        for iterm in net.getITerms():
-            if iterm.getMTerm().getName() == "SI":
-                return iterm.getInst()
-        for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
-                return bterm
+        if any(iterm.getInst().getMaster().isBlock() for iterm in net.getITerms()):
+            return True
         buffers = [iterm.getInst() for iterm in net.getITerms()
                    if iterm.isInputSignal() and BUFFERS.match(iterm.getInst().getMaster().getName())]
         if len(buffers) != 1:
-            return None
-        outputs = [iterm for iterm in buffers[0].getITerms() if iterm.isOutputSignal()]
-        net = outputs[0].getNet()
+            return False
+        net = next(iterm for iterm in buffers[0].getITerms() if iterm.isOutputSignal()).getNet()
         if net is None:
-            return None
-    return None
+            return False
+    return False
+
+
+def hop_length(points):
+    return sum(abs(x1 - x0) + abs(y1 - y0) for (x0, y0), (x1, y1) in zip(points, points[1:]))
+
+
+def serpentine_length(points):
+    """Length of a column-first serpentine, down one column and up the next."""
+    def key(point):
+        column = int(point[0] // SCAN_COLUMN)
+        return (column, -point[1] if column % 2 else point[1])
+    return hop_length(sorted(points, key=key))
 
 
 def check_scan(block, settings):
@@ -244,10 +285,15 @@ def check_scan(block, settings):
 
     expected = dict(entry.split(":") for entry in settings.get("SCAN_CHAINS", "").split())
     first_stage = settings.get("SYNC_FIRST_STAGE", "").split()
-    counts, faults, visited = {}, [], set()
+    micron = block.getDbUnitsPerMicron()
+    counts, faults, visited, detours = {}, [], set(), []
+    through = 0
     for bterm in inputs:
         if bterm.getNet() is None:
             faults.append(f"{bterm.getName()} is not connected")
+            continue
+        if enters_partition(bterm.getNet()):
+            through += 1
             continue
         link, chain = next_link(bterm.getNet()), []
         while isinstance(link, odb.dbInst) and link.getName() not in visited:
@@ -264,6 +310,9 @@ def check_scan(block, settings):
             continue
         clock = clocks.pop()
         counts[clock] = counts.get(clock, 0) + 1
+        points = [(inst.getLocation()[0] / micron, inst.getLocation()[1] / micron) for inst in chain]
+        length, reference = hop_length(points), serpentine_length(points)
+        detours.append((length / max(reference, 1.0), bterm.getName(), length, reference))
         if chain and any(fnmatch.fnmatchcase(chain[-1].getName(), pattern) for pattern in first_stage):
             faults.append(f"chain from {bterm.getName()} ends on synchronizer stage {chain[-1].getName()}")
     missed = len(scan) - len(visited)
@@ -273,7 +322,16 @@ def check_scan(block, settings):
         if counts.get(clock, 0) != int(count):
             faults.append(f"{counts.get(clock, 0)} chains on {clock}, {count} expected")
     report("scan chains", not faults, "; ".join(faults[:5]) if faults else
-           ", ".join(f"{clock} {count}" for clock, count in sorted(counts.items())) + " chains")
+           ", ".join(f"{clock} {count}" for clock, count in sorted(counts.items())) + " chains"
+           + (f", {through} more through partitions, not judged here" if through else ""))
+
+    if not detours:
+        report("scan order", False, "no chain could be measured")
+        return
+    ratio, name, length, reference = max(detours)
+    detail = (f"chain from {name} runs {length:,.0f} um against {reference:,.0f} um for a serpentine "
+              f"over {SCAN_COLUMN:g} um columns ({ratio:.2f} times, limit {SCAN_DETOUR:g})")
+    report("scan order", ratio <= SCAN_DETOUR, detail)
 
 
 def check_routing(block, settings, tech, level):
@@ -295,10 +353,11 @@ def check_routing(block, settings, tech, level):
 # ----------------------------------------------------------------------------
 
 def main(arguments):
-    if len(arguments) != 2:
-        print("usage: check_floorplan.py LEVEL DATABASE")
+    if len(arguments) not in (2, 3) or arguments[2:] not in ([], ["scan"]):
+        print("usage: check_floorplan.py LEVEL DATABASE [scan]")
         return 2
-    level, path = arguments
+    level, path = arguments[:2]
+    scan_only = arguments[2:] == ["scan"]
     if level not in ROUTING_LAYERS:
         print(f"FAIL level       {level} is no level of this design")
         return 1
@@ -319,12 +378,15 @@ def main(arguments):
         return 1
     micron = block.getDbUnitsPerMicron()
 
-    check_utilization(block, settings)
-    check_keepouts(block, settings, micron)
-    check_pins(block, settings, micron)
-    check_macros(block)
-    check_scan(block, settings)
-    check_routing(block, settings, database.getTech(), level)
+    if scan_only:
+        check_scan(block, settings)
+    else:
+        check_utilization(block, settings)
+        check_keepouts(block, settings, micron)
+        check_pins(block, settings, micron)
+        check_macros(block)
+        check_scan(block, settings)
+        check_routing(block, settings, database.getTech(), level)
 
     passed = False not in results
     print(f"FLOORPLAN {'PASS' if passed else 'FAIL'} {level}: {results.count(True)} passed, "

@@ -37,3 +37,11 @@ export ASAP7_USE_VT           = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 853
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The reset synchronizers that the scan stage keeps out of the chains, for the
+# scan target check of the placed top
+export SCAN_EXCLUDE = u_core_reset_sync.* u_csr_reset_sync.*

@@ -160,7 +160,8 @@ proc stitch_order {insts} {
     set height [expr {$column % 2 ? -$y : $y}]
     lappend keyed [list $column $height $inst]
   }
-  return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]] { lindex $item 2 }]
+  # lsort is stable, so the last sort, by column, decides the order.
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
 proc port_net {block name} {

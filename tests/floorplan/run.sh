@@ -3,10 +3,11 @@
 # run.sh : floorplan checker on the placed partition and on damaged copies
 # ============================================================================
 
-# Run from the repository root after 'make -f flow/lad_port.mk detail'.
+# Run from the repository root after 'make -f flow/lad_port.mk stitch'.
 
 cd "$(dirname "$0")/../.." || exit 1
 database=build/lad_port/detail.odb
+stitched=build/lad_port/stitch.odb
 scratch=build/lad_port/floorplan_test
 mkdir -p $scratch
 passed=0
@@ -37,7 +38,7 @@ expect() {
 }
 
 damage() {
-    openroad -no_init -no_splash -python -exit tests/cases/floorplan_bad/damage.py "$1" $database "$2" > /dev/null 2>&1
+    openroad -no_init -no_splash -python -exit tests/cases/floorplan_bad/damage.py "$1" "${3:-$database}" "$2" > /dev/null 2>&1
 }
 
 expect "placed partition passes" pass "" lad_port $database
@@ -50,6 +51,11 @@ expect "corridor without M6 blockage fails" fail "^FAIL keep-outs .*no M6 blocka
 
 damage cell $scratch/cell.odb
 expect "cell in the corridor fails" fail "^FAIL keep-outs .*stands in the corridor" lad_port $scratch/cell.odb
+
+expect "stitched partition passes" pass "" lad_port $stitched
+
+damage scan_rows $scratch/scan_rows.odb $stitched
+expect "chains stitched row by row fail" fail "^FAIL scan order " lad_port $scratch/scan_rows.odb
 
 expect "missing database fails" fail "^FAIL input" lad_port $scratch/none.odb
 

@@ -4,7 +4,9 @@
 
 # Run as: openroad -no_init -python -exit damage.py KIND INPUT OUTPUT
 # KIND is pin (a lane pin moved to the north edge), corridor (the corridor's
-# M6 blockage removed) or cell (a placed cell moved into the corridor).
+# M6 blockage removed), cell (a placed cell moved into the corridor) or
+# scan_rows (each chain of a stitched database restitched row by row, by
+# signed height first and 10 um column second).
 
 import sys
 
@@ -34,6 +36,55 @@ elif kind == "cell":
     inst = next(inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced())
     x, _ = inst.getLocation()
     inst.setLocation(x, die.yMax() - 2 * inst.getMaster().getHeight())
+elif kind == "scan_rows":
+    micron = block.getDbUnitsPerMicron()
+
+    def chain_flop(net):
+        return next((iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"), None)
+
+    def row_key(inst):
+        x, y = inst.getLocation()
+        column = int(x / (10 * micron))
+        return (-y if column % 2 else y, column)
+
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("scan_in") or bterm.getNet() is None:
+            continue
+        net = bterm.getNet()
+        for _ in range(4):
+            loads = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()]
+            if chain_flop(net) is not None or len(loads) != 1 or loads[0].getMaster().isBlock():
+                break
+            net = next(iterm for iterm in loads[0].getITerms() if iterm.isOutputSignal()).getNet()
+        if chain_flop(net) is None:
+            continue
+        head, flops, seen = net, [], set()
+        flop = chain_flop(net)
+        while flop is not None and flop.getName() not in seen:
+            seen.add(flop.getName())
+            flops.append(flop)
+            net = flop.findITerm("QN").getNet()
+            flop = chain_flop(net) if net is not None else None
+        def drives_scan_out(iterm):
+            outputs = [other.getNet() for other in iterm.getInst().getITerms() if other.isOutputSignal()]
+            return any(net is not None and any(port.getName().startswith("scan_out") for port in net.getBTerms())
+                       for net in outputs)
+
+        tail_net = flops[-1].findITerm("QN").getNet()
+        tail_loads = [iterm for iterm in tail_net.getITerms() if iterm.isInputSignal() and drives_scan_out(iterm)]
+        tail_bterms = [port for port in tail_net.getBTerms() if port.getName().startswith("scan_out")]
+        order = sorted(flops, key=row_key)
+        previous = head
+        for flop in order:
+            flop.findITerm("SI").disconnect()
+            flop.findITerm("SI").connect(previous)
+            previous = flop.findITerm("QN").getNet()
+        for iterm in tail_loads:
+            iterm.disconnect()
+            iterm.connect(previous)
+        for tail in tail_bterms:
+            tail.disconnect()
+            tail.connect(previous)
 else:
     sys.exit(f"unknown damage {kind}")
 
