@@ -93,7 +93,9 @@
       "+test=lock_loss +port=2",
       "+test=spill +port=5",
       "+test=egress_stall +port=6",
-      "+test=regs +port=7"
+      "+test=regs +port=7",
+      "+test=skew +port=3",
+      "+test=realign +port=5"
     ]
   },
   "spec": "doc/specification.rst",

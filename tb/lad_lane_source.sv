@@ -30,8 +30,9 @@ module lad_lane_source (
   // tasks below at time zero.
   real    lane_ppm       [4] = '{default: 0.0};
   longint lane_period_fs [4] = '{default: NOMINAL_PERIOD_FS};
+  longint lane_phase_fs  [4] = '{default: 0};
   int     lane_bit_offset[4] = '{default: 0};
-  int     lane_skew      [4] = '{default: 0};
+  int     lane_delay_bits[4] = '{default: 0};
   int     pcs_on_lane    [4] = '{0, 1, 2, 3};
   int     lane_of_pcs    [4] = '{0, 1, 2, 3};
   bit     lane_stopped   [4] = '{default: 1'b0};
@@ -39,12 +40,13 @@ module lad_lane_source (
   int     bad_headers    [4] = '{default: 0};
   int     bad_markers    [4] = '{default: 0};
   int     foreign_markers[4] = '{default: 0};
-  int     pause_cycles   [4] = '{default: 0};
+  int     damaged_byte   [4] = '{default: -1};
   bit     reset_owned    [4] = '{default: 1'b0};
   int     corrupt_kind       = -1;
   int     corrupt_block      = 0;
   int     am_interval        = 16384;
   int     target_gap         = 12;
+  longint far_end_period_fs  = 0;
   longint transmit_period_fs = NOMINAL_PERIOD_FS;
 
   // --------------------------------------------------------------------------
@@ -58,7 +60,15 @@ module lad_lane_source (
   logic [65:0] lane_queue    [4][$];
   logic [65:0] last_block    [4] = '{default: {64'h0, HEADER_CONTROL}};
 
+  // Arrival schedule of each physical lane, in units of 1/66 fs. Word k is
+  // complete at schedule_base + (66 k + delay + 66 - offset) x transmit
+  // period, and words_taken counts k.
+  longint      schedule_base [4] = '{default: 0};
+  longint      words_taken   [4] = '{default: 0};
+  int          words_to_drop [4] = '{default: 0};
+
   logic [57:0] scrambler        = '1;
+  int          rounds_made      = 0;
   int          rounds_to_marker = 0;
   bit          in_frame         = 1'b0;
   int          frame_remaining  = 0;
@@ -74,6 +84,8 @@ module lad_lane_source (
   int frames_ended     = 0;
   int markers_sent     = 0;
   int blocks_sent  [4] = '{default: 0};
+  int words_dropped[4] = '{default: 0};
+  int dropped_round[4] = '{default: -1};
 
   // Lane outputs
   logic reset_level[4] = '{default: 1'b0};
@@ -83,16 +95,42 @@ module lad_lane_source (
   // Settings tasks
   // --------------------------------------------------------------------------
 
-  // Offset of a physical lane's clock from 390.625 MHz in ppm. The far end
-  // sends at the rate of the slowest lane clock, so a faster lane shows a
-  // cycle with valid low now and then.
+  // Offset of a physical lane's clock from 390.625 MHz in ppm. Unless
+  // set_far_end_period says otherwise, the far end sends at the rate of the
+  // slowest lane clock, so a faster lane shows a cycle with valid low now
+  // and then.
   task automatic set_ppm(input int lane, input real ppm);
-    lane_ppm[lane]       = ppm;
-    lane_period_fs[lane] = longint'(real'(NOMINAL_PERIOD_FS) * 1.0e6 / (1.0e6 + ppm));
-    transmit_period_fs   = lane_period_fs[0];
-    for (int other = 1; other < 4; other++) begin
-      if (lane_period_fs[other] > transmit_period_fs) transmit_period_fs = lane_period_fs[other];
+    set_lane_period(lane, longint'(real'(NOMINAL_PERIOD_FS) * 1.0e6 / (1.0e6 + ppm)));
+  endtask
+
+  // Lane clock and far-end block period in femtoseconds
+  task automatic set_lane_period(input int lane, input longint period_fs);
+    lane_period_fs[lane] = period_fs;
+    lane_ppm[lane]       = (real'(NOMINAL_PERIOD_FS) / real'(period_fs) - 1.0) * 1.0e6;
+    update_transmit_period();
+  endtask
+
+  task automatic set_far_end_period(input longint period_fs);
+    far_end_period_fs = period_fs;
+    update_transmit_period();
+  endtask
+
+  // A far end faster than a lane clock would overrun that lane, so the
+  // slowest lane clock bounds the transmit period from below. The schedule
+  // is rebased, so that no word already due moves.
+  function automatic void update_transmit_period();
+    longint period = far_end_period_fs;
+    foreach (lane_period_fs[lane]) if (lane_period_fs[lane] > period) period = lane_period_fs[lane];
+    foreach (schedule_base[lane]) begin
+      schedule_base[lane] += schedule_bits(lane) * (transmit_period_fs - period);
     end
+    transmit_period_fs = period;
+  endfunction
+
+  // Phase of a physical lane's clock, as a fraction of its period. The
+  // edges move once, at the next rising edge, and never backwards.
+  task automatic set_phase(input int lane, input real fraction);
+    lane_phase_fs[lane] = longint'(fraction * real'(lane_period_fs[lane]));
   endtask
 
   // Bit position of the block boundary in a physical lane's words, 0 to 65.
@@ -101,18 +139,34 @@ module lad_lane_source (
     lane_bit_offset[lane] = bits % 66;
   endtask
 
-  // Delay of a physical lane in whole blocks. Raising it inserts blocks with
-  // valid headers and random payload, lowering it drops blocks, so a change
-  // in traffic breaks alignment.
+  // Arrival delay of a physical lane in bits, where 66 bits are one block
+  // of the far end, so lane skew is measured as IEEE 802.3 does, at the
+  // block boundary and apart from the bit offset of the words. A delay that
+  // falls by whole words drops them, so the lane runs ahead with the same
+  // offset; a delay that rises holds valid low until the words are due.
+  task automatic set_delay_bits(input int lane, input int bits);
+    while (lane_delay_bits[lane] - bits >= 66) begin
+      words_to_drop[lane]++;
+      lane_delay_bits[lane] -= 66;
+    end
+    lane_delay_bits[lane] = bits;
+  endtask
+
+  // Delay of a physical lane in whole blocks
   task automatic set_skew(input int lane, input int blocks);
-    while (lane_skew[lane] < blocks) begin
-      lane_queue[lane].push_front({$urandom(), $urandom(), HEADER_DATA});
-      lane_skew[lane]++;
-    end
-    while (lane_skew[lane] > blocks) begin
-      if (lane_queue[lane].size() > 0) void'(lane_queue[lane].pop_front());
-      lane_skew[lane]--;
-    end
+    set_delay_bits(lane, 66 * blocks);
+  endtask
+
+  // The lane's SerDes loses one 66-bit word. Block lock holds, and the lane
+  // runs one block ahead of the others from then on.
+  task automatic lose_word(input int lane);
+    set_delay_bits(lane, lane_delay_bits[lane] - 66);
+  endtask
+
+  // The lane gains one word of random payload with a valid sync header, so
+  // it runs one block behind the others from then on.
+  task automatic insert_word(input int lane);
+    lane_queue[lane].push_front({$urandom(), $urandom(), HEADER_DATA});
   endtask
 
   // PCS lane carried on each physical lane, in the format of the LANE_MAP
@@ -192,16 +246,23 @@ module lad_lane_source (
     corrupt_block = at_block;
   endtask
 
+  // Change one payload byte of the next marker of a PCS lane: 0 to 2 are
+  // M0 to M2, 4 to 6 their complements. Every other byte of the marker
+  // stays right.
+  task automatic damage_marker_byte(input int pcs_lane, input int byte_index);
+    damaged_byte[pcs_lane] = byte_index;
+  endtask
+
   // Give the next count markers of a PCS lane the marker of the next PCS
   // lane number, well formed but wrong.
   task automatic inject_foreign_markers(input int pcs_lane, input int count);
     foreign_markers[pcs_lane] += count;
   endtask
 
-  // Hold valid low on every lane for a number of its own clock cycles. The
-  // far end waits, so no block is lost and the skew is kept.
+  // The far end pauses for a number of block periods. Every lane holds
+  // valid low meanwhile, no block is lost and the skew is kept.
   task automatic pause_lanes(input int cycles);
-    for (int lane = 0; lane < 4; lane++) pause_cycles[lane] = cycles;
+    foreach (schedule_base[lane]) schedule_base[lane] += 66 * longint'(cycles) * transmit_period_fs;
   endtask
 
   // Stop a physical lane, with valid held low or with its clock stopped. The
@@ -327,6 +388,7 @@ module lad_lane_source (
   function automatic logic [65:0] marker_block(input int pcs_lane);
     logic [23:0] marker;
     logic [7:0]  bip;
+    logic [63:0] payload;
     int          number = pcs_lane;
     if (foreign_markers[pcs_lane] > 0) begin
       foreign_markers[pcs_lane]--;
@@ -343,7 +405,12 @@ module lad_lane_source (
       bad_markers[pcs_lane]--;
       marker[7:0] = ~marker[7:0];
     end
-    return control_block({~bip, ~marker, bip, marker});
+    payload = {~bip, ~marker, bip, marker};
+    if (damaged_byte[pcs_lane] >= 0) begin
+      payload[8*damaged_byte[pcs_lane] +: 8] ^= 8'(1 + $urandom_range(254));
+      damaged_byte[pcs_lane] = -1;
+    end
+    return control_block(payload);
   endfunction
 
   // One block for each PCS lane, to the physical lane that carries it
@@ -362,6 +429,20 @@ module lad_lane_source (
       end
       rounds_to_marker--;
     end
+    rounds_made++;
+  endfunction
+
+  // Round numbers count from 0 at time zero. A lane's word k carries the
+  // start of round k's block, as long as no word has been inserted.
+  function automatic int next_marker_round();
+    return rounds_made + ((rounds_to_marker > 0) ? rounds_to_marker : 0);
+  endfunction
+
+  // Time at which a lane's block of a round has fully arrived
+  function automatic longint block_due_fs(input int lane, input int round);
+    longint word = longint'(round) + ((lane_bit_offset[lane] > 0) ? 1 : 0);
+    longint bits = 66 * word + lane_delay_bits[lane] + 66 - lane_bit_offset[lane];
+    return (schedule_base[lane] + bits * transmit_period_fs) / 66;
   endfunction
 
   // Next word of a physical lane, with its bit offset and injected faults
@@ -376,8 +457,18 @@ module lad_lane_source (
     end
     pair = {block, last_block[lane]} >> (66 - lane_bit_offset[lane]);
     last_block[lane] = block;
+    words_taken[lane]++;
     blocks_sent[lane]++;
     return pair[65:0];
+  endfunction
+
+  // Position of a lane's next word in its arrival schedule, in bits
+  function automatic longint schedule_bits(input int lane);
+    return 66 * words_taken[lane] + lane_delay_bits[lane] + 66 - lane_bit_offset[lane];
+  endfunction
+
+  function automatic bit word_due(input int lane, input longint at_fs);
+    return schedule_base[lane] + schedule_bits(lane) * transmit_period_fs <= 66 * at_fs;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -396,7 +487,8 @@ module lad_lane_source (
     logic        clock_on       = 1'b1;
     int          cycle          = 0;
     longint      edge_fs        = 0;
-    longint      rate_credit_fs = 0;
+    longint      rise_fs        = 0;
+    longint      phase_fs       = 0;
     logic [65:0] block_out      = '0;
     logic        valid_out      = 1'b0;
 
@@ -407,9 +499,12 @@ module lad_lane_source (
 
     initial begin : clock_process
       forever begin
-        edge_fs += lane_period_fs[lane] / 2;
+        edge_fs  += lane_period_fs[lane] / 2;
+        edge_fs  += (lane_phase_fs[lane] - phase_fs + lane_period_fs[lane]) % lane_period_fs[lane];
+        phase_fs  = lane_phase_fs[lane];
         #(real'(edge_fs - now_fs()) / 1.0e6 * 1ns);
-        tick = 1'b1;
+        rise_fs = edge_fs;
+        tick    = 1'b1;
         edge_fs += lane_period_fs[lane] - lane_period_fs[lane] / 2;
         #(real'(edge_fs - now_fs()) / 1.0e6 * 1ns);
         tick = 1'b0;
@@ -425,18 +520,21 @@ module lad_lane_source (
       if (cycle == START_RESET_CYCLES && !reset_owned[lane]) reset_level[lane] <= 1'b1;
     end
 
-    // Far-end pace: one block for each transmit period
+    // A word is sent at the first rising edge at which it has fully arrived.
+    // The edge is taken from the exact schedule, not from the rounded time,
+    // so that a word due within a time step of an edge keeps its cycle.
     always @(posedge tick) begin
-      if (pause_cycles[lane] > 0) begin
-        pause_cycles[lane]--;
-        valid_out <= 1'b0;
-      end else if (rate_credit_fs + lane_period_fs[lane] >= transmit_period_fs) begin
-        rate_credit_fs <= rate_credit_fs + lane_period_fs[lane] - transmit_period_fs;
-        block_out      <= next_word(lane);
-        valid_out      <= !lane_stopped[lane];
+      while (words_to_drop[lane] > 0) begin
+        dropped_round[lane] = int'(words_taken[lane]);
+        void'(next_word(lane));
+        words_to_drop[lane]--;
+        words_dropped[lane]++;
+      end
+      if (word_due(lane, rise_fs)) begin
+        block_out <= next_word(lane);
+        valid_out <= !lane_stopped[lane];
       end else begin
-        rate_credit_fs <= rate_credit_fs + lane_period_fs[lane];
-        valid_out      <= 1'b0;
+        valid_out <= 1'b0;
       end
     end
   end

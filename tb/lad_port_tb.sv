@@ -39,11 +39,13 @@ module lad_port_tb;
 
   int unsigned cycle = 0;
 
-  string test_name      = "workload";
-  int    seed           = 1;
-  int    port_number    = 0;
-  real   core_period_ns = 0.853333;
-  real   core_rise_ns   = 0.0;
+  string test_name       = "workload";
+  int    seed            = 1;
+  int    port_number     = 0;
+  int    eb_depth        = 8;
+  int    marker_interval = AM_INTERVAL;
+  real   core_period_ns  = 0.853333;
+  real   core_rise_ns    = 0.0;
 
   // ==========================================================================
   // Clocks, resets and the partition
@@ -299,6 +301,16 @@ module lad_port_tb;
   int    window_skips  = 0;
   int    next_frame    = 0;
 
+  // Flow fields of every frame sent, {flow, member, group}
+  bit    flows_sent[logic [34:0]];
+  bit    check_flows   = 1'b0;
+
+  // Until this cycle a frame that matches no frame sent is counted, not
+  // failed. It covers a lane that slipped a block, up to the marker round
+  // that shows it and the frames then still in the store.
+  int    damage_until  = -1;
+  int    damage_passed = 0;
+
   bit    traffic_on      = 1'b0;
   int    traffic_set     = SET_WORKLOAD;
   int    traffic_next    = 0;
@@ -317,11 +329,18 @@ module lad_port_tb;
     entry.exposed = window_open;
     entry.stamped = (set == SET_WORKLOAD) || (frame_length(set, frame) >= 68);
     sent.push_back(entry);
+    flows_sent[flow_fields(set, frame)] = 1'b1;
     for (int position = 0; position < frame_length(set, frame); position++) begin
       bytes.push_back(expected_byte(sent.size() - 1, position));
     end
     u_source.send_frame(bytes);
   endtask
+
+  function automatic logic [34:0] flow_fields(input int set, input int frame);
+    logic [95:0] word = index_word(set, frame);
+    logic [6:0]  group = word[7] ? word[6:0] : 7'(DEFAULT_GROUP);
+    return {word[35:24], word[23:8], group};
+  endfunction
 
   function automatic logic [7:0] expected_byte(input int entry, input int position);
     int          length   = frame_length(sent[entry].set, sent[entry].frame);
@@ -518,6 +537,11 @@ module lad_port_tb;
           fail($sformatf("tag %0d follows tag %0d", lkup_tag, last_tag));
         end
         last_tag = int'(lkup_tag);
+
+        if (check_flows && !window_open && !flows_sent.exists({lkup_flow_hash, lkup_member_hash, lkup_group})) begin
+          fail($sformatf("lookup of flow %h member %h group %h, which no frame sent carries",
+                         lkup_flow_hash, lkup_member_hash, lkup_group));
+        end
 
         // Decision 7 cycles after the transfer, 4 more for each conflict
         due = request.transfer_cycle + 7;
@@ -726,6 +750,10 @@ module lad_port_tb;
         found = entry;
         break;
       end
+    end
+    if (found < 0 && int'(cycle) < damage_until) begin
+      damage_passed++;
+      return;
     end
     if (found < 0) begin
       fail($sformatf("egress frame of %0d bytes%s matches no frame sent", rx_bytes.size(), cut ? " with error" : ""));
@@ -1009,7 +1037,7 @@ module lad_port_tb;
     repeat (2) @(posedge core_clk);
     reg_read_word(REG_AM_INTERVAL, value);
     if (check_reset_values && value != 32'd16384) fail($sformatf("AM_INTERVAL after reset %h", value));
-    reg_write_word(REG_AM_INTERVAL, AM_INTERVAL);
+    reg_write_word(REG_AM_INTERVAL, marker_interval);
     reg_read_word(REG_CTRL, value);
     if (check_reset_values && value != 32'h0) fail($sformatf("CTRL after reset %h", value));
     reg_write_word(REG_CTRL, DEFAULT_GROUP);
@@ -1144,14 +1172,20 @@ module lad_port_tb;
     check_counters("parse");
   endtask
 
-  // Lanes at +100 and -100 ppm with four blocks of skew. The core reads the
-  // latest lane as soon as a word shows, so every lane is made the latest in
-  // one of four phases, with a core reset between phases.
+  // Lanes at +100 and -100 ppm with EB_DEPTH - 4 blocks of skew between the
+  // earliest and the latest lane. The core reads the latest lane as soon as
+  // a word shows, so every lane is made the latest in one of four phases,
+  // with a core reset between phases. Bit offsets and lane clock phases are
+  // drawn again for every phase. The first phase puts the earliest lane's
+  // block boundary at the end of its words and the latest lane's at the
+  // start, which gives the widest skew that the words can show.
   task automatic test_ppm();
     int order[$]   = '{0, 1, 2, 3};
-    int pattern[$] = '{0, 4, 1, 3};
-    int skew[4];
+    int limit      = (eb_depth - 4) * 66;
+    int pattern[$] = '{0, limit, 1 + $urandom_range(limit - 2), 1 + $urandom_range(limit - 2)};
+    int delay[4];
     int offset[4];
+    int clock_phase[4];
     int start_cycle;
     int start_frames;
     int start_skips;
@@ -1164,31 +1198,40 @@ module lad_port_tb;
     int blocks[4]      = '{default: 0};
     order.shuffle();
     pattern.shuffle();
-    foreach (offset[lane]) offset[lane] = $urandom_range(65);
     u_source.set_ppm(0, 100.0);
     u_source.set_ppm(1, -100.0);
     u_source.set_ppm(2, 100.0);
     u_source.set_ppm(3, -100.0);
     u_source.set_lane_map(order[0], order[1], order[2], order[3]);
-    for (int lane = 0; lane < 4; lane++) u_source.set_bit_offset(lane, offset[lane]);
     conflict_rate  = 50;
     not_ready_rate = 50;
     traffic_set    = SET_WORKLOAD;
 
     for (int phase = 0; phase < 4; phase++) begin
-      foreach (skew[lane]) skew[lane] = pattern[(lane + phase) % 4];
+      foreach (delay[lane]) begin
+        delay[lane]       = pattern[(lane + phase) % 4];
+        offset[lane]      = $urandom_range(65);
+        clock_phase[lane] = $urandom_range(999);
+        if (phase == 0 && delay[lane] == 0) offset[lane] = 65;
+        if (phase == 0 && delay[lane] == limit) offset[lane] = 0;
+      end
 
       // New skew, set while the core is in reset
-      if (phase == 0) begin
-        foreach (skew[lane]) u_source.set_skew(lane, skew[lane]);
-        start_port();
-        traffic_on = 1'b1;
-      end else begin
+      if (phase > 0) begin
         open_window();
         @(negedge core_clk);
         core_rst_n   = 1'b0;
         reset_cycles = 0;
-        foreach (skew[lane]) u_source.set_skew(lane, skew[lane]);
+      end
+      foreach (delay[lane]) begin
+        u_source.set_delay_bits(lane, delay[lane]);
+        u_source.set_bit_offset(lane, offset[lane]);
+        u_source.set_phase(lane, real'(clock_phase[lane]) / 1000.0);
+      end
+      if (phase == 0) begin
+        start_port();
+        traffic_on = 1'b1;
+      end else begin
         wait_cycles(32);
         @(negedge core_clk);
         core_rst_n = 1'b1;
@@ -1211,19 +1254,245 @@ module lad_port_tb;
       lost_frames    += window_skips - start_skips;
       error_frames   += window_errors - start_errors;
       for (int lane = 0; lane < 4; lane++) blocks[lane] += u_source.blocks_sent[lane] - start_blocks[lane];
-      $display("RESULT ppm phase %0d skew_blocks %0d %0d %0d %0d", phase, skew[0], skew[1], skew[2], skew[3]);
+      $display("RESULT ppm phase %0d delay_bits %0d %0d %0d %0d bit_offsets %0d %0d %0d %0d clock_phase_permille %0d %0d %0d %0d",
+               phase, delay[0], delay[1], delay[2], delay[3], offset[0], offset[1], offset[2], offset[3],
+               clock_phase[0], clock_phase[1], clock_phase[2], clock_phase[3]);
     end
 
     drain("ppm");
     check_status("ppm");
-    $display("RESULT ppm lane_ppm %0d %0d %0d %0d", 100, -100, 100, -100);
-    $display("RESULT ppm bit_offsets %0d %0d %0d %0d lane_map %h",
-             offset[0], offset[1], offset[2], offset[3], u_source.lane_map_word());
+    $display("RESULT ppm eb_depth %0d skew_bits %0d lane_ppm %0d %0d %0d %0d lane_map %h", eb_depth, limit,
+             100, -100, 100, -100, u_source.lane_map_word());
     $display("RESULT ppm window_cycles %0d blocks_per_lane %0d %0d %0d %0d", checked_cycles,
              blocks[0], blocks[1], blocks[2], blocks[3]);
     $display("RESULT ppm frames_checked %0d frames_lost %0d frames_with_error %0d", checked_frames,
              lost_frames, error_frames);
     check_counters("ppm");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lane skew at the tolerance
+  // --------------------------------------------------------------------------
+
+  // One skew case from a core reset: idle lanes until the port is aligned,
+  // then frames of 64 to 1,518 bytes at line rate. Delays are arrival times
+  // in bits and phases fractions of the lane clock period.
+  task automatic skew_case(input string name, input int map[4], input int delay[4], input int offset[4],
+                           input real phase[4], input longint period_fs[4], input longint far_end_fs);
+    int    frames = received_frames;
+    string when   = {"skew ", name};
+
+    // Settings while the core is in reset
+    @(negedge core_clk);
+    core_rst_n   = 1'b0;
+    reset_cycles = 0;
+    u_source.set_lane_map(map[0], map[1], map[2], map[3]);
+    u_source.set_far_end_period(far_end_fs);
+    for (int lane = 0; lane < 4; lane++) begin
+      u_source.set_lane_period(lane, period_fs[lane]);
+      u_source.set_phase(lane, phase[lane]);
+      u_source.set_bit_offset(lane, offset[lane]);
+      u_source.set_delay_bits(lane, delay[lane]);
+    end
+    wait_cycles(40);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    last_tag   = -1;
+    clear_counts();
+    configure(1'b1);
+    watch_first_lock(20000);
+    check_status(when);
+
+    traffic_set = SET_MIXED;
+    traffic_on  = 1'b1;
+    wait_cycles(4000);
+    drain(when);
+    check_status(when);
+    $display("RESULT %s lane_map %h delay_bits %0d %0d %0d %0d bit_offsets %0d %0d %0d %0d", when,
+             u_source.lane_map_word(), delay[0], delay[1], delay[2], delay[3],
+             offset[0], offset[1], offset[2], offset[3]);
+    $display("RESULT %s clock_phase %0.3f %0.3f %0.3f %0.3f lane_period_fs %0d %0d %0d %0d far_end_fs %0d frames %0d",
+             when, phase[0], phase[1], phase[2], phase[3], period_fs[0], period_fs[1], period_fs[2], period_fs[3],
+             far_end_fs, received_frames - frames);
+    check_counters(when);
+  endtask
+
+  // Skew of EB_DEPTH - 4 blocks. The first two cases share one lane clock of
+  // 2560.071 ps against a far end at 2560.234 ps, with PCS lane 2 on lane 3
+  // at offset 53 and no delay, PCS lane 3 on lane 1 at offset 19 and at the
+  // limit (4.000 blocks at the default depth), and PCS lanes 0 and 1 on
+  // lanes 0 and 2 at offsets 49 and 25, 1.27 and 1.36 blocks late. No frame
+  // may be lost, cut or damaged, no lookup made for a flow never sent and no
+  // realignment counted.
+  task automatic test_skew();
+    int     limit = (eb_depth - 4) * 66;
+    int     order[$] = '{0, 1, 2, 3};
+    int     map[4];
+    int     delay[4];
+    int     offset[4];
+    real    phase[4];
+    longint period[4];
+    longint slowest;
+
+    marker_interval = 128;
+    u_source.set_am_interval(marker_interval);
+    check_flows    = 1'b1;
+    conflict_rate  = 50;
+    not_ready_rate = 50;
+
+    map    = '{0, 3, 1, 2};
+    delay  = '{84, limit, 90, 0};
+    offset = '{49, 19, 25, 53};
+    phase  = '{default: 0.0};
+    period = '{default: 64'd2560071};
+    skew_case("shared_clock", map, delay, offset, phase, period, 64'd2560234);
+
+    foreach (phase[lane]) phase[lane] = real'($urandom_range(999)) / 1000.0;
+    skew_case("shared_clock_phases", map, delay, offset, phase, period, 64'd2560234);
+
+    // Drawn cases with one lane at no delay and one at the limit. In the
+    // first the earliest block boundary ends its words and the latest one
+    // starts them.
+    for (int step = 0; step < 4; step++) begin
+      order.shuffle();
+      foreach (map[lane]) map[lane] = order[lane];
+      order.shuffle();
+      slowest = 0;
+      foreach (delay[lane]) begin
+        delay[lane]  = (order[lane] == 0) ? 0 : (order[lane] == 1) ? limit : $urandom_range(limit);
+        offset[lane] = $urandom_range(65);
+        if (step == 0 && order[lane] == 0) offset[lane] = 65;
+        if (step == 0 && order[lane] == 1) offset[lane] = 0;
+        phase[lane]  = real'($urandom_range(999)) / 1000.0;
+        period[lane] = longint'(2560000.0 * 1.0e6 / (1.0e6 + real'($urandom_range(200)) - 100.0));
+        if (period[lane] > slowest) slowest = period[lane];
+      end
+      skew_case($sformatf("drawn_%0d", step), map, delay, offset, phase, period,
+                slowest + longint'($urandom_range(200)));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Realignment on a slipped lane and on one damaged marker
+  // --------------------------------------------------------------------------
+
+  // From the last block of the marker round at the lane inputs to STATUS:
+  // the lane register, the pointer crossing, the lane path, the deskew and
+  // the register read, with room to spare, and well short of an interval
+  localparam int REALIGN_LATENCY_BLOCKS = 12;
+
+  // Frames fully stored before the realignment still leave afterwards
+  localparam int STORE_DRAIN_CYCLES = 100;
+
+  function automatic longint now_fs();
+    return longint'($realtime / 1ns * 1.0e6);
+  endfunction
+
+  // The port must lose alignment at the first marker round that shows the
+  // fault, given as the time at which the last of its blocks has arrived
+  task automatic await_realign(input longint round_fs, input string when);
+    logic [31:0] status;
+    longint      deadline_fs = round_fs + REALIGN_LATENCY_BLOCKS * u_source.transmit_period_fs;
+    longint      asked_fs;
+    forever begin
+      asked_fs = now_fs();
+      reg_read_word(REG_STATUS, status);
+      if (!status[8]) begin
+        $display("RESULT realign %s marker_round_to_unaligned_ns %0d limit_ns %0d", when,
+                 (now_fs() - round_fs) / 1000000, (deadline_fs - round_fs) / 1000000);
+        break;
+      end
+      if (asked_fs > deadline_fs) begin
+        fail($sformatf("port still aligned %0d ns after the marker round %s", (asked_fs - round_fs) / 1000000, when));
+        break;
+      end
+      wait_cycles(2);
+    end
+    damage_until = int'(cycle) + STORE_DRAIN_CYCLES;
+  endtask
+
+  // Kind -1 drops a word of a lane, 0 to 6 damages that byte of the next
+  // marker of a PCS lane
+  task automatic realign_case(input int kind, input int lane, input string when);
+    int     passed = damage_passed;
+    int     round;
+    int     dropped;
+    longint round_fs = 0;
+    wait_cycles(500 + $urandom_range(300));
+    open_window();
+    if (kind < 0) begin
+      damage_until = int'(cycle) + 10 * marker_interval;
+      dropped      = u_source.words_dropped[lane];
+      u_source.lose_word(lane);
+      wait (u_source.words_dropped[lane] != dropped);
+
+      // The slipped lane now brings the block of the next round in the
+      // time of the dropped one
+      round = u_source.next_marker_round();
+      while (round - marker_interval >= u_source.dropped_round[lane]) round -= marker_interval;
+      for (int other = 0; other < 4; other++) begin
+        longint due = u_source.block_due_fs(other, (other == lane) ? round + 1 : round);
+        if (due > round_fs) round_fs = due;
+      end
+    end else begin
+      round = u_source.next_marker_round();
+      u_source.damage_marker_byte(lane, kind);
+      for (int other = 0; other < 4; other++) begin
+        if (u_source.block_due_fs(other, round) > round_fs) round_fs = u_source.block_due_fs(other, round);
+      end
+    end
+    count_realigns++;
+    await_realign(round_fs, when);
+    close_window(when);
+    drain(when);
+    $display("RESULT realign %s damaged_frames_passed %0d", when, damage_passed - passed);
+    check_status(when);
+    check_counters(when);
+    traffic_on = 1'b1;
+  endtask
+
+  // A lane that loses one word and runs a block ahead, then one marker of one
+  // PCS lane with one of M0 to M2 or of their complements wrong. Each must
+  // end the alignment at the first marker round that shows it, and count
+  // exactly one realignment.
+  task automatic test_realign();
+    int order[$] = '{0, 1, 2, 3};
+    int latest;
+    marker_interval = 32;
+    u_source.set_am_interval(marker_interval);
+    check_flows    = 1'b1;
+    conflict_rate  = 0;
+    not_ready_rate = 0;
+    order.shuffle();
+    u_source.set_lane_map(order[0], order[1], order[2], order[3]);
+    for (int lane = 0; lane < 4; lane++) begin
+      u_source.set_ppm(lane, real'($urandom_range(200)) - 100.0);
+      u_source.set_phase(lane, real'($urandom_range(999)) / 1000.0);
+      u_source.set_bit_offset(lane, $urandom_range(65));
+      u_source.set_delay_bits(lane, $urandom_range(2 * 66));
+    end
+    start_port();
+    traffic_set = SET_MIXED;
+    traffic_on  = 1'b1;
+
+    // The latest lane slips, so the skew stays within the tolerance
+    for (int step = 0; step < 2; step++) begin
+      latest = 0;
+      for (int lane = 1; lane < 4; lane++) begin
+        if (u_source.lane_delay_bits[lane] > u_source.lane_delay_bits[latest]) latest = lane;
+      end
+      realign_case(-1, latest, $sformatf("lane_%0d_lost_a_word", latest));
+    end
+
+    for (int kind = 0; kind < 4; kind++) begin
+      int byte_index = (kind < 3) ? kind : 4 + $urandom_range(2);
+      int pcs_lane   = $urandom_range(3);
+      realign_case(byte_index, pcs_lane, $sformatf("marker_byte_%0d_of_pcs_lane_%0d", byte_index, pcs_lane));
+    end
+    $display("RESULT realign delay_bits %0d %0d %0d %0d bit_offsets %0d %0d %0d %0d lane_map %h",
+             u_source.lane_delay_bits[0], u_source.lane_delay_bits[1], u_source.lane_delay_bits[2],
+             u_source.lane_delay_bits[3], u_source.lane_bit_offset[0], u_source.lane_bit_offset[1],
+             u_source.lane_bit_offset[2], u_source.lane_bit_offset[3], u_source.lane_map_word());
   endtask
 
   // Each lane reset alone, then every reset together at stepped phases
@@ -1362,7 +1631,7 @@ module lad_port_tb;
     while (u_source.frames_waiting() > 0 || u_source.frames_started != u_source.frames_ended) wait_cycles(10);
     wait_cycles(200);
     open_window();
-    u_source.set_skew(2, u_source.lane_skew[2] + 1);
+    u_source.insert_word(2);
     count_realigns++;
     close_window("after one lane fell a block behind");
     traffic_on = 1'b1;
@@ -1558,6 +1827,7 @@ module lad_port_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("port=%d", port_number));
+    void'($value$plusargs("eb_depth=%d", eb_depth));
     void'($urandom(seed));
     u_source.set_am_interval(AM_INTERVAL);
     $display("RESULT run test %s seed %0d port %0d period_ns %f", test_name, seed, port_number, core_period_ns);
@@ -1566,6 +1836,8 @@ module lad_port_tb;
       "workload":     test_workload();
       "parse":        test_parse();
       "ppm":          test_ppm();
+      "skew":         test_skew();
+      "realign":      test_realign();
       "lane_reset":   test_lane_reset();
       "core_reset":   test_core_reset();
       "lock_loss":    test_lock_loss();
