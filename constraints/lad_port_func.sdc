@@ -143,14 +143,13 @@ set_max_delay 180 -ignore_clock_latency -from [get_ports core_rst_n]
 # ----------------------------------------------------------------------------
 
 foreach lane {0 1 2 3} {
-    # Gray pointers, reset states and the buffer words that the pointers
-    # qualify cross between lane and core through lad_sync. They are bounded
-    # by the specification's 500 ps source-to-synchronizer limit, and hold
-    # does not apply between unrelated clocks.
+    # The write pointer, the lane's reset state and the buffer words that the
+    # pointer qualifies cross from lane to core through lad_sync. They are
+    # bounded by the specification's 500 ps source-to-synchronizer limit, and
+    # hold does not apply between unrelated clocks. Nothing crosses from core
+    # to lane.
     set_max_delay 500 -ignore_clock_latency -from [get_clocks lane${lane}_clk] -to [get_clocks core_clk]
-    set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane${lane}_clk]
     set_false_path -hold -from [get_clocks lane${lane}_clk] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane${lane}_clk]
 }
 
 # Gray pointer bits are held tighter, so that their arrivals at the first

@@ -75,7 +75,5 @@ foreach lane {0 1 2 3} {
     # The lane and core clocks stay unrelated in shift, so the functional
     # crossings keep their 500 ps bound and have no hold check.
     set_max_delay 500 -ignore_clock_latency -from [get_clocks lane${lane}_clk] -to [get_clocks core_clk]
-    set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane${lane}_clk]
     set_false_path -hold -from [get_clocks lane${lane}_clk] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane${lane}_clk]
 }

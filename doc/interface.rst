@@ -406,8 +406,8 @@ and any phase of the lane clocks, as IEEE 802.3 measures it.
 
 The port loses alignment, drops every lane's block and marker lock and starts
 again when any of these happens: a lane loses block or marker lock, a round
-of lane heads holds markers on some lanes only, a lane's elastic buffer
-overflows, a lane enters reset, or the core domain is reset.
+of lane heads holds its lane's marker on some lanes only, a lane's elastic
+buffer overflows, a lane enters reset, or the core domain is reset.
 A frame in progress is then ended with ``pP_eg_error`` at 1 on its last kept
 beat, and the loss is counted in ``REALIGNS``. Frames already held are still
 sent, and no frame starts until the port is aligned again.
@@ -678,9 +678,9 @@ While the lane is in reset the core holds the lane's read pointer on the
 synchronized write pointer and discards what it reads. The port loses
 alignment (section 4.1) and realigns after the reset.
 
-The core's reset state likewise reaches each lane before the core's read
-pointer moves, so a core reset never makes a lane see a stale or repeated
-block.
+A core reset does not reach the lanes. While the core domain is in reset the
+core moves each read pointer onto the synchronized write pointer, so it never
+reads a stale or repeated block after the reset.
 
 Every reset reaches its domain through a two-stage synchronizer, which
 releases the domain on the second rising edge of its clock after the reset

@@ -49,19 +49,27 @@ Each lane is a three-stage path that moves as a whole on its own advance
 signal: the buffer's word register, the aligned block and the head register.
 Block lock keeps the previous word, so the aligned block is a 66-bit slice of
 a 132-bit window chosen by a 7-bit offset. The header bits at the offset are
-checked in the same cycle, so a slip applies to the next word. Marker lock
-compares ``M0`` to ``M2`` and their complements, and counts blocks from the
-last marker. It marks the head block that sits at the expected marker place.
+checked in the same cycle, so a slip applies to the next word. A block is
+therefore formed when the word after the one in which it starts reaches the
+word register, at any offset. Marker lock compares ``M0`` to ``M2`` and their
+complements, and counts blocks from the last marker. It gives the head block
+two flags. ``head_marker`` marks the expected marker place, which follows the
+count alone once the lane is locked. ``head_own_marker`` marks a block that is
+a marker of the lane's own number.
 
 The deskew unit has three states. In the search state every lane runs freely
 and relocks on its own. Once the four lanes have marker lock with four
-different lane numbers, each lane stops at its next marker. A lane that stops
-lets its marker go when another lane has passed a marker less than half an
-interval ago, because that lane will stop at the next round. When all four
-heads are markers, the round is removed and the port is aligned. From then on
-a round of four blocks is taken only when all four heads are valid and the
-decoder has a free round buffer, and marker rounds are removed. A round in
-which only some heads are markers loses alignment.
+different lane numbers, each lane stops at its next marker place. A lane that
+stops lets its marker go when another lane has passed a marker less than half
+an interval ago, because that lane will stop at the next round. When all four
+heads stand at their marker place, the round is removed, and the port is
+aligned if all four are markers of their own lane numbers. Otherwise it loses
+alignment. From then on a round of four blocks is taken only when all four
+heads are valid and the decoder has a free round buffer, and the rounds at the
+marker place are removed. A round of valid heads in which some, but not all,
+heads are markers of their own lane numbers loses alignment. It shows a lane
+that has slipped by a block, whose marker then arrives a round early or late,
+and a marker damaged on one lane, at the first marker round after the fault.
 
 2.2 Decode
 ----------
@@ -116,16 +124,18 @@ registers.
 ------------------------
 
 The lane side registers its inputs once and writes each valid word into one of
-``EB_DEPTH`` 66-bit slots, each with its own ``lad_clock_gate``. A full buffer
-drops the word rather than overwrite one. The core reads the slot that its
-read pointer selects once the synchronized write pointer shows the word.
+``EB_DEPTH`` 66-bit slots, each with its own ``lad_clock_gate``. It has no
+full check, and the core detects an overflow (section 3.2). The core reads the
+slot that its read pointer selects once the synchronized write pointer shows
+the word.
 
-Both pointers count through ``2 x EB_DEPTH`` positions coded as the middle
-codes of the reflected Gray code of ``2^W`` with ``W = ceil(log2(2 x
-EB_DEPTH))``. Position ``p`` has code ``g(p + 2^(W-1) - EB_DEPTH)`` with
-``g(i) = i xor (i >> 1)``. The code is symmetric about its middle, so the last
-and first positions differ in one bit and exactly one bit changes at every
-step. The table below gives the widths.
+Both pointers count through ``2 x EB_DEPTH`` positions. The write pointer is
+coded with the middle codes of the reflected Gray code of ``2^W`` with
+``W = ceil(log2(2 x EB_DEPTH))``. Position ``p`` has code
+``g(p + 2^(W-1) - EB_DEPTH)`` with ``g(i) = i xor (i >> 1)``. The code is
+symmetric about its middle, so the last and first positions differ in one bit
+and exactly one bit changes at every step. The read pointer stays in the core
+and is not coded. The table below gives the widths.
 
 ========== ======= ============ ==================
 EB_DEPTH   W       codes used   code offset
@@ -137,26 +147,90 @@ EB_DEPTH   W       codes used   code offset
 12         5       24           4
 ========== ======= ============ ==================
 
-Each write pointer crosses to the core in ``u_wr_gray_sync`` and each read
-pointer to its lane in ``u_rd_gray_sync``, one ``lad_sync`` each, which makes
-eight Gray buses a partition. The lane's activity crosses in
-``u_lane_active_sync`` and the core's in ``u_core_active_sync``.
+Each write pointer crosses to the core in ``u_wr_gray_sync``, one
+``lad_sync`` a lane, which makes four Gray buses a partition. The lane's
+activity crosses in ``u_lane_active_sync``. Nothing crosses from the core to a
+lane.
 
 3.2 Skew tolerance and overflow
 -------------------------------
 
-A word takes one lane cycle and up to four core cycles to show at the core,
-about two blocks, and the lane path holds up to two more. The skew tolerance
-is therefore ``EB_DEPTH - 4`` blocks, 4 blocks at the default depth. The core
-reports overflow when its view of the occupancy reaches ``EB_DEPTH``, which
-happens when another lane of the port has stopped. Overflow is a loss of
-alignment.
+The core checks each buffer from its own view of the occupancy, which is the
+synchronized write position less the read position, modulo ``2 x
+EB_DEPTH``. Overflow is reported when the view reaches ``EB_DEPTH - 1``
+words, and it is a loss of alignment. The lane side cannot check, because a
+copy of the read pointer would reach it through a core register and two lane
+flops, while the core reads up to three words a lane cycle.
 
-Skew beyond the tolerance is not always seen as overflow. A lane-side write
-that finds the buffer full is dropped before the core's delayed view of the
-occupancy reaches ``EB_DEPTH``, so at 5 blocks of skew damaged frames can pass
-without a realignment. This was seen in simulation of the partition and is an
-open weakness of the design, not a case of normal operation.
+The skew tolerance is ``EB_DEPTH - 4`` blocks. Skew is measured at the lane
+inputs between the first bits of the blocks of one round. Block lock forms a
+block when the word after its first word arrives, so for a skew of ``S``
+blocks the words that complete the blocks of one round are written less than
+``S + 0.99`` lane cycles apart, because the first bits can lie anywhere in
+their words. The figures below use the
+shortest lane cycle ``T_lane`` of 2559.7 ps, the core cycle ``T_core`` of
+853.3 ps, and a delay of up to 500 ps from each write pointer register to its
+first synchronizer stage. A word shows in ``write_position_core`` two to
+three core cycles after its pointer reaches the first stage, because the
+first stage captures it within one cycle.
+
+While the port gathers, the earliest lane stops with its marker in the head.
+In the worst case its word and block registers are empty, because its next
+word has not yet shown, and its read position stays one word past the
+marker's last word. The latest lane's last marker word shows at most
+3,060 ps after it is written, then passes the word, block and head registers
+in three cycles, and the round is released at the next edge. The overflow
+register at that edge takes the earliest lane's view, which counts the words
+written up to ``4 x T_core`` plus 500 ps, or 3,913 ps, after the latest lane's
+word. The earliest lane writes at most one word a lane cycle, so its view is
+below ``S + 0.99 + 3913 / 2559.7 = S + 2.52``, which is at most
+``EB_DEPTH - 2`` words for any skew up to ``EB_DEPTH - 4`` blocks. The view
+would reach the threshold only with the words 0.48 lane cycles (1.2 ns)
+further apart than the skew allows.
+
+Once aligned, the earliest lane's head waits for the latest lane's block in the
+same way, but with its word and block registers holding the next two words,
+so its view is at most ``EB_DEPTH - 4``. Just after alignment the view falls
+from the gathering figure as these registers fill. A round that also waits
+for a free round buffer lets the view grow, and a wait shorter than 6.3 ns
+(seven core cycles) keeps it below the threshold. The decoder frees a round
+buffer within three cycles (section 2.2). The table below gives the largest
+views at the tolerance.
+
+========== ========= ================= ================== =========
+EB_DEPTH   skew      view, gathering   view, aligned      threshold
+========== ========= ================= ================== =========
+8          4 blocks  6                 4                  7
+12         8 blocks  10                8                  11
+========== ========= ================= ================== =========
+
+A lane clock faster than the far end gives a cycle with valid low at most
+once in 5,000 cycles. One that falls between the two words of the latest
+lane's marker adds a lane cycle, which the margin does not cover, so it can
+cost one realignment at the tolerance. Lane clocks recovered from the data
+give no such cycle.
+
+A word is lost only when word ``n`` is written while word ``n - EB_DEPTH`` is
+unread. At least two lane cycles (5,119 ps) before that write, the write
+position already counted ``n - 1`` words, which against a read position of at
+most ``n - EB_DEPTH`` is a view of ``EB_DEPTH - 1``. The table below adds up
+the delay until the overflow register holds it.
+
+============================================== =========
+step                                           ps, most
+============================================== =========
+write pointer register to first stage          500
+capture by the first stage                     853
+second stage                                   853
+``write_position_core``                        853
+``overflow``                                   853
+total                                          3,913
+============================================== =========
+
+Overflow is therefore registered 1.2 ns before the overwrite, and the
+realignment one core cycle later, so a word read from the overwritten slot
+enters a lane path that is already restarting. A lane that stops brings its
+port out of alignment when the other lanes' views reach ``EB_DEPTH - 1``.
 
 4 Hold pipeline depth
 =====================
@@ -208,15 +282,12 @@ reset           effect
                 discards the lane, and the port realigns.
 ``core_rst_n``  The core side, registers and counters return to their reset
                 values and ``sp_restart`` is 1. The read pointers stay put for
-                the first 12 cycles of the reset, long enough for every lane
-                to see the core inactive, and then follow the write pointers.
+                the first 12 cycles of the reset and then follow the write
+                pointers.
                 The core becomes active 8 cycles after the reset ends, and
                 ``sp_restart`` falls 4 cycles after it ends. The port then
                 realigns.
 =============== ==============================================================
-
-The lane side checks for a full buffer only while it sees the core active.
-Before that it writes freely, and the core follows its write pointer.
 
 6 Decided rules
 ===============

@@ -48,14 +48,15 @@ view check                    *to be filled*   *to be filled*   ``build/handoff/
 The specification adds two measurements to the hand-off. Their limits are
 the specification's, and their results come from the run above.
 
-================================== ====================== =====================
-measurement                        limit                  result
-================================== ====================== =====================
-Gray pointer buses, flat routed    skew 120 ps,           *to be filled*
-block, 64 buses                    delay 500 ps
-lane offset simulation, +-100 ppm, no block lost,         *to be filled*
-four blocks of lane skew           repeated or misaligned
-================================== ====================== =====================
+=========================================== ====================== =====================
+measurement                                 limit                  result
+=========================================== ====================== =====================
+Gray pointer buses, 32, flat routed block   skew 120 ps,           *to be filled*
+                                            delay 500 ps
+lane offset simulation at +-100 ppm         no block lost,         *to be filled*
+                                            repeated or misaligned
+                                            at four blocks of skew
+=========================================== ====================== =====================
 
 4 Deliverables
 ==============

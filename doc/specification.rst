@@ -128,8 +128,8 @@ clock               source                  period (ps)  setup unc.  domain
                     every second cycle
 ``pbuf_clk``        port ``pbuf_clk``       1000         30          pass-through stages
 ``pP_laneL_clk``    one port a lane         2559.7       75          write side of one elastic
-(``laneL_clk`` in                                                    buffer
-the partition)
+                                                                     buffer (``laneL_clk`` in the
+                                                                     partition)
 =================== ======================= ============ =========== ==============================
 
 The lane period is that of 390.625 MHz plus 100 ppm. Hold uncertainty is 10 ps
@@ -145,13 +145,12 @@ other flip-flops use a synchronous reset, because no ASAP7 scan flip-flop has an
 asynchronous one. What each reset alone does and its minimum length are given
 in the interface specification, section 6.
 
-The crossings are the 64 Gray pointer buses (a write pointer and a read pointer
-for each of the 32 lanes), the elastic-buffer words that they qualify, the reset
-states that cross between each lane and the core, and the resets. Every
-crossing and asynchronous input is bounded by ``set_max_delay`` of at most
-0.5 ns, which is the source-to-synchronizer limit of the Gray pointers. The bits
-of one Gray pointer must reach their first synchronizer within 120 ps of each
-other.
+The crossings are the 32 Gray pointer buses (the write pointer of each of the
+32 lanes), the elastic-buffer words that they qualify, each lane's reset state,
+which crosses to the core, and the resets. Every crossing and asynchronous
+input is bounded by ``set_max_delay`` of at most 0.5 ns, which is the
+source-to-synchronizer limit of the Gray pointers. The bits of one Gray pointer
+must reach their first synchronizer within 120 ps of each other.
 
 6 Floorplan
 ===========

@@ -16,6 +16,7 @@ module lad_am_lock (
   output logic [65:0] head,
   output logic        head_valid,
   output logic        head_marker,
+  output logic        head_own_marker,
   output logic        ahead,
   output logic        locked,
   output logic [1:0]  lane_id
@@ -121,13 +122,17 @@ module lad_am_lock (
     end
   end
 
+  // Once locked, head_marker follows the position alone, while
+  // head_own_marker follows the block, so deskew can compare the two.
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
-      head_valid  <= 1'b0;
-      head_marker <= 1'b0;
+      head_valid      <= 1'b0;
+      head_marker     <= 1'b0;
+      head_own_marker <= 1'b0;
     end else if (advance) begin
-      head_valid  <= block_valid & block_locked;
-      head_marker <= block_valid & block_locked & marker_now;
+      head_valid      <= block_valid & block_locked;
+      head_marker     <= block_valid & block_locked & marker_now;
+      head_own_marker <= block_valid & block_locked & same_lane;
     end
   end
 

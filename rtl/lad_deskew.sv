@@ -10,6 +10,7 @@ module lad_deskew (
   input  logic [3:0][65:0] head,
   input  logic [3:0]       head_valid,
   input  logic [3:0]       head_marker,
+  input  logic [3:0]       head_own_marker,
   input  logic [3:0]       ahead,
   input  logic [3:0]       marker_locked,
   input  logic [3:0][1:0]  lane_id,
@@ -40,6 +41,7 @@ module lad_deskew (
   logic            any_ahead;
   logic            all_valid;
   logic            marker_round;
+  logic            some_markers;
   logic            pop;
 
   // Lane numbers
@@ -59,11 +61,16 @@ module lad_deskew (
   assign all_held  = &held;
   assign any_ahead = |(ahead & ~held);
 
-  // Lockstep rounds
+  // Lockstep rounds. Rounds at the marker place are removed, and every round
+  // is also checked on its blocks, because a slipped lane or one damaged
+  // marker leaves own markers on some lanes only. Gathering ends only on four
+  // own markers.
   assign all_valid    = &head_valid;
   assign marker_round = &head_marker;
+  assign some_markers = (|head_own_marker) & ~(&head_own_marker);
   assign pop          = (state == ALIGNED) & all_valid & round_ready;
-  assign mismatch     = (state == ALIGNED) & all_valid & (|head_marker) & ~marker_round;
+  assign mismatch     = ((state == ALIGNED) & all_valid & some_markers)
+                      | ((state == GATHER) & all_held & ~(&head_own_marker));
   assign round_fire   = pop & ~marker_round & ~mismatch;
 
   always_comb begin
@@ -85,7 +92,7 @@ module lad_deskew (
           end
         end
         GATHER: begin
-          if (all_held) begin
+          if (all_held && !mismatch) begin
             state <= ALIGNED;
           end
         end

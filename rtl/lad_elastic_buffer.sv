@@ -60,6 +60,11 @@ module lad_elastic_buffer #(
     return position;
   endfunction
 
+  function automatic logic [POINTER_WIDTH:0] index_of(input position_t position);
+    return position.wrap ? (POINTER_WIDTH + 1)'(position.slot) + (POINTER_WIDTH + 1)'(EB_DEPTH)
+                         : (POINTER_WIDTH + 1)'(position.slot);
+  endfunction
+
   function automatic position_t next_position(input position_t position);
     position_t next;
     if (position.slot == SLOT_WIDTH'(EB_DEPTH - 1)) begin
@@ -82,10 +87,6 @@ module lad_elastic_buffer #(
   logic [1:0]               lane_reset_delay;
   position_t                write_position;
   logic [POINTER_WIDTH-1:0] write_gray;
-  logic [POINTER_WIDTH-1:0] read_gray_lane;
-  logic                     core_active_lane;
-  position_t                read_position_lane;
-  logic                     full_lane;
   logic                     write_enable;
   logic [EB_DEPTH-1:0]      slot_clk;
   logic [65:0]              slot_data [EB_DEPTH];
@@ -94,11 +95,11 @@ module lad_elastic_buffer #(
   logic                     lane_active_core;
   position_t                write_position_core;
   position_t                read_position;
-  logic [POINTER_WIDTH-1:0] read_gray_core;
   logic                     core_active;
   logic [2:0]               warmup;
   logic                     tracking;
   logic                     available;
+  logic [POINTER_WIDTH:0]   occupancy;
 
   always_ff @(posedge lane_clk) begin
     block_in <= lane_block;
@@ -124,27 +125,9 @@ module lad_elastic_buffer #(
     end
   end
 
-  lad_sync #(.WIDTH(POINTER_WIDTH)) u_rd_gray_sync (
-    .clk (lane_clk),
-    .d   (read_gray_core),
-    .q   (read_gray_lane)
-  );
-
-  lad_sync #(.WIDTH(1)) u_core_active_sync (
-    .clk (lane_clk),
-    .d   (core_active),
-    .q   (core_active_lane)
-  );
-
-  assign read_position_lane = position_of(read_gray_lane);
-
-  // The read pointer means nothing until the core is active, so the lane
-  // writes freely until then and the core follows its write pointer.
-  assign full_lane = core_active_lane
-                   & (write_position.slot == read_position_lane.slot)
-                   & (write_position.wrap != read_position_lane.wrap);
-
-  assign write_enable = valid_in & lane_active & ~full_lane;
+  // No full check on this side. The core flags an overflow before an
+  // overwritten slot can be read.
+  assign write_enable = valid_in & lane_active;
 
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
@@ -210,29 +193,34 @@ module lad_elastic_buffer #(
   assign tracking  = ~core_active | ~lane_active_core;
   assign available = (write_position_core != read_position);
 
-  // Read pointer and word register. In reset the pointer first stays put
-  // until the lane has seen core_active fall, then follows the write pointer.
+  // Occupancy as the core sees it, modulo 2 x EB_DEPTH
+  always_comb begin
+    occupancy = index_of(write_position_core) - index_of(read_position);
+    if (index_of(write_position_core) < index_of(read_position)) begin
+      occupancy = occupancy + (POINTER_WIDTH + 1)'(2 * EB_DEPTH);
+    end
+  end
+
+  // Overflow is flagged at EB_DEPTH - 1 words. The overflow register lags the
+  // write pointer by up to 3.9 ns, and an unread word can be overwritten only
+  // two lane cycles (5.1 ns) after the write position showed that many.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       word_valid <= 1'b0;
       overflow   <= 1'b0;
       if (core_reset_aged) begin
-        read_position  <= write_position_core;
-        read_gray_core <= gray_of(write_position_core);
+        read_position <= write_position_core;
       end
     end else if (tracking) begin
-      word_valid     <= 1'b0;
-      overflow       <= 1'b0;
-      read_position  <= write_position_core;
-      read_gray_core <= gray_of(write_position_core);
+      word_valid    <= 1'b0;
+      overflow      <= 1'b0;
+      read_position <= write_position_core;
     end else begin
-      overflow <= (write_position_core.slot == read_position.slot)
-                & (write_position_core.wrap != read_position.wrap);
+      overflow <= (occupancy >= (POINTER_WIDTH + 1)'(EB_DEPTH - 1));
       if (advance) begin
         word_valid <= available;
         if (available) begin
-          read_position  <= next_position(read_position);
-          read_gray_core <= gray_of(next_position(read_position));
+          read_position <= next_position(read_position);
         end
       end
     end

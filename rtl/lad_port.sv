@@ -135,6 +135,7 @@ module lad_port #(
   logic [3:0][65:0] head;
   logic [3:0]       head_valid;
   logic [3:0]       head_marker;
+  logic [3:0]       head_own_marker;
   logic [3:0]       ahead;
   logic [3:0]       marker_locked;
   logic [3:0][1:0]  lane_id;
@@ -179,20 +180,21 @@ module lad_port #(
     );
 
     lad_am_lock u_am_lock (
-      .clk          (core_clk),
-      .rst_n        (core_reset_n),
-      .restart      (lane_restart),
-      .advance      (advance[l]),
-      .interval     (search_interval),
-      .block        (block[l]),
-      .block_valid  (block_valid[l]),
-      .block_locked (block_formed_locked[l]),
-      .head         (head[l]),
-      .head_valid   (head_valid[l]),
-      .head_marker  (head_marker[l]),
-      .ahead        (ahead[l]),
-      .locked       (marker_locked[l]),
-      .lane_id      (lane_id[l])
+      .clk             (core_clk),
+      .rst_n           (core_reset_n),
+      .restart         (lane_restart),
+      .advance         (advance[l]),
+      .interval        (search_interval),
+      .block           (block[l]),
+      .block_valid     (block_valid[l]),
+      .block_locked    (block_formed_locked[l]),
+      .head            (head[l]),
+      .head_valid      (head_valid[l]),
+      .head_marker     (head_marker[l]),
+      .head_own_marker (head_own_marker[l]),
+      .ahead           (ahead[l]),
+      .locked          (marker_locked[l]),
+      .lane_id         (lane_id[l])
     );
   end
 
@@ -211,23 +213,24 @@ module lad_port #(
   logic         realign_counted;
 
   lad_deskew u_deskew (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .restart       (realign),
-    .head          (head),
-    .head_valid    (head_valid),
-    .head_marker   (head_marker),
-    .ahead         (ahead),
-    .marker_locked (marker_locked),
-    .lane_id       (lane_id),
-    .round_ready   (round_ready),
-    .advance       (advance),
-    .round_fire    (round_fire),
-    .round_payload (round_payload),
-    .round_header  (round_header),
-    .aligned       (aligned),
-    .searching     (searching),
-    .mismatch      (mismatch)
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .restart         (realign),
+    .head            (head),
+    .head_valid      (head_valid),
+    .head_marker     (head_marker),
+    .head_own_marker (head_own_marker),
+    .ahead           (ahead),
+    .marker_locked   (marker_locked),
+    .lane_id         (lane_id),
+    .round_ready     (round_ready),
+    .advance         (advance),
+    .round_fire      (round_fire),
+    .round_payload   (round_payload),
+    .round_header    (round_header),
+    .aligned         (aligned),
+    .searching       (searching),
+    .mismatch        (mismatch)
   );
 
   // Loss of alignment. While searching, each lane relocks on its own.

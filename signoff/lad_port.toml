@@ -40,10 +40,9 @@ reason = "scan flip-flops are swapped in and stitched by location after synthesi
 # either name may carry the lane's active flag.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_lane[*].u_elastic_buffer.write_gray", "g_lane[*].u_elastic_buffer.read_gray_core",
-          "g_lane[*].u_elastic_buffer.core_active", "g_lane[*].u_elastic_buffer.lane_active",
+from   = ["g_lane[*].u_elastic_buffer.write_gray", "g_lane[*].u_elastic_buffer.lane_active",
           "g_lane[*].u_elastic_buffer.lane_reset_delay"]
-reason = "Gray-coded elastic buffer pointers and the lane and core active flags, each through lad_sync"
+reason = "Gray-coded elastic buffer write pointers and the lane active flags, each through lad_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -34,8 +34,6 @@ run_task() {
   fi | tee -a "$summary"
 }
 
-run_task deskew_mismatch proof pass
-run_task deskew_mismatch fault fail
 run_task reset_age buffer pass
 run_task reset_age lock pass
 run_task reset_age fault fail

@@ -77,12 +77,15 @@ module lad_pointer_tb;
       last_write = dut.write_gray;
     end
 
+    // The read position stays in the core domain and steps by one position.
     always @(posedge core_clk) begin
-      if (started && dut.read_gray_core != last_read) begin
-        if ($countones(dut.read_gray_core ^ last_read) != 1) bad_read_steps++;
-        read_codes.push_back(dut.read_gray_core);
+      int position;
+      position = dut.read_position.wrap * depth + dut.read_position.slot;
+      if (started && position != last_read) begin
+        if (position != (last_read + 1) % (2 * depth)) bad_read_steps++;
+        read_codes.push_back(WIDTH'(position));
       end
-      last_read = dut.read_gray_core;
+      last_read = WIDTH'(position);
     end
 
     // Lane words: a count, with valid low now and then
@@ -115,7 +118,7 @@ module lad_pointer_tb;
       foreach (write_codes[index]) distinct[write_codes[index]] = 1;
       wrap_seen = write_codes.size() > 2 * depth;
       verdict(bad_write_steps == 0 && wrap_seen, $sformatf("depth %0d write pointer one bit a step over %0d steps", depth, write_codes.size()));
-      verdict(bad_read_steps == 0 && read_codes.size() > 2 * depth, $sformatf("depth %0d read pointer one bit a step over %0d steps", depth, read_codes.size()));
+      verdict(bad_read_steps == 0 && read_codes.size() > 2 * depth, $sformatf("depth %0d read position one step at a time over %0d steps", depth, read_codes.size()));
       verdict(distinct.num() == 2 * depth, $sformatf("depth %0d has %0d distinct codes of %0d", depth, distinct.num(), 2 * depth));
       for (int index = 2 * depth; index < write_codes.size(); index++) begin
         if (write_codes[index] != write_codes[index - 2 * depth]) begin

@@ -61,9 +61,9 @@ chain gray_delay "$first_stage" D 40
 expect "forty buffers ahead of one bit fail on delay" fail "delay_misses=[1-9]" \
     gray_pointer $port $scratch/gray_delay.v --no-parasitics
 
-sed 's/g_lane\[3\]\.u_elastic_buffer\.u_rd_gray_sync\.meta\[3\]/g_lane[3].u_elastic_buffer.u_rd_gray_sync.lost[3]/g' \
+sed 's/g_lane\[3\]\.u_elastic_buffer\.u_wr_gray_sync\.meta\[3\]/g_lane[3].u_elastic_buffer.u_wr_gray_sync.lost[3]/g' \
     $scratch/port.v > $scratch/gray_short.v
-expect "bus with three first stages fails" fail "u_rd_gray_sync has 3 first-stage flops, 4 expected" \
+expect "bus with three first stages fails" fail "u_wr_gray_sync has 3 first-stage flops, 4 expected" \
     gray_pointer $port $scratch/gray_short.v --no-parasitics
 
 expect "missing SPEF fails" fail "parasitics .* are missing" \
