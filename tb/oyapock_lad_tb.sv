@@ -65,6 +65,8 @@ module oyapock_lad_tb;
 
   localparam int DEFAULT_GROUP_BASE = 16;
   localparam int SPILL_GROUP        = 7;
+  localparam int WORD_GROUP         = 1;
+  localparam int LINE_RATE_FRAMES   = 1500;
 
   // Short timer and marker settings so that scenarios fit in a short run
   localparam int AM_INTERVAL   = 192;
@@ -513,6 +515,7 @@ module oyapock_lad_tb;
   int feed_count [8] = '{default: 1};
   int feed_length[8] = '{default: 64};
   int feed_sent  [8] = '{default: 0};
+  int feed_stop  [8] = '{default: -1};
 
   for (genvar port = 0; port < 8; port++) begin : g_port
     lad_lane_source u_source (
@@ -522,11 +525,13 @@ module oyapock_lad_tb;
       .lane_valid (lane_valid[port])
     );
 
-    // Keep a few frames queued, so the lanes send back to back
+    // Keep a few frames queued, so the lanes send back to back. The feed
+    // ends by itself once feed_sent reaches feed_stop.
     always @(negedge core_clk) begin
       if (feed_on[port] && u_source.frames_waiting() < 2) begin
         send(port, feed_first[port] + $urandom_range(feed_count[port] - 1), feed_length[port]);
         feed_sent[port]++;
+        if (feed_sent[port] == feed_stop[port]) feed_on[port] = 1'b0;
       end
     end
   end
@@ -786,13 +791,18 @@ module oyapock_lad_tb;
     end
   endtask
 
-  // Counters start from zero once the ports are aligned
-  task automatic clear_counters();
+  // Every counter from zero, with the lanes idle
+  task automatic zero_counters();
     for (int port = 0; port < 8; port++) begin
       foreach (port_counters[index]) u_axi.write(port_register(port, port_counters[index]), 0);
     end
     foreach (top_counters[index]) u_axi.write(top_counters[index], 0);
     u_scoreboard.clear_counts();
+  endtask
+
+  // Counters start from zero once the ports are aligned
+  task automatic clear_counters();
+    zero_counters();
     for (int port = 0; port < 8; port++) u_scoreboard.restart_tags(port);
   endtask
 
@@ -1049,15 +1059,18 @@ module oyapock_lad_tb;
     check_counters(8'hFF, 1'b1);
   endtask
 
-  // Two ports on one flowlet word at request distances of a few cycles
-  // The ninth pair is a workload flow and a group-pair flow that share a
-  // word of bank 7, which no word pair reaches.
+  // Two ports on one flowlet word at request distances of a few cycles,
+  // then two ports at line rate on the two entries of one word. The ninth
+  // pair is a workload flow and a group-pair flow that share a word of bank
+  // 7, which no word pair reaches. Lookups of one entry are never one or two
+  // cycles apart, while lookups of the two entries of a word may be.
   task automatic test_word();
     localparam int BANK7_FIRST  = 50;
     localparam int BANK7_SECOND = FLOW_GROUP_PAIRS;
     int          first_port [9] = '{0, 0, 0, 0, 2, 4, 1, 6, 3};
     int          second_port[9] = '{2, 4, 6, 1, 3, 5, 3, 7, 6};
     int          distance_seen[9];
+    int          close_entries;
     int          first_flow;
     int          second_flow;
     longint      apart;
@@ -1065,6 +1078,7 @@ module oyapock_lad_tb;
     int          distance;
     start_block(8'hFF);
     foreach (distance_seen[index]) distance_seen[index] = 0;
+    close_entries = 0;
     for (int pair = 0; pair < 9; pair++) begin
       for (int offset = 0; offset < 6; offset++) begin
         first_flow  = pair < 8 ? FLOW_WORD_PAIRS + 2 * pair : BANK7_FIRST;
@@ -1077,7 +1091,11 @@ module oyapock_lad_tb;
         later = apart >= 0 ? u_scoreboard.last_decision[second_port[pair]]
                            : u_scoreboard.last_decision[first_port[pair]];
         if (apart < 0) apart = -apart;
-        if (apart <= 2) fail($sformatf("bench: lookups on one word %0d cycles apart", apart));
+        if (apart <= 2 && second_flow == first_flow) begin
+          fail($sformatf("bench: lookups of one entry on ports %0d and %0d %0d cycles apart", first_port[pair],
+                         second_port[pair], apart));
+        end
+        if (apart <= 2 && second_flow != first_flow) close_entries++;
         distance = later[15] ? int'(apart) - 4 : int'(apart);
         if (distance >= 0 && distance <= 8) distance_seen[distance]++;
 
@@ -1092,8 +1110,110 @@ module oyapock_lad_tb;
     $display("word: request distances 0 to 8 seen %0d %0d %0d %0d %0d %0d %0d %0d %0d", distance_seen[0],
              distance_seen[1], distance_seen[2], distance_seen[3], distance_seen[4], distance_seen[5],
              distance_seen[6], distance_seen[7], distance_seen[8]);
+    $display("word: %0d lookups of the two entries of a word one or two cycles apart", close_entries);
     for (int distance_wanted = 1; distance_wanted <= 4; distance_wanted++) begin
       if (distance_seen[distance_wanted] == 0) fail($sformatf("bench: no pair at distance %0d", distance_wanted));
+    end
+    if (close_entries == 0) fail("bench: the two entries of a word were never looked up one or two cycles apart");
+    check_counters(8'hFF, 1'b1);
+
+    // Pairs in groups of 8, 5, 2, 3 and 6 live members
+    line_rate_pair(0, 0, 2, 8'hFF);
+    line_rate_pair(1, 4, 6, 8'h5B);
+    line_rate_pair(2, 2, 3, 8'h24);
+    line_rate_pair(3, 5, 7, 8'h83);
+    line_rate_pair(4, 6, 5, 8'hE7);
+    write_map(WORD_GROUP, group_word(8'hFF));
+  endtask
+
+  // Group 1 word, as write_maps sets it, with the given members live
+  function automatic logic [63:0] group_word(input logic [7:0] live);
+    logic [63:0] word;
+    for (int member = 0; member < 8; member++) begin
+      word[8*member +: 8] = member_byte((WORD_GROUP * 8 + member) % 32, 2 + (member & 1), live[member]);
+    end
+    return word;
+  endfunction
+
+  // Two ports at line rate, every other port idle, each with one flow of
+  // back-to-back 64-byte frames on one entry of a word pair. The member of
+  // one flow, then of the other, is taken out of the group and put back
+  // every 100 to 160 cycles, so that picks are written back while the other
+  // port's lookup of the other entry is one or two cycles behind. A
+  // write-back that undid such a pick shows in the flow's next decision as a
+  // second repick or as the old member kept once it is live again.
+  task automatic line_rate_pair(input int pair, input int first_port, input int second_port,
+                                input logic [7:0] live);
+    int          ports[2];
+    int          flows[2];
+    int          left[2];
+    int          waits[2];
+    int          repicks[2];
+    logic [31:0] overflows[2];
+    logic [31:0] conflicts;
+    logic [7:0]  moved;
+    int          spare;
+    int          member;
+    int          moves;
+    string       name;
+
+    ports = '{first_port, second_port};
+    flows = '{FLOW_WORD_PAIRS + 2 * pair, FLOW_WORD_PAIRS + 2 * pair + 1};
+    name  = $sformatf("ports %0d and %0d at line rate", first_port, second_port);
+    spare = -1;
+    for (int candidate = 7; candidate >= 0; candidate--) if (!live[candidate]) spare = candidate;
+    zero_counters();
+    write_map(WORD_GROUP, group_word(live));
+
+    for (int side = 0; side < 2; side++) begin
+      feed_stop[ports[side]] = feed_sent[ports[side]] + LINE_RATE_FRAMES;
+      feed(ports[side], flows[side], 1, 64);
+    end
+
+    // Member moves in traffic, a spare member standing in
+    moves = 0;
+    while (feed_on[first_port] || feed_on[second_port]) begin
+      member = int'(u_scoreboard.last_decision[ports[moves % 2]][7:5]);
+      moved  = live & ~(8'h01 << member);
+      if (spare >= 0) moved[spare] = 1'b1;
+      write_map(WORD_GROUP, group_word(moved));
+      wait_cycles(100 + $urandom_range(60));
+      write_map(WORD_GROUP, group_word(live));
+      wait_cycles(100 + $urandom_range(60));
+      moves++;
+    end
+    feed_stop[first_port]  = -1;
+    feed_stop[second_port] = -1;
+    drain(3000);
+
+    // Every frame out, none held too long
+    u_axi.read(REG_CONFLICTS, conflicts);
+    for (int side = 0; side < 2; side++) begin
+      u_axi.read(port_register(ports[side], PORT_HOLD_OVERFLOWS), overflows[side]);
+      left[side]    = u_scoreboard.frames_received[ports[side]];
+      waits[side]   = u_scoreboard.waited[ports[side]];
+      repicks[side] = u_scoreboard.repicks[ports[side]];
+    end
+    $display("word: %s on entries 0x%03h and 0x%03h, %0d live: %0d and %0d of %0d frames out, HOLD_OVERFLOWS %0d and %0d, %0d and %0d waited, CONFLICTS %0d, %0d member moves, %0d and %0d repicks",
+             name, u_scoreboard.flow_index(flows[0]), u_scoreboard.flow_index(flows[1]), $countones(live), left[0],
+             left[1], LINE_RATE_FRAMES, overflows[0], overflows[1], waits[0], waits[1], conflicts, moves, repicks[0],
+             repicks[1]);
+    for (int side = 0; side < 2; side++) begin
+      if (overflows[side] != 0 || left[side] != LINE_RATE_FRAMES) begin
+        fail($sformatf("bench: %s: port %0d lost frames", name, ports[side]));
+      end
+
+      // Two even or two odd ports never meet in one cycle, so their lookups
+      // wait only on the scrub, on its word or when its read fills the
+      // bank's queue between theirs. It reads a bank once in 128 cycles.
+      if (first_port % 2 == second_port % 2 && waits[side] > LINE_RATE_FRAMES / 4) begin
+        fail($sformatf("bench: %s: %0d decisions of port %0d waited", name, waits[side], ports[side]));
+      end
+    end
+
+    // Frames lost would stand in the way of the next pair
+    for (int side = 0; side < 2; side++) begin
+      if (u_scoreboard.expected_frames[ports[side]].size() != 0) u_scoreboard.forget_port(ports[side]);
     end
     check_counters(8'hFF, 1'b1);
   endtask
@@ -1615,9 +1735,13 @@ module oyapock_lad_tb;
     feed_on[HEADER_PORT] = 1'b1;
     wait_cycles(400);
 
-    // Three wrong markers in a row on one lane keep its marker lock, so the
-    // port stays aligned and loses no frame
+    // Three rounds in a row of wrong markers on all four lanes keep marker
+    // lock, so the port stays aligned and loses no frame. One wrong marker on
+    // some lanes only would cost the alignment.
+    `ON_SOURCE(4, inject_bad_markers(0, 3))
+    `ON_SOURCE(4, inject_bad_markers(1, 3))
     `ON_SOURCE(4, inject_bad_markers(2, 3))
+    `ON_SOURCE(4, inject_bad_markers(3, 3))
     wait_cycles(4 * 3 * AM_INTERVAL);
 
     // CSR reset alone with a read outstanding, then a read in the first CSR
@@ -1787,6 +1911,7 @@ module oyapock_lad_tb;
     void'($urandom(seed));
     case (test_name)
       "member", "all_resets", "spill", "lane_reset": watchdog_ns = 40000;
+      "word":                                        watchdog_ns = 100000;
       default: watchdog_ns = 30000;
     endcase
     case (test_name)
