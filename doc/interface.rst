@@ -441,20 +441,23 @@ than ``GAP``, or than ``GAP_LONG`` if its spill bit is set. A read that fails
 its parity check is taken as an entry that is not valid, and is counted. For a
 frame of group ``g`` the outcome is:
 
-========================================== ==================================
-entry                                      outcome
-========================================== ==================================
-valid, group ``g``, not expired, member    keep member and spill bit; time =
-live                                       ``now``
-valid, group ``g``, not expired, member    pick; spill = old spill or new
-not live                                   member slow; time = ``now``
-valid, group ``g``, expired                pick; spill = new member slow;
-                                           time = ``now``
-valid, other group, not expired            pick for this frame, spill = new
-                                           member slow; entry unchanged
-not valid, or other group and expired      pick; spill = new member slow;
-                                           group = ``g``, time = ``now``
-========================================== ==================================
+================================================ ==============================
+entry                                            outcome
+================================================ ==============================
+valid, group ``g``, not expired, member live     keep member and spill bit;
+                                                 time = ``now``
+valid, group ``g``, not expired, member not live pick; spill = old spill or
+                                                 new member slow; time =
+                                                 ``now``
+valid, group ``g``, expired                      pick; spill = new member
+                                                 slow; time = ``now``
+valid, other group, not expired                  pick for this frame, spill =
+                                                 new member slow; entry
+                                                 unchanged
+not valid, or other group and expired            pick; spill = new member
+                                                 slow; group = ``g``, time =
+                                                 ``now``
+================================================ ==============================
 
 A decision with ``none`` leaves the entry unchanged. A rate-class change in the
 member map therefore applies to a flow only from its next pick, and a spilled
@@ -468,12 +471,13 @@ Lookups are slotted in frames of four core cycles. In slot ``s`` of frame
 ``2((s - f) mod 4) + 1``, so every port has one slot in each frame and the
 odd ports change partner from frame to frame. A request waits for its port's
 next slot, as a counted conflict, when the other lane was given the same bank
-in the same cycle, when its bank's write queue is full, or when its word was
-given to a lookup or to the scrub in the two cycles before. A bank's queue
-counts as full when its queued write-backs plus the reads already given the
-bank and not yet written back reach four. The top holds up to two requests of
-each port in arrival order, and holds ``lkup_ready`` at 0 in a port's slot
-only while it holds two requests of that port. In each slot of a port the
+in the same cycle, when its bank's write queue is full, when its entry
+(section 3.7) was given to a lookup in the two cycles before, or when its word
+was given to the scrub in the two cycles before. A bank's queue counts as full
+when its queued write-backs plus the reads already given the bank and not yet
+written back reach four. The top holds up to two requests of each port in
+arrival order, and holds ``lkup_ready`` at 0 in a port's slot only while it
+holds two requests of that port. In each slot of a port the
 oldest request of that port not yet given a lane is offered, except that in
 the second of two adjacent slots of an odd port the request offered in the
 first is passed over and the next one is offered. That next request waits
@@ -491,11 +495,21 @@ so one bank carries at most three ports at line rate. Traffic beyond that makes
 requests wait until hold pipelines overflow (section 4.3), and the lane rules
 give no fairness between the ports that share the bank.
 
+Lookups of one entry are at least three cycles apart. Under the slot schedule
+any two ports then get at most one lookup of a shared entry every four cycles
+on average, while two ports at line rate need one every 3.94 cycles. Two ports
+at line rate whose flows share one entry therefore lose frames in their hold
+pipelines (section 4.3). Flows on the two entries of one word wait for each
+other only as flows on two words of one bank do.
+
 The table is single-ported and has no write mask, so every lookup writes its
 whole word back. Write-backs wait in a queue of four words for each bank and
 are written in cycles in which the bank is not read. A read whose word is in
-the queue, or is being written back, takes that data. Every read therefore
-sees the latest write of its word.
+the queue, or is being written back, takes that data, so every read sees the
+latest write-back formed before it. A lookup given the other entry of a word
+one or two cycles after another lookup reads the word before that lookup's
+write-back is formed. Its own write-back takes that other entry from the
+earlier write-back, so no write-back undoes another.
 
 4.3 Hold pipeline and egress
 ----------------------------
@@ -570,8 +584,9 @@ address name                  type  reset      function
                                                entry in ticks
 0x0014  ``TIMER``             RO    0          bits 15:0, ``now``
 0x0018  ``LOOKUPS``           RC    0          decisions returned
-0x001C  ``CONFLICTS``         RC    0          waits for a bank, a word, a
-                                               full queue or a map write
+0x001C  ``CONFLICTS``         RC    0          waits for a bank, an entry, a
+                                               word, a full queue or a map
+                                               write
 0x0020  ``REPICKS``           RC    0          decisions with ``repick``
 0x0024  ``MAX_LATENCY``       RC    0          bits 7:0, longest latency in core
                                                cycles of a lookup that never
@@ -704,36 +719,45 @@ realigns after every lane reset.
 ====================
 
 The outcome wherever two requests can meet on one address or resource is
-given below.
+given below, with the distance between the two requests in cycles (0 for the
+same cycle).
 
-================================= ===========================================
-case                              outcome
-================================= ===========================================
-two lanes on one bank, one cycle  lane 0 is given the bank; the lane 1 request
-                                  waits for its next slot (conflict)
-two lookups on one word, 1 or 2   the later one waits for its next slot
-cycles apart                      (conflict)
-two lookups on one word, 3 or     the later one reads the earlier one's
-more cycles apart                 write-back from the queue, no conflict;
-                                  the match against the queue is made in
-                                  the cycle the SRAM data comes out
-lookup and write-back on one      the read is done; the write waits in the
-bank, one cycle                   bank's queue
-lookup and full write queue       the lookup waits for its next slot
-                                  (conflict)
-scrub and lookup on one bank      the lookup is given the bank; the scrub
-                                  waits
-scrub and lookup on one word      as two lookups on one word; the scrub never
-                                  makes a valid, fresh entry invalid
-member-map write and lookups      section 4.5
-two AXI accesses, one cycle       the write first
-register write and traffic        a port register write takes effect in the
-                                  cycle after it is done; ``GAP`` and
-                                  ``GAP_LONG`` apply to lookups decided after
-spill and credit, one cycle       count unchanged (section 2.4)
-credit at count 31, no descriptor lost and counted
-credit during ``pP_sp_restart``   ignored
-================================= ===========================================
+================================== ========= ==================================
+case                               apart     outcome
+================================== ========= ==================================
+two lanes on one bank              0         lane 0 is given the bank; the lane
+                                             1 request waits for its next slot
+                                             (conflict)
+two lookups on one entry           1 or 2    the later one waits for its next
+                                             slot (conflict)
+lookups on both entries of a word  1 or 2    no conflict between them; the
+                                             later one's write-back takes the
+                                             earlier one's entry from the
+                                             earlier write-back
+two lookups on one word            3 or more the later one reads the earlier
+                                             one's write-back as it enters the
+                                             bank's queue or from the queue,
+                                             no conflict
+lookup and write-back on one bank  0         the read is done; the write waits
+                                             in the bank's queue
+lookup and full write queue                  the lookup waits for its next slot
+                                             (conflict)
+scrub and lookup on one bank       0         the lookup is given the bank; the
+                                             scrub waits
+scrub and lookup on one word       1 or more as two lookups on one entry,
+                                             whichever entry the lookup has;
+                                             the scrub never makes a valid,
+                                             fresh entry invalid
+member-map write and lookups                 section 4.5
+two AXI accesses                   0         the write first
+register write and traffic                   a port register write takes
+                                             effect in the cycle after it is
+                                             done; ``GAP`` and ``GAP_LONG``
+                                             apply to lookups decided after
+spill and credit                   0         count unchanged (section 2.4)
+credit at count 31, no descriptor            lost and counted
+credit during ``pP_sp_restart``              ignored
+================================== ========= ==================================
 
 8 Partition ports
 =================

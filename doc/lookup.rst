@@ -26,7 +26,7 @@ unit                       function
                            initialization and scrub
 ``lad_member_map``         two copies of the member map, one for each lane
 ``lad_flowlet_engine`` x2  entry select, parity, timer compare, liveness, pick,
-                           decision and write-back word
+                           decision, write-back word and its other entry
 ``lad_rate_check`` x2      spill bit at a pick, inside each engine
 ========================== ============================================================
 
@@ -92,14 +92,15 @@ cycle stage
 ===== ===================================================================
 0     request transferred from the partition (``lkup_slot``, ``lkup_ready``
       and ``lkup_valid`` at 1)
-1     request in the port slice, lane register loaded at the turn, word
-      checks against the last grants precomputed
-2     grant, bank, word, queue and map-write checks, addresses at the bank
-      and member-map pins, bypass select registered
+1     request in the port slice, lane register loaded at the turn, entry
+      and word checks against the last grants precomputed
+2     grant, bank, entry, word, queue and map-write checks, addresses at the
+      bank and member-map pins, bypass select registered
 3     bank and map data out, bypass applied, entry select, registered
 4     parity, age against ``GAP`` or ``GAP_LONG``, group, liveness, live
-      count and pick, registered
-5     rate check, decision and write-back word, registered
+      count and pick, match against the last write-backs, registered
+5     rate check, decision and write-back word with its other entry,
+      registered
 6     decision to the port slice register, write-back into the bank's queue
 7     decision on ``dec_*``
 8     decision on ``eg_decision`` with the frame's first beat
@@ -121,18 +122,25 @@ once in ``CONFLICTS`` except the one in the last row below, which is a
 consequence of an earlier refusal. The grant rules are checked in cycle 2 and
 are listed below.
 
-=================================== =========================================
-case                                outcome
-=================================== =========================================
-both lanes on one bank              lane 0 is given the bank, lane 1 waits
-word given to a lane or the scrub   the request waits
-one or two cycles before
-bank reserved four times            the request waits (section 5)
-forced member-map write             both lanes wait (section 6)
-newer request of an odd port one    the request waits, not counted
-cycle after its older one was
-refused
-=================================== =========================================
+=================================================== =========================================
+case                                                outcome
+=================================================== =========================================
+both lanes on one bank                              lane 0 is given the bank, lane 1 waits
+entry given to a lane one or two cycles before      the request waits
+word given to the scrub one or two cycles before    the request waits
+bank reserved four times                            the request waits (section 5)
+forced member-map write                             both lanes wait (section 6)
+odd port's newer request, its older one refused     the request waits, not counted
+=================================================== =========================================
+
+An entry is the word ``i[10:3]`` of bank ``i[2:0]`` together with ``i[11]``,
+so lookups of the two entries of one word can be given one or two cycles
+apart (section 5). Grants on one entry are at least three cycles apart.
+Two ports at line rate whose flows share one entry need a lookup on it every
+3.94 cycles, and the slot schedule gives them less (ports 0 and 2, whose slots
+are one cycle apart in every frame, get at most two grants in eight cycles).
+Such a pair falls behind and loses frames in its hold pipelines. This is a
+dependency in the traffic, which the lookup path does not remove.
 
 5 Write-back queue and bypass
 =============================
@@ -157,8 +165,31 @@ priority    source                                        grant of the writer
 =========== ============================================= ====================
 
 No queued word leaves between the read and the use of its select, because the
-bank is read in cycle 2 and writes only in a cycle without a read. Writers one
-or two cycles older are excluded by the word rule.
+bank is read in cycle 2 and writes only in a cycle without a read.
+
+A lookup given the other entry of a word one or two cycles after an earlier
+grant on that word reads the word before the earlier write-back. Its own
+entry is current, because the entry rule keeps the earlier grant off it, but
+its copy of the other entry is not. Its write-back therefore takes the other
+entry from the earlier write-back. Each engine keeps its lane's write-back of
+the cycle before for this. The word is compared with the registers below of
+both lanes in cycle 4 and the select is registered, so that cycle 5 adds only
+an AND-OR in front of the write-back register.
+
+=================== ============================ ================================
+earlier grant       compared in cycle 4 with     other entry taken in cycle 5 from
+=================== ============================ ================================
+1 cycle before      stage 5 of either lane       write-back register of that lane
+2 cycles before     write-back register of       previous write-back of that lane
+                    either lane
+=================== ============================ ================================
+
+At most one source matches. Two earlier lookups on the word within two
+cycles would both be on the other entry and one cycle apart, which the entry
+rule forbids. The scrub keeps every other grant off its word for two cycles
+either way, and two grants in one cycle are on different banks. Every word
+written back is therefore complete and newer than every copy before it, and
+the read sources above stay as they are.
 
 6 Member-map writes
 ===================
@@ -181,11 +212,12 @@ valid and has correct parity. The member map clears itself in 128 cycles.
 
 The scrub becomes due every 16 cycles and reads the next word in the order of
 the flow index, bank first. It takes a cycle in which its bank is not given to
-a lane, obeys the word rule and the queue reservation, and follows the lookup
-pipeline, so that its write-back enters the queue in cycle 6. An entry is made
-not valid when it is valid, has good parity and is older than ``GAP``, or
-``GAP_LONG`` when its spill bit is set. An entry with bad parity is left for
-the next lookup, which counts it.
+a lane, waits when its word was given to a lane or the scrub one or two cycles
+before, obeys the queue reservation, and follows the lookup pipeline, so that
+its write-back enters the queue in cycle 6. An entry is made not valid when it
+is valid, has good parity and is older than ``GAP``, or ``GAP_LONG`` when its
+spill bit is set. An entry with bad parity is left for the next lookup, which
+counts it.
 
 8 Latency
 =========

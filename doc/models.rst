@@ -58,14 +58,16 @@ channel and two descriptor slots in the packet buffer.
 
 ``lad_pipeline.m`` steps the lookup path one core cycle at a time. It contains
 both lookup lanes with the slot rotation of the interface specification,
-section 4.2,
-the two-entry port slices and their waits, the bank and word conflict rules, the bank's
-write-back queue with read bypass, the scrub, the staged member-map write with
-its forced cycle, and the flowlet entry rules of section 4.2. The model
-follows the latency table of the Oyapock-LAD specification, section 2.3. A
-request is given the bank in cycle G, the SRAM data comes out in G+1, the
-decision and the write-back data are formed in G+3, and the write-back reaches
-the bank's queue in G+4.
+section 4.2, the two-entry port slices and their waits, the bank, entry and
+word rules and the merge into a write-back, the bank's write-back queue with
+read bypass, the scrub, the staged member-map write with its forced cycle, and
+the lookup outcomes of section 4.2. The model follows the latency table of the
+Oyapock-LAD specification, section 3. A request is given the bank in cycle G,
+the SRAM data comes out in G+1, the decision and the write-back data are
+formed in G+3, and the write-back reaches the bank's queue in G+4. A
+write-back that reaches the queue gives its entry to the lookups on the other
+entry of its word that were given one or two cycles after it, before they
+form their own write-back.
 The slice sees the grant or wait one cycle after the crossbar gives it, so at
 the second of two adjacent slots the older request is still in flight. The
 slice then offers the newer request, which the crossbar makes wait when the
@@ -95,32 +97,37 @@ forced map write   after 2 cycles     none               none
 wait bound         4 slots            4 slots            7 slots
 ================== ================== ================== ==================
 
-The flowlet run checks the entry rules, the spill rule and the map writes on a
-single word, on which every request meets the word rule. There a newer
-request at the second of two adjacent slots always waits, either behind its
-refused older request or on the word, so a one-entry slice gives the same
-grants and the run keeps one entry. The traffic run checks slots, waits, the
-queue and the bypass with a second word, so that the bank can be read in two
-cycles out of three. The port run adds port 3, whose adjacent slots follow a
-slot of port 1, so that an older request can wait at the first of them and
-the newer one is offered behind it. It sends one flow a word, because flows
-of one word differ only in the data, which the traffic run checks. The write
-queue is cut to 2 places (4 in the design), at which the queue limit still
-makes requests wait.
+The flowlet run checks the lookup outcomes, the spill rule, the map writes and
+the merge on the two entries of a single word. It keeps one slice entry, so a
+port never has a newer request to offer at the second of two adjacent slots.
+The traffic run checks slots, waits, the queue and the bypass on two words of
+two entries each. It is the only run in which a newer request can be given at
+the second of two adjacent slots on the other entry of its older request's
+word. The port run adds port 3, whose adjacent slots follow a slot of port 1,
+so that an older request can wait at the first of them and the newer one is
+offered behind it. It sends one flow a word, because a lookup waits for one on
+the other entry of its word only as for one on another word of the bank, and
+the two entries differ only in the data, which the traffic run checks. The
+write queue is cut to 2 places (4 in the design), at which the queue limit
+still makes requests wait.
 
-With two slice entries a run of the traffic configuration with three ports,
-or with two flows a word in the port run, did not finish in five minutes.
+With two slice entries, runs of the flowlet configuration, of the traffic
+configuration with three ports and a wait bound of 7 slots, and of the port
+run with two flows a word each reached the limit of five minutes without an
+error. The flowlet configuration had then explored over 36 million states.
 
 The models leave out parity errors, the rate-class part of the member map
 (the rate of each member is fixed), register writes of ``GAP`` and
 ``GAP_LONG``, the timer wrap, more than one bank, and the hold pipeline's
 overflow.
 
-The forced member-map write is not reached by either run. On one word the
-word rule leaves a cycle without a grant right after every grant, so a staged
-write never waits. A traffic run with map writes and a forced write after one
-cycle does reach the forced cycle, but it did not finish in five minutes with
-either two or three ports, so the forced write is covered only by case M8 of
+In the flowlet run a staged member-map write reaches its forced cycle after
+the two entries of the word are given in two cycles in a row. The entry rule
+gives no lookup of the word in the forced cycle that follows, so the forced
+cycle never makes a request wait. A copy of the model that asserts this
+passes. A traffic run with map writes and a forced write after one cycle
+reaches the forced cycle, but did not finish in five minutes with either two
+or three ports, so the waits of a forced write are covered only by case M8 of
 section 5.
 
 2 Properties
@@ -145,8 +152,13 @@ credits                    the port's credits plus descriptors in flight
                            flight they equal them
 data                       the data taken by a read after its bypass equals
                            the latest write-back of its word
-no restored entry          when a write-back is formed, its word still
-                           equals what the lookup read
+no restored entry          when a write-back is formed, the word it is
+                           formed from (the word read, with the other entry
+                           taken from an earlier write-back where there is
+                           one) equals the latest write-back of its word
+entry rule                 no two lookups of one entry are given within two
+                           cycles, and at most one earlier write-back gives
+                           a lookup its other entry
 member kept                a flow whose entry is valid and not expired keeps
                            its member and spill bit while the member is live
 spill kept                 a spilled flow keeps spill across a member
@@ -171,9 +183,9 @@ threads with ``model/murphi/run_models.sh``.
 run                      states      rules fired   time (s)  result
 ======================== =========== ============= ========= =======
 ``lad_messages``         50,163      341,375       1         pass
-``lad_pipeline``         5,251,428   17,598,896    56        pass
-``lad_pipeline_traffic`` 1,126,880   2,071,712     20        pass
-``lad_pipeline_ports``   269,992     452,814       6         pass
+``lad_pipeline``         6,265,476   21,408,779    53        pass
+``lad_pipeline_traffic`` 1,142,084   2,117,306     17        pass
+``lad_pipeline_ports``   269,992     452,814       5         pass
 ======================== =========== ============= ========= =======
 
 Once the traffic stops, a port of the traffic run goes at most 4 of its slots
@@ -211,24 +223,25 @@ still in flight, so the slice offers the newer one. The crossbar grants it
 only if it granted the older one in the cycle before, and otherwise makes it
 wait without counting a conflict. A waiting request stays at the head and is
 offered again in the port's first slot after its wait is known, before the
-newer one. That slot is 4 or 5 cycles later, never the adjacent one.
+newer one. That slot is 4 cycles later for an even port and 5 or 6 cycles
+later for an odd port, never the adjacent one.
 
 Correction to the interface specification, section 8: the decision for a
 request transferred in cycle 0 stands on ``dec_*`` in cycle 7, and each
 conflict delays it by the distance to the port's next slot in which it is
-offered (4 cycles for an even port, 4 or 5 cycles for an odd port). A request
+offered (4 cycles for an even port, 5 or 6 cycles for an odd port). A request
 behind an older one of its port is decided after it.
 
 4.2 Bypass after a queue drain
 ------------------------------
 
 A lookup is given the bank in cycle 0, and a lookup or scrub read of the same
-word is given it in cycle 3, which the word rule allows. The first write-back
-reaches the bank in cycle 4, and because the bank is not read in that cycle it
-is written at the end of cycle 4. The second read took its SRAM data in cycle 3
-and matches against the queue in cycle 5, as the latency table's bypass in
-cycle 4 would. The queue no longer holds the word, so the read takes the old
-data, and its write-back later undoes the first update.
+word is given it in cycle 3, which the entry and word rules allow. The first
+write-back reaches the bank in cycle 4, and because the bank is not read in
+that cycle it is written at the end of cycle 4. The second read took its SRAM
+data in cycle 3 and matches against the queue in cycle 5, as the latency
+table's bypass in cycle 4 would. The queue no longer holds the word, so the
+read takes the old data, and its write-back later undoes the first update.
 
 Rule: the read's match against the queue is made in the cycle in which the
 SRAM data comes out (G+1, cycle 3 of the latency table), against every queue
@@ -278,9 +291,11 @@ If one bank is read in every cycle, nothing is drained, the queue holds
 ``t - 4`` words at cycle ``t``, and grants continue until cycle 7. Eight
 write-backs then arrive at a queue of four.
 
-This case needs the bank to be read in eight cycles in a row, which the model
-cannot do at two words, because the word rule leaves every third cycle free.
-It is derived here and is not a model counterexample.
+This case needs the bank to be read in eight cycles in a row, which no run of
+the model reaches. The flowlet and port runs send to two entries, which the
+entry rule gives at most two cycles in a row, and in the traffic run ports 0
+and 1 have slots in only 7 cycles of every 16. The case is derived here and is
+not a model counterexample.
 
 Rule: a bank counts as full when its queued write-backs plus the lookups and
 scrub reads already given the bank and not yet written back reach 4. The model
@@ -291,9 +306,11 @@ checks this rule, and with it the queue never overflows.
 
 These points were open in the contract and were fixed as follows in the model.
 
-* The scrub obeys the word rule and the queue limit as a lookup does. It is
-  due every 16 cycles and takes the first cycle in which the bank is not given
-  to a lookup.
+* The scrub writes both entries of its word, so it waits when its word was
+  given to a lookup or to the scrub one or two cycles before, and a lookup
+  waits on a word given to the scrub in the same way. The scrub obeys the
+  queue limit as a lookup does. It is due every 16 cycles and takes the first
+  cycle in which the bank is not given to a lookup and these rules let it.
 * A member-map write can take a cycle in which the scrub reads, because the
   scrub does not read the map.
 * A lookup that meets ``valid, other group, not expired`` or decides ``none``
@@ -335,7 +352,7 @@ M5      Send flows of eight different words of one bank from both lanes in
         every cycle for at least 16 cycles, then repeat each flow. Check that
         every flow keeps its member and that the waits appear in
         ``CONFLICTS``.
-M6      Send two requests each of ports 0, 1 and 3 on one flowlet word in
+M6      Send two requests each of ports 0, 1 and 3 on one flowlet entry in
         the same frames and then stop all traffic. Check that each port's
         oldest request is decided within 8 of its port's slots and that
         ``LOOKUPS`` equals the frames sent.
@@ -354,46 +371,56 @@ M8      Keep both lookup lanes granted in every cycle and write
 6 Checks seen to fail
 =====================
 
-Each model was also run on copies under ``build/model/`` in which one rule was
-put back to the contract's wording or broken on purpose. Every copy fails as
-the table below shows. None of the copies is committed.
+Each model was also run on copies in which one rule was put back to the
+contract's wording or broken on purpose. Every copy fails as the table below
+shows. None of the copies is committed. The number of states explored before
+the failure differs from run to run, because the four threads search in
+parallel.
 
-=============================== =============================================
-change in the copy              result
-=============================== =============================================
-stale decisions not counted     ``decision discarded outside realignment``
-                                (175 states)
-restart ends before round trip  ``write of out-of-range value into
-                                credit_flight[p]``, a credit too many in
-                                flight (94 states)
-newer request granted ahead of  ``decision discarded outside realignment``
-the oldest                      (159 states)
-bypass matched in G+2           ``read missed the latest write`` (374
-                                states)
-word rule over one cycle        ``write-back would restore an old word``
-                                (562 states)
-spilled entries expire at       ``scrub cleared a live flow`` (2,319 states)
-``GAP``
-newer request not made to wait  ``newer request overtakes a waiting one``
-behind a refused one (port run) (7,576 states)
-wait limit 3 (traffic run)      ``request decided within bounded slots``
-                                (516,598 states)
-wait limit 6 (port run)         ``request decided within bounded slots``
-                                (261,602 states)
-=============================== =============================================
+==================================== ======== =================================
+change in the copy                   run      result
+==================================== ======== =================================
+stale decisions not counted          message  ``decision discarded outside
+                                              realignment`` (175 states)
+restart ends before round trip       message  ``write of out-of-range value
+                                              into credit_flight[p]``, a credit
+                                              too many in flight (94 states)
+newer request granted before oldest  message  ``decision discarded outside
+                                              realignment`` (159 states)
+bypass matched in G+2                flowlet  ``read missed the latest write``
+                                              (539 states)
+merge into the write-back left out   flowlet  ``write-back would restore an old
+                                              word`` (8,971 states)
+lookups not waiting on the scrub     flowlet  ``write-back would restore an old
+                                              word`` (8,015 states)
+lookups waiting over one cycle only  flowlet  ``write-back would restore an old
+                                              word`` (1,304 states)
+spilled entries expire at ``GAP``    flowlet  ``scrub cleared a live flow``
+                                              (1,628 states)
+no wait behind a refused request     port     ``newer request overtakes a
+                                              waiting one`` (3,546 states)
+wait limit 3                         traffic  ``request decided within bounded
+                                              slots`` (268,165 states)
+wait limit 6                         port     ``request decided within bounded
+                                              slots`` (263,309 states)
+==================================== ======== =================================
 
-The message and pipeline copies in the table run in the flowlet
-configuration unless a run is named. The run script itself was run once on a
-pair of such copies, with ``model/murphi/run_models.sh build/model/bad2``, and
-once without ``rumur`` on the path. Both runs exit with 1 and print the lines
-below. The flowlet and traffic runs pass on the pipeline copy, because only
-the port run reaches a newer request behind a refused one.
+The copy whose lookups wait over one cycle only fails in the traffic and port
+runs as well, there on ``two lookups on one entry within two cycles``.
+
+The run script itself was run once on a pair of such copies, the message copy
+that does not count stale decisions and the pipeline copy without the wait
+behind a refused request, in one folder given to ``model/murphi/run_models.sh``
+as its argument. It was run once more without ``rumur`` on the path. Both runs
+exit with 1 and print the lines below. The flowlet and traffic runs pass on the
+pipeline copy, because only the port run reaches a newer request behind a
+refused one.
 
 .. code-block:: text
 
    FAIL lad_messages: exit 1   Assertion failed: ... decision discarded outside realignment
-   PASS lad_pipeline:     5251428 states, 17598896 rules fired in 49s.
-   PASS lad_pipeline_traffic:     1126880 states, 2071712 rules fired in 20s.
+   PASS lad_pipeline:     6265476 states, 21408779 rules fired in 46s.
+   PASS lad_pipeline_traffic:     1142084 states, 2117306 rules fired in 16s.
    FAIL lad_pipeline_ports: exit 1   Assertion failed: ... newer request overtakes a waiting one
 
    FAIL rumur not found (apt package rumur)

@@ -82,21 +82,22 @@ cycle stage
 ===== ======================================================================
 0     request on the partition's output register
 1     port slice register above the partition
-2     lane grant, bank, word and queue checks, SRAM and member-map address at
-      the macro pins
+2     lane grant, bank, entry, word and queue checks, SRAM and member-map
+      address at the macro pins
 3     SRAM read (about 0.22 ns clock to output, typical view), entry and
       bypass select, registered
-4     parity, timer compare, member liveness, registered
-5     pick and rate check, decision and write-back registered
+4     parity, timer compare, member liveness and pick, match against the last
+      write-backs, registered
+5     rate check, decision and write-back with its other entry, registered
 6     decision to the port slice register, write-back to the bank queue
 7     decision on ``dec_*`` at the partition pins
 8     decision on the egress register with the frame's first beat
 ===== ======================================================================
 
 The banks are single-ported and have no write mask, so every lookup writes its
-whole word back. The rules that keep every read on the latest data, the queue
-of write-backs and the conflict rules are given in the interface specification,
-sections 4.2 and 7.
+whole word back. The queue of write-backs, the rules that keep every read and
+every write-back on the latest data, and the conflict rules are given in the
+interface specification, sections 4.2 and 7.
 
 4 Memories
 ==========

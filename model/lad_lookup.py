@@ -247,6 +247,149 @@ class LookupModel:
         return [self.lookup(*request).decision for request in requests]
 
 
+# ---------------------------------------------------------------------------
+# Grant rules and write-back
+# ---------------------------------------------------------------------------
+
+def word_of(flow_index):
+    """Bank and word of a flow index (bits 10 to 0), the unit of a table read."""
+    return flow_index & 0x7FF
+
+
+def lookup_waits(flow_index, lookups_before, scrubs_before):
+    """Whether a lookup waits for the grants of the two cycles before.
+
+    lookups_before holds the flow indices given to a lane and scrubs_before the
+    words given to the scrub, both in the cycle before and the one before that.
+    A lookup meets a lookup on its entry and the scrub on its word.
+    """
+    return (flow_index & 0xFFF) in {index & 0xFFF for index in lookups_before} \
+        or word_of(flow_index) in set(scrubs_before)
+
+
+def scrub_waits(word, lookups_before, scrubs_before):
+    """Whether the scrub waits: it reads and writes both entries of its word."""
+    return word in {word_of(index) for index in lookups_before} or word in set(scrubs_before)
+
+
+def write_back(read_word, flow_index, entry_word, earlier=None):
+    """64-bit word that a lookup of flow_index writes back.
+
+    read_word is the word as the lookup read it and entry_word its new entry.
+    earlier is the write-back of a grant on the other entry of the word one or
+    two cycles before, which the read missed, and gives the other entry.
+    """
+    half = (flow_index >> 11) & 1
+    source = read_word if earlier is None else earlier
+    other = (source >> (32 * (1 - half))) & 0x1FFFFFFF
+    return (entry_word << (32 * half)) | (other << (32 * (1 - half)))
+
+
+# ---------------------------------------------------------------------------
+# Slot schedule and port slices
+# ---------------------------------------------------------------------------
+
+SLICE_DEPTH = 2
+
+
+def slot_ports(cycle):
+    """Ports served by lanes 0 and 1 in the slot of a core cycle."""
+    slot, frame = cycle % 4, (cycle // 4) % 4
+    return 2 * slot, 2 * ((slot - frame) % 4) + 1
+
+
+@dataclass
+class Request:
+    flow_index: int
+    arrival: int
+    waited: bool = False
+    shown: bool = False
+
+
+@dataclass
+class Grant:
+    port: int
+    request: Request
+    cycle: int
+
+
+class Crossbar:
+    """Grants of the two lanes, one core cycle a step.
+
+    A request transferred in its port's slot is in the slice at the turn one
+    cycle later and is granted or made to wait in the cycle after the turn,
+    and the slice learns the answer one cycle after that. The bank queue
+    limit, the scrub and member-map writes are left out.
+    """
+
+    def __init__(self):
+        self.cycle = 0
+        self.pending = [[] for _ in range(8)]
+        self.slices = [[] for _ in range(8)]
+        self.shown = [None, None]
+        self.shown_port = [None, None]
+        self.behind = [False, False]
+        self.answers = []
+        self.history = [[], []]
+        self.last_refused = [False] * 8
+        self.granted = []
+
+    def arrive(self, port, flow_index):
+        self.pending[port].append(Request(flow_index, self.cycle))
+
+    def backlog(self, port):
+        return len(self.pending[port]) + len(self.slices[port])
+
+    def step(self):
+        cycle = self.cycle
+
+        # Answers of the cycle before
+        for port, request, taken in self.answers:
+            request.shown = False
+            if taken:
+                self.slices[port].remove(request)
+            else:
+                request.waited = True
+        self.answers = []
+
+        # Grants of the requests shown at the turns of the cycle before
+        lookups_before = self.history[0] + self.history[1]
+        given = []
+        for lane in range(2):
+            port = self.shown_port[lane]
+            request = self.shown[lane]
+            if request is None:
+                continue
+            grant = not lookup_waits(request.flow_index, lookups_before, [])
+            if lane == 1:
+                if given and (given[0].request.flow_index & 7) == (request.flow_index & 7):
+                    grant = False
+                if self.behind[1] and self.last_refused[port]:
+                    grant = False
+            self.last_refused[port] = not grant
+            self.answers.append((port, request, grant))
+            if grant:
+                given.append(Grant(port, request, cycle))
+        self.granted += given
+        self.history = [[grant.request.flow_index for grant in given], self.history[0]]
+
+        # Turns of the ports whose slot was the cycle before
+        for lane, port in enumerate(slot_ports(cycle - 1)):
+            waiting = [request for request in self.slices[port] if not request.shown]
+            self.shown[lane] = waiting[0] if waiting else None
+            self.shown_port[lane] = port
+            self.behind[lane] = bool(waiting) and waiting[0] is not self.slices[port][0]
+            if waiting:
+                waiting[0].shown = True
+
+        # Transfers in this cycle's slots
+        for port in slot_ports(cycle):
+            if self.pending[port] and len(self.slices[port]) < SLICE_DEPTH:
+                self.slices[port].append(self.pending[port].pop(0))
+
+        self.cycle += 1
+
+
 def egress_decision(decision, credit_available):
     """Decision as it leaves the port: a spilled frame without credit gets the drop bit."""
     if decision & DEC_SPILL and not credit_available:

@@ -3,39 +3,48 @@
 // ============================================================================
 
 module lad_flowlet_engine (
-  input  logic        core_clk,
-  input  logic        core_rst_n,
-  input  logic [15:0] gap,
-  input  logic [15:0] gap_long,
-  input  logic [15:0] now,
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic [15:0]      gap,
+  input  logic [15:0]      gap_long,
+  input  logic [15:0]      now,
 
   // request given in cycle 2
-  input  logic        req_grant,
-  input  logic [2:0]  req_port,
-  input  logic [11:0] req_flow_hash,
-  input  logic [15:0] req_member_hash,
-  input  logic [6:0]  req_group,
-  input  logic [3:0]  req_tag,
-  input  logic [3:0]  req_stamp,
-  input  logic        req_waited,
+  input  logic             req_grant,
+  input  logic [2:0]       req_port,
+  input  logic [11:0]      req_flow_hash,
+  input  logic [15:0]      req_member_hash,
+  input  logic [6:0]       req_group,
+  input  logic [3:0]       req_tag,
+  input  logic [3:0]       req_stamp,
+  input  logic             req_waited,
 
   // table word and member-map word in cycle 3
-  input  logic [57:0] table_word,
-  input  logic [63:0] map_word,
+  input  logic [57:0]      table_word,
+  input  logic [63:0]      map_word,
+
+  // write-backs of both lanes, for the other entry of the word
+  input  logic [1:0]       lanes_late_valid,
+  input  logic [1:0][10:0] lanes_late_index,
+  input  logic [1:0]       lanes_wb_valid,
+  input  logic [1:0][10:0] lanes_wb_index,
+  input  logic [1:0][63:0] lanes_wb_data,
+  input  logic [1:0][57:0] lanes_wb_previous,
 
   // stage 5 for the bypass, write-back and decision in cycle 6
-  output logic        late_valid,
-  output logic [10:0] late_index,
-  output logic        wb_valid,
-  output logic [10:0] wb_index,
-  output logic [63:0] wb_data,
-  output logic        dec_valid,
-  output logic [2:0]  dec_port,
-  output logic [3:0]  dec_tag,
-  output logic [3:0]  dec_stamp,
-  output logic [15:0] dec_decision,
-  output logic        ev_repick,
-  output logic        ev_parity_error
+  output logic             late_valid,
+  output logic [10:0]      late_index,
+  output logic             wb_valid,
+  output logic [10:0]      wb_index,
+  output logic [63:0]      wb_data,
+  output logic [57:0]      wb_previous,
+  output logic             dec_valid,
+  output logic [2:0]       dec_port,
+  output logic [3:0]       dec_tag,
+  output logic [3:0]       dec_stamp,
+  output logic [15:0]      dec_decision,
+  output logic             ev_repick,
+  output logic             ev_parity_error
 );
 
   // ==========================================================================
@@ -252,6 +261,28 @@ module lad_flowlet_engine (
   assign picked_byte = s4_map[8*picked +: 7];
   assign chosen_byte = keep ? entry_byte : picked_byte;
 
+  // Write-backs on the same word. A grant one cycle earlier is in stage 5
+  // now and one two cycles earlier is in its write-back register. The entry
+  // to take is decoded here, so that stage 5 only selects it.
+  logic [1:0] near_match;
+  logic [1:0] far_match;
+  logic [1:0] near_low;
+  logic [1:0] near_high;
+  logic [1:0] far_low;
+  logic [1:0] far_high;
+  logic       read_other;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_match
+    assign near_match[lane] = s4_valid & lanes_late_valid[lane] & (lanes_late_index[lane] == s4_flow_hash[10:0]);
+    assign far_match[lane]  = s4_valid & lanes_wb_valid[lane] & (lanes_wb_index[lane] == s4_flow_hash[10:0]);
+    assign near_low[lane]   = near_match[lane] & s4_flow_hash[11];
+    assign near_high[lane]  = near_match[lane] & ~s4_flow_hash[11];
+    assign far_low[lane]    = far_match[lane] & s4_flow_hash[11];
+    assign far_high[lane]   = far_match[lane] & ~s4_flow_hash[11];
+  end
+
+  assign read_other = ~|{near_match, far_match};
+
   // ==========================================================================
   // Stage 5: rate check, decision and write-back word
   // ==========================================================================
@@ -273,6 +304,11 @@ module lad_flowlet_engine (
   logic [2:0]  s5_member;
   logic [6:0]  s5_member_byte;
   logic [15:0] s5_now;
+  logic [1:0]  s5_near_low;
+  logic [1:0]  s5_near_high;
+  logic [1:0]  s5_far_low;
+  logic [1:0]  s5_far_high;
+  logic        s5_read_other;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -293,6 +329,11 @@ module lad_flowlet_engine (
       s5_member       <= '0;
       s5_member_byte  <= '0;
       s5_now          <= '0;
+      s5_near_low     <= '0;
+      s5_near_high    <= '0;
+      s5_far_low      <= '0;
+      s5_far_high     <= '0;
+      s5_read_other   <= 1'b1;
     end else begin
       s5_valid        <= s4_valid;
       s5_port         <= s4_port;
@@ -311,6 +352,11 @@ module lad_flowlet_engine (
       s5_member       <= chosen;
       s5_member_byte  <= chosen_byte;
       s5_now          <= now;
+      s5_near_low     <= near_low;
+      s5_near_high    <= near_high;
+      s5_far_low      <= far_low;
+      s5_far_high     <= far_high;
+      s5_read_other   <= read_other;
     end
   end
 
@@ -341,6 +387,22 @@ module lad_flowlet_engine (
   // the entry as it was, but the word is still written back.
   assign written = (s5_none | s5_foreign) ? s5_entry : new_entry;
 
+  // Other entry of the word
+  // A grant on the other entry one or two cycles earlier writes the word back
+  // after this lookup read it, so that entry is taken from its write-back.
+  // The entry and bank rules leave at most one such grant.
+  logic [28:0] other;
+
+  always_comb begin
+    other = {29{s5_read_other}} & s5_other;
+    for (int lane = 0; lane < 2; lane++) begin
+      other = other | ({29{s5_near_low[lane]}}  & lanes_wb_data[lane][28:0])
+                    | ({29{s5_near_high[lane]}} & lanes_wb_data[lane][60:32])
+                    | ({29{s5_far_low[lane]}}   & lanes_wb_previous[lane][28:0])
+                    | ({29{s5_far_high[lane]}}  & lanes_wb_previous[lane][57:29]);
+    end
+  end
+
   assign decision = s5_none ? {s5_waited, s5_parity_error, 1'b1, 13'd0}
                             : {s5_waited, s5_parity_error, 1'b0, pick, 1'b0, spill, s5_member_byte[6:5], s5_member, s5_member_byte[4:0]};
 
@@ -349,6 +411,7 @@ module lad_flowlet_engine (
       wb_valid        <= 1'b0;
       wb_index        <= '0;
       wb_data         <= '0;
+      wb_previous     <= '0;
       dec_valid       <= 1'b0;
       dec_port        <= '0;
       dec_tag         <= '0;
@@ -359,7 +422,8 @@ module lad_flowlet_engine (
     end else begin
       wb_valid        <= s5_valid;
       wb_index        <= s5_flow_hash[10:0];
-      wb_data         <= s5_flow_hash[11] ? {3'd0, written, 3'd0, s5_other} : {3'd0, s5_other, 3'd0, written};
+      wb_data         <= s5_flow_hash[11] ? {3'd0, written, 3'd0, other} : {3'd0, other, 3'd0, written};
+      wb_previous     <= {wb_data[60:32], wb_data[28:0]};
       dec_valid       <= s5_valid;
       dec_port        <= s5_port;
       dec_tag         <= s5_tag;

@@ -113,13 +113,14 @@ module lad_lookup_xbar (
   logic [2:0]       given_valid;
   logic [2:0]       given_before;
   logic [2:0]       given_before_two;
-  logic [2:0][10:0] given_index;
-  logic [2:0][10:0] given_index_before;
-  logic [2:0][10:0] given_index_two;
+  logic [2:0][11:0] given_index;
+  logic [2:0][11:0] given_index_before;
+  logic [2:0][11:0] given_index_two;
 
-  // Word checks against the grants of the cycle before and the cycle before
-  // that are compared here, one cycle early, because the grant in cycle 2
-  // drives the macro pins.
+  // Checks against the grants of the cycle before and the cycle before that
+  // are compared here, one cycle early, because the grant in cycle 2 drives
+  // the macro pins. A lookup meets an earlier lookup on its entry and the
+  // scrub on its word.
   logic [1:0][2:0] match_last;
   logic [1:0][2:0] match_before;
   logic            same_bank;
@@ -147,10 +148,12 @@ module lad_lookup_xbar (
         lane_group[lane]       <= req_group[next_port[lane]];
         lane_tag[lane]         <= req_tag[next_port[lane]];
         lane_stamp[lane]       <= req_stamp[next_port[lane]];
-        for (int reader = 0; reader < 3; reader++) begin
-          match_last[lane][reader]   <= next_flow_hash[lane][10:0] == given_index[reader];
-          match_before[lane][reader] <= next_flow_hash[lane][10:0] == given_index_before[reader];
+        for (int reader = 0; reader < 2; reader++) begin
+          match_last[lane][reader]   <= next_flow_hash[lane] == given_index[reader];
+          match_before[lane][reader] <= next_flow_hash[lane] == given_index_before[reader];
         end
+        match_last[lane][2]   <= next_flow_hash[lane][10:0] == given_index[2][10:0];
+        match_before[lane][2] <= next_flow_hash[lane][10:0] == given_index_before[2][10:0];
       end
       same_bank <= next_flow_hash[0][2:0] == next_flow_hash[1][2:0];
       same_port <= next_port[1] == lane_port[1];
@@ -199,7 +202,8 @@ module lad_lookup_xbar (
   assign refused       = lane_valid & ~lane_grant;
   assign lane_waited   = waited_shown;
 
-  // Scrub takes a bank that no lane is given
+  // Scrub takes a bank that no lane is given. It reads and writes both
+  // entries, so it waits on its word.
   logic [2:0] scrub_bank;
   logic       scrub_hazard;
   logic       scrub_bank_given;
@@ -211,8 +215,8 @@ module lad_lookup_xbar (
   always_comb begin
     scrub_hazard = 1'b0;
     for (int reader = 0; reader < 3; reader++) begin
-      if (given_before[reader] & (given_index_before[reader] == scrub_index)) scrub_hazard = 1'b1;
-      if (given_before_two[reader] & (given_index_two[reader] == scrub_index)) scrub_hazard = 1'b1;
+      if (given_before[reader] & (given_index_before[reader][10:0] == scrub_index)) scrub_hazard = 1'b1;
+      if (given_before_two[reader] & (given_index_two[reader][10:0] == scrub_index)) scrub_hazard = 1'b1;
     end
   end
 
@@ -220,9 +224,9 @@ module lad_lookup_xbar (
 
   // Grant history
   assign given_valid    = {scrub_grant, lane_grant};
-  assign given_index[0] = lane_flow_hash[0][10:0];
-  assign given_index[1] = lane_flow_hash[1][10:0];
-  assign given_index[2] = scrub_index;
+  assign given_index[0] = lane_flow_hash[0];
+  assign given_index[1] = lane_flow_hash[1];
+  assign given_index[2] = {1'b0, scrub_index};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

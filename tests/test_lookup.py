@@ -290,3 +290,88 @@ def test_run_returns_decisions_in_order():
     model.write_map(GROUP, group_map())
     decisions = model.run([(7, GROUP, 0xFFFF, 1), (7, GROUP, 0, 2)])
     assert [fields(decision)["member"] for decision in decisions] == [7, 7]
+
+
+# ---------------------------------------------------------------------------
+# Grant rules and write-back
+# ---------------------------------------------------------------------------
+
+def test_lookup_waits_on_its_entry_only():
+    assert lk.lookup_waits(0x123, [0x123], [])
+    assert not lk.lookup_waits(0x123, [0x923], [])
+    assert not lk.lookup_waits(0x123, [0x124, 0x12B], [])
+    assert not lk.lookup_waits(0x123, [], [])
+
+
+def test_lookup_waits_on_scrub_of_its_word():
+    assert lk.lookup_waits(0x923, [], [0x123])
+    assert lk.lookup_waits(0x123, [], [0x123])
+    assert not lk.lookup_waits(0x923, [], [0x124])
+
+
+def test_scrub_waits_on_either_entry():
+    assert lk.scrub_waits(0x123, [0x923], [])
+    assert lk.scrub_waits(0x123, [0x123], [])
+    assert lk.scrub_waits(0x123, [], [0x123])
+    assert not lk.scrub_waits(0x123, [0x124], [0x122])
+
+
+def test_write_back_keeps_read_entry_without_earlier_grant():
+    low, high = entry(member=1), entry(member=6)
+    word = lk.write_back((high << 32) | low, 0x923, entry(member=3, time=NOW))
+    assert word == (entry(member=3, time=NOW) << 32) | low
+
+
+def test_write_back_takes_other_entry_from_earlier_grant():
+    old_low, old_high = entry(member=1, time=NOW - 8), entry(member=6, time=NOW - 8)
+    read = (old_high << 32) | old_low
+    first = lk.write_back(read, 0x123, entry(member=2, time=NOW))
+    second = lk.write_back(read, 0x923, entry(member=5, time=NOW + 1), earlier=first)
+    assert second == (entry(member=5, time=NOW + 1) << 32) | entry(member=2, time=NOW)
+    assert lk.write_back(read, 0x923, entry(member=5, time=NOW + 1)) & 0xFFFFFFFF == old_low
+
+
+# ---------------------------------------------------------------------------
+# Slot schedule at line rate
+# ---------------------------------------------------------------------------
+
+LINE_RATE_GAP = 7.875
+PAIR_FRAMES = 1500
+
+
+def run_pair(ports, flows, phase):
+    """Worst backlog of either port and decisions, one request every 7.875 cycles."""
+    crossbar = lk.Crossbar()
+    arrivals = [[int(number * LINE_RATE_GAP) + 20 + (phase if side else 0) for number in range(PAIR_FRAMES)]
+                for side in range(2)]
+    sent = [0, 0]
+    worst = 0
+    for cycle in range(int(PAIR_FRAMES * LINE_RATE_GAP) + 400):
+        for side in range(2):
+            if sent[side] < PAIR_FRAMES and arrivals[side][sent[side]] == cycle:
+                crossbar.arrive(ports[side], flows[side])
+                sent[side] += 1
+        crossbar.step()
+        worst = max(worst, crossbar.backlog(ports[0]), crossbar.backlog(ports[1]))
+    return worst, len(crossbar.granted)
+
+
+def test_slot_ports_cover_every_port_each_frame():
+    for frame in range(4):
+        served = [port for slot in range(4) for port in lk.slot_ports(4 * frame + slot)]
+        assert sorted(served) == list(range(8))
+    assert [lk.slot_ports(cycle)[1] for cycle in (3, 4)] == [7, 7]
+
+
+@pytest.mark.parametrize("ports", [(0, 2), (4, 6), (2, 3), (5, 7), (6, 5), (0, 1), (1, 3)])
+def test_two_ports_on_one_word_at_line_rate(ports):
+    for phase in range(8):
+        worst, decided = run_pair(ports, (0x123, 0x923), phase)
+        assert decided == 2 * PAIR_FRAMES
+        assert worst <= 3
+
+
+@pytest.mark.parametrize("ports", [(0, 2), (2, 3)])
+def test_two_ports_on_one_entry_at_line_rate_fall_behind(ports):
+    worst, _ = run_pair(ports, (0x123, 0x123), 0)
+    assert worst > 20

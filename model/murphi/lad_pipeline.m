@@ -201,7 +201,24 @@ begin
   return PORT_COUNT;
 end;
 
-function given_recently(w : word_t) : boolean;
+-- A lookup waits on its entry given to a lookup, or its word given to the
+-- scrub, one or two cycles before
+function entry_given_recently(w : word_t; e : entry_t) : boolean;
+begin
+  for k := 1 to 2 do
+    if stage[k].active & stage[k].word = w then
+      if stage[k].kind = operation_scrub then
+        return true;
+      elsif stage[k].entry = e then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- The scrub waits on its word given to anyone one or two cycles before
+function word_given_recently(w : word_t) : boolean;
 begin
   return (stage[1].active & stage[1].word = w)
        | (stage[2].active & stage[2].word = w);
@@ -483,8 +500,8 @@ ruleset choice0 : choice_t; choice1 : choice_t do
 
         if offered < 2 then
           request := slice[p][offered];
-          if !forced & !behind & !granted.active & !given_recently(request.word)
-             & !queue_full() then
+          if !forced & !behind & !granted.active
+             & !entry_given_recently(request.word, request.entry) & !queue_full() then
             assert offered = 0 | answer[p] = answer_taken
                    "newer request overtakes a waiting one";
             granted.active := true;
@@ -533,7 +550,7 @@ ruleset choice0 : choice_t; choice1 : choice_t do
     end;
 
     -- Scrub takes a free bank
-    if scrub_due & !granted.active & !given_recently(scrub_word)
+    if scrub_due & !granted.active & !word_given_recently(scrub_word)
        & !queue_full() then
       granted.active := true;
       granted.kind   := operation_scrub;
@@ -543,6 +560,19 @@ ruleset choice0 : choice_t; choice1 : choice_t do
     end;
 
     -- Write-back reaches the bank
+    -- A lookup given the other entry of this word one or two cycles later
+    -- read it before this write-back, and takes its other entry from it.
+    if stage[4].active & stage[4].kind = operation_lookup then
+      assert !(stage[3].active & stage[3].kind = operation_lookup & stage[3].word = stage[4].word
+               & stage[2].active & stage[2].kind = operation_lookup & stage[2].word = stage[4].word)
+             "two write-backs for one other entry";
+      for k := 2 to 3 do
+        if stage[k].active & stage[k].kind = operation_lookup & stage[k].word = stage[4].word then
+          assert stage[k].entry != stage[4].entry "two lookups on one entry within two cycles";
+          stage[k].data[stage[4].entry] := stage[4].data[stage[4].entry];
+        end;
+      end;
+    end;
     if stage[4].active then
       if queue_count = QUEUE_DEPTH & !granted.active then
         sram[queue[0].word] := queue[0].data;

@@ -5,6 +5,8 @@
 module lad_engine_tb;
 
   localparam int WINDOW   = 2000;
+  localparam int FRAMES   = 1500;
+  localparam int PAIR_RUN = 64;
   localparam int WORDS    = 16;
   localparam int GROUP    = 3;
 
@@ -87,6 +89,7 @@ module lad_engine_tb;
   logic [1:0]       late_valid;
   logic [1:0][10:0] late_index;
   logic [1:0][57:0] read_word;
+  logic [1:0][57:0] wb_previous;
   logic [1:0]       engine_repick;
   logic [1:0]       engine_parity_error;
 
@@ -220,33 +223,40 @@ module lad_engine_tb;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_engine
     lad_flowlet_engine u_engine (
-      .core_clk        (core_clk),
-      .core_rst_n      (core_rst_n),
-      .gap             (16'd16),
-      .gap_long        (16'd256),
-      .now             (timer_now),
-      .req_grant       (lane_grant[lane]),
-      .req_port        (lane_port[lane]),
-      .req_flow_hash   (lane_flow_hash[lane]),
-      .req_member_hash (lane_member_hash[lane]),
-      .req_group       (lane_group[lane]),
-      .req_tag         (lane_tag[lane]),
-      .req_stamp       (lane_stamp[lane]),
-      .req_waited      (lane_waited[lane]),
-      .table_word      (read_word[lane]),
-      .map_word        (lane == 0 ? map_rd_data0 : map_rd_data1),
-      .late_valid      (late_valid[lane]),
-      .late_index      (late_index[lane]),
-      .wb_valid        (wb_valid[lane]),
-      .wb_index        (wb_index[lane]),
-      .wb_data         (wb_data[lane]),
-      .dec_valid       (engine_dec_valid[lane]),
-      .dec_port        (engine_dec_port[lane]),
-      .dec_tag         (engine_dec_tag[lane]),
-      .dec_stamp       (engine_dec_stamp[lane]),
-      .dec_decision    (engine_dec_decision[lane]),
-      .ev_repick       (engine_repick[lane]),
-      .ev_parity_error (engine_parity_error[lane])
+      .core_clk          (core_clk),
+      .core_rst_n        (core_rst_n),
+      .gap               (16'd16),
+      .gap_long          (16'd256),
+      .now               (timer_now),
+      .req_grant         (lane_grant[lane]),
+      .req_port          (lane_port[lane]),
+      .req_flow_hash     (lane_flow_hash[lane]),
+      .req_member_hash   (lane_member_hash[lane]),
+      .req_group         (lane_group[lane]),
+      .req_tag           (lane_tag[lane]),
+      .req_stamp         (lane_stamp[lane]),
+      .req_waited        (lane_waited[lane]),
+      .table_word        (read_word[lane]),
+      .map_word          (lane == 0 ? map_rd_data0 : map_rd_data1),
+      .lanes_late_valid  (late_valid),
+      .lanes_late_index  (late_index),
+      .lanes_wb_valid    (wb_valid),
+      .lanes_wb_index    (wb_index),
+      .lanes_wb_data     (wb_data),
+      .lanes_wb_previous (wb_previous),
+      .late_valid        (late_valid[lane]),
+      .late_index        (late_index[lane]),
+      .wb_valid          (wb_valid[lane]),
+      .wb_index          (wb_index[lane]),
+      .wb_data           (wb_data[lane]),
+      .wb_previous       (wb_previous[lane]),
+      .dec_valid         (engine_dec_valid[lane]),
+      .dec_port          (engine_dec_port[lane]),
+      .dec_tag           (engine_dec_tag[lane]),
+      .dec_stamp         (engine_dec_stamp[lane]),
+      .dec_decision      (engine_dec_decision[lane]),
+      .ev_repick         (engine_repick[lane]),
+      .ev_parity_error   (engine_parity_error[lane])
     );
   end
 
@@ -254,15 +264,28 @@ module lad_engine_tb;
   // Partitions offering a request in every slot
   // --------------------------------------------------------------------------
 
-  // Port p uses bank p only and steps through WORDS words, so the two lanes
-  // never meet on a bank and no word repeats within 16 requests.
+  // In the first run port p offers a request in every slot, uses bank p
+  // only and steps through WORDS words, so the two lanes never meet on a bank
+  // and no word repeats within 16 requests. In the second run ports 0 and 2,
+  // 4 and 6, 1 and 3, and 5 and 7 share words of banks 0, 4, 1 and 5, the
+  // first port of each pair on entry 0 and the second on entry 1. Each port
+  // then has a request every 7.875 cycles, as at line rate, and moves to the
+  // next word after PAIR_RUN requests.
   logic [63:0] group_word;
   int          sent      [8] = '{default: 0};
   int          decided   [8] = '{default: 0};
+  int          first     [8] = '{default: 0};
+  int          arrived   [8] = '{default: 0};
+  int          credit    [8] = '{default: 0};
   bit          offering      = 1'b0;
+  bit          pairs         = 1'b0;
+
+  localparam int PAIR_BANK [8] = '{0, 1, 0, 1, 4, 5, 4, 5};
+  localparam bit PAIR_ENTRY[8] = '{0, 0, 1, 1, 0, 0, 1, 1};
 
   function automatic logic [11:0] request_index(input int port, input int number);
-    return 12'(port) | 12'(((number % WORDS) + 64) << 3);
+    if (pairs) return {PAIR_ENTRY[port], 8'((number - first[port]) / PAIR_RUN + 128), 3'(PAIR_BANK[port])};
+    return 12'(port) | 12'(((number - first[port]) % WORDS + 64) << 3);
   endfunction
 
   function automatic logic [15:0] request_hash(input int port, input int number);
@@ -272,10 +295,14 @@ module lad_engine_tb;
   for (genvar port = 0; port < 8; port++) begin : g_offer
     always @(posedge core_clk) begin
       if (core_rst_n && lkup_valid[port] && lkup_slot[port] && lkup_ready[port]) sent[port] <= sent[port] + 1;
+      if (offering && pairs) begin
+        credit[port]  <= credit[port] + 8 >= 63 ? credit[port] + 8 - 63 : credit[port] + 8;
+        arrived[port] <= credit[port] + 8 >= 63 ? arrived[port] + 1 : arrived[port];
+      end
       if (!core_rst_n || !offering) begin
         lkup_valid[port] <= 1'b0;
       end else begin
-        lkup_valid[port]       <= 1'b1;
+        lkup_valid[port]       <= !pairs || ((lkup_valid[port] && lkup_slot[port] && lkup_ready[port]) ? sent[port] + 1 : sent[port]) < arrived[port];
         lkup_flow_hash[port]   <= request_index(port, (lkup_valid[port] && lkup_slot[port] && lkup_ready[port]) ? sent[port] + 1 : sent[port]);
         lkup_member_hash[port] <= request_hash(port, (lkup_valid[port] && lkup_slot[port] && lkup_ready[port]) ? sent[port] + 1 : sent[port]);
         lkup_group[port]       <= 7'(GROUP);
@@ -298,6 +325,9 @@ module lad_engine_tb;
   int     wrong_decisions = 0;
   int     wrong_order = 0;
   int     seen_member[8][WORDS];
+  int     merges_near = 0;
+  int     merges_far  = 0;
+  int     backlog_max = 0;
 
   task automatic check(input string name, input bit ok, input string detail);
     if (ok) begin
@@ -329,8 +359,13 @@ module lad_engine_tb;
     cycle++;
     if (measuring) begin
       window_conflicts += int'(ev_conflicts[0]) + int'(ev_conflicts[1]);
+      merges_near += int'((g_engine[0].u_engine.s5_near_low | g_engine[0].u_engine.s5_near_high) != 2'b00)
+                   + int'((g_engine[1].u_engine.s5_near_low | g_engine[1].u_engine.s5_near_high) != 2'b00);
+      merges_far  += int'((g_engine[0].u_engine.s5_far_low | g_engine[0].u_engine.s5_far_high) != 2'b00)
+                   + int'((g_engine[1].u_engine.s5_far_low | g_engine[1].u_engine.s5_far_high) != 2'b00);
     end
     for (int port = 0; port < 8; port++) begin
+      if (measuring && pairs && arrived[port] - decided[port] > backlog_max) backlog_max = arrived[port] - decided[port];
       if (slice_lat_valid[port] && int'(slice_lat_cycles[port]) > latency_max) latency_max = int'(slice_lat_cycles[port]);
       if (dec_valid[port]) begin
         int number;
@@ -338,20 +373,22 @@ module lad_engine_tb;
         int member;
         int expected;
         bit wrong;
+        bit fresh;
         number = decided[port];
-        word   = number % WORDS;
+        word   = pairs ? (number - first[port]) / PAIR_RUN % WORDS : (number - first[port]) % WORDS;
+        fresh  = pairs ? (number - first[port]) % PAIR_RUN == 0 : number - first[port] < WORDS;
         member = int'(dec_decision[port][7:5]);
         if (dec_tag[port] != 4'(number)) wrong_order++;
-        expected = number < WORDS ? pick(8'hFF, request_hash(port, number)) : seen_member[port][word];
-        wrong    = member != expected || dec_decision[port][12] != (number < WORDS)
+        expected = fresh ? pick(8'hFF, request_hash(port, number)) : seen_member[port][word];
+        wrong    = member != expected || dec_decision[port][12] != fresh
                    || dec_decision[port][4:0] != 5'(member + 8) || dec_decision[port][9:8] != 2'd3
                    || dec_decision[port][15:13] != 3'b000 || dec_decision[port][11:10] != 2'b00;
-        if (number < WORDS) seen_member[port][word] = member;
+        if (fresh) seen_member[port][word] = member;
         if (wrong) begin
           wrong_decisions++;
           if (wrong_decisions <= 4) begin
             $display("port %0d request %0d decision 0x%04h, expected member %0d with repick %0d", port,
-                     number, dec_decision[port], expected, number < WORDS);
+                     number, dec_decision[port], expected, fresh);
           end
         end
         decided[port]++;
@@ -390,33 +427,57 @@ module lad_engine_tb;
     map_wr_req = 1'b0;
     check("map write", waited < 200, $sformatf("map_wr_done after %0d cycles", waited));
 
-    // Saturation
-    offering = 1'b1;
-    repeat (200) @(negedge core_clk);
-    measuring = 1'b1;
-    repeat (WINDOW) @(negedge core_clk);
-    measuring = 1'b0;
-    offering  = 1'b0;
-    repeat (100) @(negedge core_clk);
+    // Saturation, every port on its own bank, then two ports on each word
+    for (int run = 0; run < 2; run++) begin
+      string name;
+      name = run == 0 ? "" : "pairs: ";
+      for (int port = 0; port < 8; port++) begin
+        first[port]   = sent[port];
+        arrived[port] = sent[port];
+        credit[port]  = 7 * port;
+      end
+      pairs            = run == 1;
+      window_decisions = 0;
+      window_conflicts = 0;
+      latency_max      = 0;
+      wrong_decisions  = 0;
+      wrong_order      = 0;
+      offering         = 1'b1;
+      repeat (200) @(negedge core_clk);
+      measuring = 1'b1;
+      repeat (run == 0 ? WINDOW : FRAMES * 63 / 8) @(negedge core_clk);
+      measuring = 1'b0;
+      offering  = 1'b0;
+      repeat (100) @(negedge core_clk);
 
-    check("two lookups a cycle", window_decisions >= 2 * WINDOW - 16,
-          $sformatf("%0d decisions in %0d cycles", window_decisions, WINDOW));
-    check("no conflict", window_conflicts == 0, $sformatf("%0d conflicts", window_conflicts));
-    check("latency", latency_max > 0 && latency_max <= 8, $sformatf("longest latency %0d cycles", latency_max));
-    check("decisions", wrong_decisions == 0 && decided[0] > WORDS,
-          $sformatf("%0d wrong of %0d on port 0 and the others", wrong_decisions, decided[0]));
-    check("order", wrong_order == 0, $sformatf("%0d decisions out of tag order", wrong_order));
-    for (int port = 0; port < 8; port++) begin
-      check($sformatf("port %0d served", port), decided[port] == sent[port] && sent[port] >= WINDOW / 4 - 4,
-            $sformatf("%0d sent, %0d decided", sent[port], decided[port]));
+      if (run == 0) begin
+        check("two lookups a cycle", window_decisions >= 2 * WINDOW - 16,
+              $sformatf("%0d decisions in %0d cycles", window_decisions, WINDOW));
+      end else begin
+        check("pairs: line rate", window_decisions >= 8 * FRAMES - 16,
+              $sformatf("%0d decisions in %0d cycles", window_decisions, FRAMES * 63 / 8));
+        check("pairs: other entry taken from a write-back", merges_near > 0 && merges_far > 0,
+              $sformatf("%0d from one cycle before, %0d from two", merges_near, merges_far));
+        check("pairs: backlog", backlog_max <= 3, $sformatf("at most %0d requests of a port undecided", backlog_max));
+      end
+      check({name, "no conflict"}, window_conflicts == 0, $sformatf("%0d conflicts", window_conflicts));
+      check({name, "latency"}, latency_max > 0 && latency_max <= 8, $sformatf("longest latency %0d cycles", latency_max));
+      check({name, "decisions"}, wrong_decisions == 0 && decided[0] - first[0] > WORDS,
+            $sformatf("%0d wrong of %0d on port 0 and the others", wrong_decisions, decided[0] - first[0]));
+      check({name, "order"}, wrong_order == 0, $sformatf("%0d decisions out of tag order", wrong_order));
+      for (int port = 0; port < 8; port++) begin
+        check($sformatf("%sport %0d served", name, port),
+              decided[port] == sent[port] && sent[port] - first[port] >= (run == 0 ? WINDOW / 4 - 4 : FRAMES),
+              $sformatf("%0d sent, %0d decided", sent[port] - first[port], decided[port] - first[port]));
+      end
     end
     $display("ENGINE DONE");
     $finish;
   end
 
   initial begin
-    #(20000 * 1ns);
-    $display("FAIL watchdog: no end after 20 us");
+    #(40000 * 1ns);
+    $display("FAIL watchdog: no end after 40 us");
     $finish;
   end
 
