@@ -1451,13 +1451,105 @@ module lad_port_tb;
     traffic_on = 1'b1;
   endtask
 
+  // A fault in the round that ends gathering, with kinds as realign_case.
+  // A damaged marker on the aligned port starts the search, and once STATUS
+  // shows marker lock on all four lanes, the next marker round ends
+  // gathering. The port must not align on that round but drop every lane's
+  // lock within the realignment latency, then align on a later round. Only
+  // the loss that started the search counts in REALIGNS, and no frame may be
+  // damaged, because the port is never aligned on the faulty round.
+  task automatic gather_case(input int kind, input int lane, input string when);
+    logic [31:0] status;
+    int          round;
+    int          dropped;
+    int          waited   = 0;
+    longint      round_fs = 0;
+    longint      deadline_fs;
+    longint      asked_fs;
+
+    wait_cycles(500 + $urandom_range(300));
+    open_window();
+
+    // Search started by a damaged marker
+    u_source.damage_marker_byte($urandom_range(3), $urandom_range(2));
+    count_realigns++;
+    wait_unaligned(4000, when);
+
+    // Marker lock on all four lanes
+    forever begin
+      reg_read_word(REG_STATUS, status);
+      if (status[8]) begin
+        fail($sformatf("port aligned before marker lock was seen on every lane %s", when));
+        break;
+      end
+      if (status[7:4] == 4'hF) break;
+      waited += 4;
+      if (waited > 20000) begin
+        fail($sformatf("no marker lock on every lane %0d cycles %s (STATUS %h)", waited, when, status));
+        finish_run();
+      end
+    end
+
+    // Fault in the next marker round
+    round = u_source.next_marker_round();
+    if (kind < 0) begin
+      dropped = u_source.words_dropped[lane];
+      u_source.lose_word(lane);
+      wait (u_source.words_dropped[lane] != dropped);
+      if (u_source.dropped_round[lane] <= round - marker_interval || u_source.dropped_round[lane] >= round) begin
+        fail($sformatf("word of round %0d dropped, outside the gathering interval before round %0d %s",
+                       u_source.dropped_round[lane], round, when));
+      end
+    end else begin
+      u_source.damage_marker_byte(lane, kind);
+    end
+    for (int other = 0; other < 4; other++) begin
+      longint due = u_source.block_due_fs(other, (kind < 0 && other == lane) ? round + 1 : round);
+      if (due > round_fs) round_fs = due;
+    end
+
+    // No alignment on that round
+    deadline_fs = round_fs + REALIGN_LATENCY_BLOCKS * u_source.transmit_period_fs;
+    forever begin
+      asked_fs = now_fs();
+      reg_read_word(REG_STATUS, status);
+      if (status[8]) begin
+        fail($sformatf("port aligned on the faulty gathering round %s (STATUS %h)", when, status));
+        break;
+      end
+      if (status[7:4] != 4'hF) begin
+        if (status[7:0] != 8'h00) begin
+          fail($sformatf("lanes kept some locks after the faulty gathering round %s (STATUS %h)", when, status));
+        end
+        $display("RESULT gather %s marker_round_to_lock_dropped_ns %0d limit_ns %0d", when,
+                 (now_fs() - round_fs) / 1000000, (deadline_fs - round_fs) / 1000000);
+        break;
+      end
+      if (asked_fs > deadline_fs) begin
+        fail($sformatf("lanes kept marker lock %0d ns after the faulty gathering round %s",
+                       (asked_fs - round_fs) / 1000000, when));
+        break;
+      end
+      wait_cycles(2);
+    end
+
+    close_window(when);
+    drain(when);
+    check_status(when);
+    check_counters(when);
+    traffic_on = 1'b1;
+  endtask
+
   // A lane that loses one word and runs a block ahead, then one marker of one
   // PCS lane with one of M0 to M2 or of their complements wrong. Each must
   // end the alignment at the first marker round that shows it, and count
-  // exactly one realignment.
+  // exactly one realignment. The same two faults then meet the round that
+  // ends gathering.
   task automatic test_realign();
     int order[$] = '{0, 1, 2, 3};
     int latest;
+    int marker_byte;
+    int marker_lane;
     marker_interval = 32;
     u_source.set_am_interval(marker_interval);
     check_flows    = 1'b1;
@@ -1489,6 +1581,17 @@ module lad_port_tb;
       int pcs_lane   = $urandom_range(3);
       realign_case(byte_index, pcs_lane, $sformatf("marker_byte_%0d_of_pcs_lane_%0d", byte_index, pcs_lane));
     end
+
+    // Faults in the round that ends gathering
+    latest = 0;
+    for (int lane = 1; lane < 4; lane++) begin
+      if (u_source.lane_delay_bits[lane] > u_source.lane_delay_bits[latest]) latest = lane;
+    end
+    gather_case(-1, latest, $sformatf("lane_%0d_lost_a_word_while_gathering", latest));
+    marker_byte = 4 * $urandom_range(1) + $urandom_range(2);
+    marker_lane = $urandom_range(3);
+    gather_case(marker_byte, marker_lane,
+                $sformatf("marker_byte_%0d_of_pcs_lane_%0d_while_gathering", marker_byte, marker_lane));
     $display("RESULT realign delay_bits %0d %0d %0d %0d bit_offsets %0d %0d %0d %0d lane_map %h",
              u_source.lane_delay_bits[0], u_source.lane_delay_bits[1], u_source.lane_delay_bits[2],
              u_source.lane_delay_bits[3], u_source.lane_bit_offset[0], u_source.lane_bit_offset[1],
