@@ -380,41 +380,40 @@ top answers any request.
 10.2 Mutants the benches leave
 ------------------------------
 
-The mutant check of each level leaves the survivors below. Three of the
-changes are proved to change no output, by the proofs in ``tests/mutants``,
-which ``tests/mutants/run.sh`` runs outside CI and summarizes in
-``tests/mutants/results.txt``. Each proof has a task on a bad input that must
-fail. With lane 0 counting a block in every cycle, a search from reset finds
-``mismatch`` at 1 after 100 cycles, and a buffer word compared while it is not
-valid differs within 16 steps. The other two changes are not equivalent, but
-they show only in behaviour that the specification leaves open, so no bench
-can require it.
+The mutant check of each level leaves the survivors below. One change is
+proved to change no output by the proof in ``tests/mutants``, which
+``tests/mutants/run.sh`` runs outside CI and summarizes in
+``tests/mutants/results.txt``. The proof has a task on a bad input that must
+fail: a buffer word compared while it is not valid differs within 20 steps.
+The other changes are not proved equivalent. The reasons given for them are
+read from the RTL, and they show only in behaviour that the specification
+leaves open, so no bench can require it.
 
 ========== ====== ============================================== ==================================================
 level      number change                                         outcome
 ========== ====== ============================================== ==================================================
-partition  8      lane 1's ``core_active`` at the write side     Survives. The lane then writes into a buffer that
-                  stuck at 0                                     it sees full instead of dropping the block. A lane
-                                                                 sees its buffer full only when another lane stops,
-                                                                 after which the port loses alignment either way, or
-                                                                 when the skew exceeds the tolerance of 4 blocks,
-                                                                 which is an open item of the README.
-partition  18     ``u_deskew.mismatch`` stuck at 0               Equivalent. ``deskew_mismatch.sby`` proves by
-                                                                 k-induction of depth 6 that ``mismatch`` is never
-                                                                 1, with the elastic buffers, ``lane_up``,
-                                                                 ``overflow`` and ``round_ready`` left free.
+partition  29     bit 1 of lane 3's ``write_gray`` stuck at 0 in Survives. The change acts only while the lane is in
+                  the lane reset's clearing branch               reset. The core then tracks the write pointer and
+                                                                 discards what it reads, and the pointer is cleared
+                                                                 to position 0, whose code is 0000, before the
+                                                                 lane's active flag returns.
 partition  101    lane 1's reset synchronizer output not cleared Survives. Lane 1's write side then enters reset one
                   by the reset                                   lane cycle later, so the block taken at the last
                                                                  edge before the reset still reaches the core. The
                                                                  frame in progress is cut either way, and the
                                                                  specification leaves its cut point open.
-partition  103    ``all_valid`` stuck at 0 in ``mismatch``       Equivalent, by the same proof.
-top        7      ``u_port4.core_reset_age[10]`` stuck at 0      Equivalent. ``reset_age.sby`` proves with PDR, for
+top        8      ``u_port4.core_reset_age[10]`` stuck at 0      Equivalent. ``reset_age.sby`` proves with PDR, for
                                                                  any lane and core clocks, that an elastic buffer
                                                                  and its block lock, the only reader of its word,
                                                                  give the same outputs whether or not the read
                                                                  pointer follows the write pointer during a core
                                                                  reset.
+top        110    bit 2 of ``warmup`` inverted in lane 2's       Survives. The lane's core side then becomes active
+                  elastic buffer of port 0                       four cycles after a core reset instead of eight, and
+                                                                 reads the lane's words from then on. The port
+                                                                 realigns after the reset either way, and the
+                                                                 specification does not fix the cycle in which it
+                                                                 starts.
 ========== ====== ============================================== ==================================================
 
 11 Sizing
