@@ -39,6 +39,10 @@ report_check_types -max_slew -max_capacitance -violators > $::env(BUILD_DIR)/eco
 # ----------------------------------------------------------------------------
 
 set before [eco_snapshot]
+set pins_before {}
+foreach net [[ord::get_db_block] getNets] {
+    dict set pins_before $net [llength [$net getITerms]]
+}
 # The route after the edits moves slews too: run 011 repaired every slew miss
 # on the old extraction and sign-off still found 34 pins over on the new
 # route, worst 410 ps. Design rules are repaired with 20% to spare.
@@ -53,6 +57,31 @@ if {$misses} {
 }
 set changed [eco_legalize $before]
 puts "ECO: [llength $changed] cells added or resized"
+
+# Nets that the edits gave new pins, or whose cells were added, resized or
+# removed, keep the route's old wires, which no longer reach every pin, and
+# the shift stage's extraction then writes them with no connections, which
+# the SPEF reader rejects. They go unrouted until eco_route routes the block
+# again.
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        dict set touched [$iterm getNet] 1
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $pins_before $net] || [dict get $pins_before $net] != [llength [$net getITerms]]} {
+        dict set touched $net 1
+    }
+}
+set unrouted 0
+foreach net [dict keys $touched] {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+puts "ECO: $unrouted nets unrouted"
 report_check_types -max_slew -max_capacitance -violators > $::env(BUILD_DIR)/eco_electrical_after.rpt
 check_placement -verbose
 global_connect
