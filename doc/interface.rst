@@ -410,7 +410,10 @@ of lane heads holds its lane's marker on some lanes only, a lane's elastic
 buffer overflows, a lane enters reset, or the core domain is reset.
 A frame in progress is then ended with ``pP_eg_error`` at 1 on its last kept
 beat, and the loss is counted in ``REALIGNS``. Frames already held are still
-sent, and no frame starts until the port is aligned again.
+sent, and no frame starts until the port is aligned again. A lane that slips
+by a block while it keeps block lock is found at the first marker round after
+the slip, so frames received before that round can leave damaged without
+``pP_eg_error``.
 
 A lane's elastic buffer overflows when the core has not read it for as long as
 the buffer holds, which happens when another lane of the port stops. The
