@@ -59,6 +59,39 @@ met no such net. ``eco.tcl`` now removes the wires of every net whose pins
 the edits changed, and the ECO's route of the whole block routes them again;
 the ECO stage ran a second time from the routed database.
 
+On the second run the ECO left 107 nets without wires, the shift stage
+repaired hold in shift mode (worst -36.0 ps at SS and -27.9 ps at FF before
+it, 684 cells added or resized), and the ECO's route of the whole block ended
+with 0 violations (26,512 / 4,565 / 3,882 / 174 / 4 / 2 / 0) and 395,915 um of
+wire. Its own extraction reads:
+
+============ ========== ========== ==========================================
+corner       setup (ps) hold (ps)  slew
+============ ========== ========== ==========================================
+SS, func     +21.0      +21.5      5 pins over the 320 ps limit, worst
+FF, func     +179.3     +3.8       ``_055910_/A`` at 328.9 ps
+============ ========== ========== ==========================================
+
+The threshold-swap stage then swapped 88 cells for hold in shift mode (worst
+hold +3.6 ps at FF, lane 2), and its check failed the stage:
+
+.. code-block:: text
+
+   _055910_/A                            320.00  328.93   -8.93 (VIOLATED)
+   _090368_/A                            320.00  324.89   -4.89 (VIOLATED)
+   ...
+   Error: eco_swap_check.tcl, 63 ECO swap check: 1 failures over 88 swapped cells
+
+The five pins are not on swapped cells. Their slew comes from the ECO's route
+of the whole block, which lengthened nets after the ECO had repaired slew
+with 20% to spare on the first route's extraction, the same effect as at the
+top in run 024. Run 013 met none. The run stopped there, with no finished
+database, views or sign-off.
+
+.. image:: 014_port_mended_rtl.png
+
+The picture is the ECO's route of the whole block (``eco_route.odb``).
+
 3 Checks on the mended RTL
 ==========================
 
@@ -79,7 +112,11 @@ These ran on the RTL of this run, apart from the layout:
 4 Not run
 =========
 
-SIGNOFF_PARAGRAPH
+The finish stage, the views and sign-off of the partition did not run, and
+neither did the project's layout checks on it (Gray pointers, clock trees,
+scan shift, utilization). The next step is a repair of the five slew pins on
+the routed database that moves no other wire, then the swap stage, finish,
+views and sign-off.
 
 5 The top
 =========
@@ -107,3 +144,11 @@ chain   flops  column order         row order
 A long hop is one over 100 um. The placement's timing at SS on placement
 parasitics: core clock WNS -0.2 ps on one endpoint, CSR clock +238.6 ps; the
 top's own area is 26.0% used.
+
+Once this run's detailed route existed, the top was placed again on views
+written from it (``5_route.odb``, before the partition's ECO): core clock WNS
++0.7 ps and CSR clock +274.6 ps after placement, the scan target check again
+at 1.00 times, and core clock WNS -40.6 ps on 180 endpoints after the clock
+tree, before any repair. The next stage, the CSR clock's hold repair, needs
+the partition's fast view, which only the finished partition writes, so the
+top went no further.
