@@ -26,7 +26,7 @@ LAD_PORT_RTL       ?= $(filter-out $(LAD_PORT_TOP_ONLY:%=rtl/%.sv) rtl/lad_sram_
 LAD_PORT_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 LAD_PORT_STAGES    := synth floorplan pdn taps scan place detail stitch cts groute
-LAD_PORT_LATE      := route eco eco_shift eco_route eco_swap finish views
+LAD_PORT_LATE      := route eco eco_shift eco_route eco_slew eco_swap finish views
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -52,8 +52,9 @@ LAD_PORT_KEY_route     = $(call lad_port_key,$(LAD_PORT_FLOW)/route.tcl,$(LAD_PO
 LAD_PORT_KEY_eco       = $(call lad_port_key,$(LAD_PORT_FLOW)/eco.tcl $(LAD_PORT_FLOW)/eco_edit.tcl,$(LAD_PORT_KEY_route))
 LAD_PORT_KEY_eco_shift = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_shift.tcl $(LAD_PORT_FLOW)/eco_edit.tcl constraints/lad_port_shift.sdc,$(LAD_PORT_KEY_eco))
 LAD_PORT_KEY_eco_route = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_route.tcl,$(LAD_PORT_KEY_eco_shift))
+LAD_PORT_KEY_eco_slew  = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_slew.tcl,$(LAD_PORT_KEY_eco_route))
 LAD_PORT_KEY_eco_swap  = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_swap.tcl $(LAD_PORT_FLOW)/eco_swap_check.tcl \
-                           constraints/lad_port_shift.sdc,$(LAD_PORT_KEY_eco_route))
+                           constraints/lad_port_shift.sdc,$(LAD_PORT_KEY_eco_slew))
 LAD_PORT_KEY_finish    = $(call lad_port_key,$(LAD_PORT_FLOW)/finish.tcl,$(LAD_PORT_KEY_eco_swap))
 LAD_PORT_KEY_views     = $(call lad_port_key,$(LAD_PORT_FLOW)/views.tcl $(LAD_PORT_VIEWS_SDC) \
                            scripts/merge_timing_views.py,$(LAD_PORT_KEY_finish))
@@ -149,9 +150,14 @@ $(LAD_PORT_BUILD)/eco_shift.odb: $(LAD_PORT_BUILD)/eco_shift.key $(LAD_PORT_BUIL
 $(LAD_PORT_BUILD)/eco_route.odb: $(LAD_PORT_BUILD)/eco_route.key $(LAD_PORT_BUILD)/eco_shift.odb
 	$(call lad_port_stage,eco_route,$(LAD_PORT_ROUTE_THREADS))
 
+# Slew and capacitance misses of the new route, by faster thresholds and
+# port buffers; a miss left stops the database.
+$(LAD_PORT_BUILD)/eco_slew.odb: $(LAD_PORT_BUILD)/eco_slew.key $(LAD_PORT_BUILD)/eco_route.odb
+	$(call lad_port_stage,eco_slew,$(LAD_PORT_ROUTE_THREADS))
+
 # Threshold swaps for the last hold misses, then their check in the
 # functional mode; the check's failure stops the database.
-$(LAD_PORT_BUILD)/eco_swap.odb: $(LAD_PORT_BUILD)/eco_swap.key $(LAD_PORT_BUILD)/eco_route.odb
+$(LAD_PORT_BUILD)/eco_swap.odb: $(LAD_PORT_BUILD)/eco_swap.key $(LAD_PORT_BUILD)/eco_slew.odb
 	$(call lad_port_stage,eco_swap)
 	$(call lad_port_stage,eco_swap_check) || { rm -f $@; exit 1; }
 
@@ -193,6 +199,7 @@ lad_port-route:  $(LAD_PORT_BUILD)/5_route.odb
 lad_port-eco:    $(LAD_PORT_BUILD)/eco.odb
 lad_port-eco_shift: $(LAD_PORT_BUILD)/eco_shift.odb
 lad_port-eco_route: $(LAD_PORT_BUILD)/eco_route.odb
+lad_port-eco_slew: $(LAD_PORT_BUILD)/eco_slew.odb
 lad_port-eco_swap: $(LAD_PORT_BUILD)/eco_swap.odb
 lad_port-finish: $(LAD_PORT_BUILD)/6_final.odb
 lad_port-views:  $(LAD_PORT_BUILD)/views.done

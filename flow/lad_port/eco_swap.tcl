@@ -18,11 +18,11 @@ set ::clock_tree_built 1
 
 set_thread_count $::env(THREADS)
 read_asap7_corners [setting ASAP7_USE_VT] {slow {} fast {}}
-read_db $::env(BUILD_DIR)/eco_route.odb
+read_db $::env(BUILD_DIR)/eco_slew.odb
 read_sdc constraints/lad_port_shift.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/eco_route.spef
+    read_spef -corner $corner $::env(BUILD_DIR)/eco_slew.spef
 }
 
 # On partition run 012 sign-off read -0.6 ps of hold at FF on reg_wdata[12],

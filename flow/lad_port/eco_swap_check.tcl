@@ -18,7 +18,7 @@ read_db $::env(BUILD_DIR)/eco_swap.odb
 read_sdc constraints/lad_port_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/eco_route.spef
+    read_spef -corner $corner $::env(BUILD_DIR)/eco_slew.spef
 }
 
 set setup_margin 10.0
