@@ -26,7 +26,7 @@ LAD_PORT_RTL       ?= $(filter-out $(LAD_PORT_TOP_ONLY:%=rtl/%.sv) rtl/lad_sram_
 LAD_PORT_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 LAD_PORT_STAGES    := synth floorplan pdn taps scan place detail stitch cts groute
-LAD_PORT_LATE      := route eco eco_shift eco_route eco_slew eco_swap finish views
+LAD_PORT_LATE      := route eco eco_shift eco_route eco_hold eco_slew eco_swap finish views
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -52,10 +52,12 @@ LAD_PORT_KEY_route     = $(call lad_port_key,$(LAD_PORT_FLOW)/route.tcl,$(LAD_PO
 LAD_PORT_KEY_eco       = $(call lad_port_key,$(LAD_PORT_FLOW)/eco.tcl $(LAD_PORT_FLOW)/eco_edit.tcl,$(LAD_PORT_KEY_route))
 LAD_PORT_KEY_eco_shift = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_shift.tcl $(LAD_PORT_FLOW)/eco_edit.tcl constraints/lad_port_shift.sdc,$(LAD_PORT_KEY_eco))
 LAD_PORT_KEY_eco_route = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_route.tcl,$(LAD_PORT_KEY_eco_shift))
-LAD_PORT_KEY_eco_slew  = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_slew.tcl,$(LAD_PORT_KEY_eco_route))
+LAD_PORT_KEY_eco_hold  = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_hold.tcl $(LAD_PORT_FLOW)/eco_edit.tcl \
+                           constraints/lad_port_shift.sdc,$(LAD_PORT_KEY_eco_route))
+LAD_PORT_KEY_eco_slew  = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_slew.tcl,$(LAD_PORT_KEY_eco_hold))
 LAD_PORT_KEY_eco_swap  = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_swap.tcl $(LAD_PORT_FLOW)/eco_swap_check.tcl \
                            constraints/lad_port_shift.sdc,$(LAD_PORT_KEY_eco_slew))
-LAD_PORT_KEY_finish    = $(call lad_port_key,$(LAD_PORT_FLOW)/finish.tcl,$(LAD_PORT_KEY_eco_swap))
+LAD_PORT_KEY_finish    = $(call lad_port_key,$(LAD_PORT_FLOW)/finish.tcl scripts/def_path_ends.py,$(LAD_PORT_KEY_eco_swap))
 LAD_PORT_KEY_views     = $(call lad_port_key,$(LAD_PORT_FLOW)/views.tcl $(LAD_PORT_VIEWS_SDC) \
                            scripts/merge_timing_views.py,$(LAD_PORT_KEY_finish))
 
@@ -150,9 +152,15 @@ $(LAD_PORT_BUILD)/eco_shift.odb: $(LAD_PORT_BUILD)/eco_shift.key $(LAD_PORT_BUIL
 $(LAD_PORT_BUILD)/eco_route.odb: $(LAD_PORT_BUILD)/eco_route.key $(LAD_PORT_BUILD)/eco_shift.odb
 	$(call lad_port_stage,eco_route,$(LAD_PORT_ROUTE_THREADS))
 
+# Shift-mode hold to the swap stage's margin on the new route's extraction;
+# its buffers are routed by the slew stage.
+$(LAD_PORT_BUILD)/eco_hold.odb: $(LAD_PORT_BUILD)/eco_hold.key $(LAD_PORT_BUILD)/eco_route.odb
+	$(call lad_port_stage,eco_hold)
+
 # Slew and capacitance misses of the new route, by faster thresholds and
-# port buffers; a miss left stops the database.
-$(LAD_PORT_BUILD)/eco_slew.odb: $(LAD_PORT_BUILD)/eco_slew.key $(LAD_PORT_BUILD)/eco_route.odb
+# port buffers, and the route of the whole block again when cells were added
+# here or by the hold stage; a miss left stops the database.
+$(LAD_PORT_BUILD)/eco_slew.odb: $(LAD_PORT_BUILD)/eco_slew.key $(LAD_PORT_BUILD)/eco_hold.odb
 	$(call lad_port_stage,eco_slew,$(LAD_PORT_ROUTE_THREADS))
 
 # Threshold swaps for the last hold misses, then their check in the
@@ -161,12 +169,17 @@ $(LAD_PORT_BUILD)/eco_swap.odb: $(LAD_PORT_BUILD)/eco_swap.key $(LAD_PORT_BUILD)
 	$(call lad_port_stage,eco_swap)
 	$(call lad_port_stage,eco_swap_check) || { rm -f $@; exit 1; }
 
+# KLayout's DEF reader cuts short the router's wire ends that stop a few nm
+# past the point before them, so the GDS is streamed from a copy of the DEF
+# with those ends mended (scripts/def_path_ends.py); the DEF stays as written.
 $(LAD_PORT_BUILD)/6_final.odb: $(LAD_PORT_BUILD)/finish.key $(LAD_PORT_BUILD)/eco_swap.odb
 	$(call lad_port_stage,finish)
+	python3 scripts/def_path_ends.py $(LAD_PORT_BUILD)/6_final.def $(LAD_PORT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(LAD_PORT_BUILD)/6_final_stream.def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(LAD_PORT_PLATFORM)/KLayout/asap7.lyt --output $(LAD_PORT_BUILD)/klayout.lyt \
 	    --lef-files $(LAD_PORT_CELL_LEFS) --reference-dir $(LAD_PORT_BUILD)
-	klayout -zz -rd design_name=lad_port -rd in_def=$(LAD_PORT_BUILD)/6_final.def \
+	klayout -zz -rd design_name=lad_port -rd in_def=$(LAD_PORT_BUILD)/6_final_stream.def \
 	    -rd in_files="$(LAD_PORT_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
 	    -rd out_file=$(LAD_PORT_BUILD)/6_final.partial.gds -rd tech_file=$(LAD_PORT_BUILD)/klayout.lyt \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LAD_PORT_BUILD)/gds.log 2>&1 || { cat $(LAD_PORT_BUILD)/gds.log; exit 1; }
@@ -199,6 +212,7 @@ lad_port-route:  $(LAD_PORT_BUILD)/5_route.odb
 lad_port-eco:    $(LAD_PORT_BUILD)/eco.odb
 lad_port-eco_shift: $(LAD_PORT_BUILD)/eco_shift.odb
 lad_port-eco_route: $(LAD_PORT_BUILD)/eco_route.odb
+lad_port-eco_hold: $(LAD_PORT_BUILD)/eco_hold.odb
 lad_port-eco_slew: $(LAD_PORT_BUILD)/eco_slew.odb
 lad_port-eco_swap: $(LAD_PORT_BUILD)/eco_swap.odb
 lad_port-finish: $(LAD_PORT_BUILD)/6_final.odb

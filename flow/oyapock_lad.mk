@@ -191,7 +191,9 @@ $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco_vt_setup.odb
 
 # KLayout finds the LEFs named in its technology file relative to the DEF's
 # folder, so the file is made for the build folder. The SRAMs have no GDS in
-# the platform, and the partition's GDS is merged once it exists.
+# the platform, and the partition's GDS is merged once it exists. The GDS is
+# streamed from a copy of the DEF whose short wire ends are mended for
+# KLayout's reader (scripts/def_path_ends.py).
 TOP_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 TOP_FLAVOURS  := L R SL
 TOP_CELL_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -206,10 +208,12 @@ TOP_EMPTY     := fakeram.*$(if $(PARTITION_GDS),,|lad_port)
 # as TO.odb, .def, .v and .spef, and its GDS as TO.gds.
 define top_finish
 	FINISH_FROM=$(1) FINISH_TO=$(2) $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl > $(TOP_BUILD)/logs/$(2).log 2>&1
+	python3 scripts/def_path_ends.py $(TOP_BUILD)/$(2).def $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(TOP_BUILD)/$(2)_stream.def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(TOP_PLATFORM)/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
 	    --lef-files $(TOP_CELL_LEFS) --reference-dir $(TOP_BUILD)
-	GDS_ALLOW_EMPTY="$(TOP_EMPTY)" klayout -zz -rd design_name=oyapock_lad -rd in_def=$(TOP_BUILD)/$(2).def \
+	GDS_ALLOW_EMPTY="$(TOP_EMPTY)" klayout -zz -rd design_name=oyapock_lad -rd in_def=$(TOP_BUILD)/$(2)_stream.def \
 	    -rd in_files="$(TOP_CELL_GDS) $(abspath $(PARTITION_GDS))" -rd seal_file="" -rd layer_map="" \
 	    -rd out_file=$(TOP_BUILD)/$(2).partial.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/$(2)_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$(2)_gds.log; exit 1; }

@@ -10,9 +10,9 @@
 #  - an input port that drives it gets a buffer beside its pin. The design
 #    repair skips a net that case analysis holds constant, so such a net
 #    keeps the slew of the port's driving cell over the whole wire.
-# A buffer needs new wires, and the block is then routed again as a whole,
-# as eco_route does: on partition run 014 an incremental route of the
-# buffer's two nets stopped with DRT-1231 on the pin of an untouched net
+# A buffer needs new wires, as do the hold stage's buffers, and the block is
+# then routed again as a whole, as eco_route does: on partition run 014 an
+# incremental route of the buffer's two nets stopped with DRT-1231 on the pin of an untouched net
 # beside the new wire, and each retry after taking that net's wires off
 # started from the partial route before it (547, then 461 violations, and a
 # new DRT-1231 on another pin). Threshold swaps are made again on the new
@@ -23,9 +23,13 @@ read_settings $::env(SETTINGS)
 read_settings $::env(FLOW_DIR)/layout.mk
 source $::env(FLOW_DIR)/eco_edit.tcl
 set ::clock_tree_built 1
-open_stage_corners $::env(BUILD_DIR)/eco_route.odb
+open_stage_corners $::env(BUILD_DIR)/eco_hold.odb
+# The hold stage's new nets have no wires yet and carry pin loads only.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/eco_slew_before.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/eco_route.spef
+    read_spef -corner $corner $::env(BUILD_DIR)/eco_slew_before.spef
 }
 
 # A faster flavour must leave this much hold slack at FF through its cell,
@@ -178,8 +182,14 @@ puts "ECO slew: [llength $swaps] threshold swaps, [llength $buffered] port buffe
 # The new buffers are legalized with every other cell locked, and the block
 # is routed again along a new global route.
 set changed [eco_legalize $before]
-puts "ECO slew: [llength $changed] cells placed"
-if {[llength $changed]} {
+set bare 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr bare
+    }
+}
+puts "ECO slew: [llength $changed] cells placed, $bare nets without wires"
+if {[llength $changed] || $bare} {
     set destroyed 0
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -204,17 +214,33 @@ save_stage eco_slew
 # Extraction and the check
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/eco_slew.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(BUILD_DIR)/eco_slew.spef
 }
+# Swaps on the new extraction change no wire. extract_parasitics drops the
+# router's patches from this session's database, so the swaps are written
+# into the database saved before it, read in a database of its own.
 set routed_nets [nets_over]
 puts "ECO slew: [dict size $routed_nets] nets over a limit on the new extraction"
+set first [llength $swaps]
 swap_faster $routed_nets
 puts "ECO slew: [llength $swaps] threshold swaps in all"
-save_stage eco_slew
+if {[llength $swaps] > $first} {
+    set saved [odb::dbDatabase_create]
+    odb::read_db $saved $::env(BUILD_DIR)/eco_slew.odb
+    set saved_block [[$saved getChip] getBlock]
+    foreach swap [lrange $swaps $first end] {
+        lassign $swap cell master next
+        set inst [$saved_block findInst $cell]
+        set new_master [$saved findMaster $next]
+        if {$inst eq "NULL" || $new_master eq "NULL"} { error "ECO slew: cannot swap $cell to $next" }
+        $inst swapMaster $new_master
+    }
+    odb::write_db $saved $::env(BUILD_DIR)/eco_slew.odb.partial
+    file rename -force $::env(BUILD_DIR)/eco_slew.odb.partial $::env(BUILD_DIR)/eco_slew.odb
+}
 report_corner_summary $::env(BUILD_DIR)/eco_slew_corners.rpt
 set left [limit_violators]
 if {[llength $left]} {
