@@ -63,15 +63,31 @@ global route        +0.1       +184.7     0 overflow; 2 + 31 + 1 buffers for
 =================== ========== ========== ==================================
 
 Figures are the stages' own reports at SS (``reports/*_timing.rpt``); the
-global route's are on its estimates. The detailed route began at 17:53 UTC
-at twelve threads.
+global route's are on its estimates.
 
-ROUTE_STATE
+**Detailed route** (``route.tcl``, twelve threads, 17:53 to 18:31 UTC; the
+CI practice ran beside it for 23 minutes): 28,826 / 3,842 / 2,638 / 64 / 9
+/ 9 / **0** violations in 36 minutes (run 024: twelve iterations, 49
+minutes), 926,700 um of wire. On its own extraction at SS: core clock -38.5
+ps on 89 endpoints (TNS -782.7 ps; run 024 -51.8 ps), worst
+``u_csr.bus_port[0]`` to ``u_csr.response_data[14]``, then -22.3 and -22.2
+ps from ``p3_eg_ready`` and ``p1_eg_ready`` into their partitions; pbuf
+clock +215.2 ps, CSR clock +133.5 ps; 31 pins over the 320 ps slew limit
+(worst 336.6 ps at ``_47636_/A1``). These are the misses that the ECO
+stages exist for; they did not run (section 5).
+
+.. image:: 025_top_mended_rtl.png
+
+The picture is the routed database (``route.odb``; ``make -f
+flow/oyapock_lad.mk oyapock_lad-picture
+TOP_PICTURE_DB=build/oyapock_lad/route.odb``): partitions in blue with their
+corridor lighter, SRAMs in orange, the top's cells in green, pins in red. It
+draws cells, not wires.
 
 5 Not run
 =========
 
-The ECO stages, the finished database, the GDS, sign-off of the top and the
+The ECO stages (``eco.tcl``, ``eco_csr.tcl``, ``eco_shift.tcl``,
+``eco_vt.tcl``), the finished database, the GDS, sign-off of the top and the
 project's flat checks (flat timing, clock trees, Gray pointers, scan shift of
-the top) have not run on the mended RTL. No layout picture of this run is
-committed, since no finished database exists.
+the top) have not run on the mended RTL.
