@@ -45,8 +45,11 @@ The parameter ``EB_DEPTH`` (default 8, legal 8 to 12) is the only parameter of
 2.1 Lane path
 -------------
 
-Each lane is a three-stage path that moves as a whole on its own advance
-signal: the buffer's word register, the aligned block and the head register.
+Each lane is a three-stage path: the buffer's word register, the aligned
+block and the head register. The head moves on the lane's advance signal from
+the deskew unit, and the word and block registers also move whenever the
+register after them is empty, so a lane that waits at its head keeps its next
+two words in the path.
 Block lock keeps the previous word, so the aligned block is a 66-bit slice of
 a 132-bit window chosen by a 7-bit offset. The header bits at the offset are
 checked in the same cycle, so a slip applies to the next word. A block is
@@ -164,51 +167,44 @@ flops, while the core reads up to three words a lane cycle.
 
 The skew tolerance is ``EB_DEPTH - 4`` blocks. Skew is measured at the lane
 inputs between the first bits of the blocks of one round. Block lock forms a
-block when the word after its first word arrives, so for a skew of ``S``
-blocks the words that complete the blocks of one round are written less than
-``S + 0.99`` lane cycles apart, because the first bits can lie anywhere in
-their words. The figures below use the
+block when the word after its first word arrives. For a skew of ``S`` blocks
+the words that complete the blocks of one round are therefore written less
+than ``S + 1.99`` lane cycles apart, 0.99 because the first bits can lie
+anywhere in their words and one because each lane clock samples a complete
+word at any phase. A lane clock faster than the far end samples each word
+earlier in its cycle until one edge finds none (valid low), so that cycle
+falls within the same lane cycle. The figures below use the
 shortest lane cycle ``T_lane`` of 2559.7 ps, the core cycle ``T_core`` of
 853.3 ps, and a delay of up to 500 ps from each write pointer register to its
 first synchronizer stage. A word shows in ``write_position_core`` two to
 three core cycles after its pointer reaches the first stage, because the
 first stage captures it within one cycle.
 
-While the port gathers, the earliest lane stops with its marker in the head.
-In the worst case its word and block registers are empty, because its next
-word has not yet shown, and its read position stays one word past the
-marker's last word. The latest lane's last marker word shows at most
-3,060 ps after it is written, then passes the word, block and head registers
-in three cycles, and the round is released at the next edge. The overflow
-register at that edge takes the earliest lane's view, which counts the words
-written up to ``4 x T_core`` plus 500 ps, or 3,913 ps, after the latest lane's
-word. The earliest lane writes at most one word a lane cycle, so its view is
-below ``S + 0.99 + 3913 / 2559.7 = S + 2.52``, which is at most
-``EB_DEPTH - 2`` words for any skew up to ``EB_DEPTH - 4`` blocks. The view
-would reach the threshold only with the words 0.48 lane cycles (1.2 ns)
-further apart than the skew allows.
+While the port gathers, the earliest lane stops with its marker in the head, and its word
+and block registers take the next two words as they show. The latest lane's
+last marker word shows at most 3,060 ps after it is written, then passes the
+word, block and head registers in three cycles, and the round is released at
+the next edge. The overflow register at that edge takes the earliest lane's
+view, which counts the words written up to ``4 x T_core`` plus 500 ps, or
+3,913 ps, after the latest lane's word, less the two words in its registers.
+The earliest lane writes at most one word a lane cycle, so its view is below
+``S + 1.99 + 3913 / 2559.7 - 2 = S + 1.52``, which is at most
+``EB_DEPTH - 3`` words for any skew up to ``EB_DEPTH - 4`` blocks. Once
+aligned, the earliest lane's head waits for the latest lane's block in the
+same way, so its view has the same bound.
 
-Once aligned, the earliest lane's head waits for the latest lane's block in the
-same way, but with its word and block registers holding the next two words,
-so its view is at most ``EB_DEPTH - 4``. Just after alignment the view falls
-from the gathering figure as these registers fill. A round that also waits
-for a free round buffer lets the view grow, and a wait shorter than 6.3 ns
-(seven core cycles) keeps it below the threshold. The decoder frees a round
-buffer within three cycles (section 2.2). The table below gives the largest
-views at the tolerance.
+The view would reach the threshold only with the words 1.48 lane cycles
+(3.8 ns) further apart than the skew allows. A round that waits for a free
+round buffer lets the view grow, and a wait of up to four core cycles keeps
+it below the threshold. The decoder frees a round buffer within three cycles
+(section 2.2). The table below gives the largest views at the tolerance.
 
-========== ========= ================= ================== =========
-EB_DEPTH   skew      view, gathering   view, aligned      threshold
-========== ========= ================= ================== =========
-8          4 blocks  6                 4                  7
-12         8 blocks  10                8                  11
-========== ========= ================= ================== =========
-
-A lane clock faster than the far end gives a cycle with valid low at most
-once in 5,000 cycles. One that falls between the two words of the latest
-lane's marker adds a lane cycle, which the margin does not cover, so it can
-cost one realignment at the tolerance. Lane clocks recovered from the data
-give no such cycle.
+========== ========= ========== =========
+EB_DEPTH   skew      view       threshold
+========== ========= ========== =========
+8          4 blocks  5          7
+12         8 blocks  9          11
+========== ========= ========== =========
 
 A word is lost only when word ``n`` is written while word ``n - EB_DEPTH`` is
 unread. At least two lane cycles (5,119 ps) before that write, the write

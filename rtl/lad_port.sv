@@ -124,6 +124,8 @@ module lad_port #(
   // --------------------------------------------------------------------------
 
   logic [3:0]       advance;
+  logic [3:0]       block_advance;
+  logic [3:0]       word_advance;
   logic [3:0][65:0] word;
   logic [3:0]       word_valid;
   logic [3:0]       lane_up;
@@ -148,6 +150,13 @@ module lad_port #(
 
     assign lane_restart = realign | ~lane_up[l];
 
+    // The head moves on advance. The block and word registers also move
+    // whenever the register after them is empty, so a lane held at its head
+    // keeps its next two words there and not in its buffer (partition
+    // chapter, section 3.2).
+    assign block_advance[l] = advance[l] | ~block_valid[l];
+    assign word_advance[l]  = block_advance[l] | ~word_valid[l];
+
     lad_elastic_buffer #(
       .EB_DEPTH (EB_DEPTH)
     ) u_elastic_buffer (
@@ -159,7 +168,7 @@ module lad_port #(
       .core_rst_n      (core_reset_n),
       .core_reset_aged (core_reset_age[11]),
       .scan_en         (scan_en),
-      .advance         (advance[l]),
+      .advance         (word_advance[l]),
       .word            (word[l]),
       .word_valid      (word_valid[l]),
       .lane_up         (lane_up[l]),
@@ -170,7 +179,7 @@ module lad_port #(
       .clk          (core_clk),
       .rst_n        (core_reset_n),
       .restart      (lane_restart),
-      .advance      (advance[l]),
+      .advance      (block_advance[l]),
       .word         (word[l]),
       .word_valid   (word_valid[l]),
       .block        (block[l]),

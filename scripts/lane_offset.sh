@@ -48,6 +48,9 @@ done
 # Every run must pass, which covers lost, repeated, cut and damaged frames,
 # lookups of flows never sent and realignments outside the planned windows.
 # The ppm runs must also show no loss and no error in their measured time.
+# Each skew run must also hold two gathers at the tolerance with a valid-low
+# cycle between the two words of the latest lane's marker, and one with that
+# lane at its latest sampling phase.
 failed=""
 for depth in $depths; do
   for test in ppm skew; do
@@ -59,6 +62,9 @@ for depth in $depths; do
       if [ $test = ppm ]; then
         grep -q '^RESULT ppm frames_checked [0-9]* frames_lost 0 frames_with_error 0$' $log || good=0
         grep -qx 'RESULT ppm REALIGNS 0' $log || good=0
+      else
+        [ "$(grep -c '^RESULT skew marker_idle_[0-9]* valid_low 1 ' $log)" = 2 ] || good=0
+        grep -q '^RESULT skew late_phase valid_low 0 ' $log || good=0
       fi
       [ $good = 1 ] || failed="$failed $log"
     done
@@ -94,13 +100,14 @@ fi
         frames=$((frames + count))
       done
     done
-    echo "SUMMARY eb_depth $depth skew_blocks $((depth - 4)) frames_checked $frames frames_lost 0 frames_with_error 0 realigns 0"
+    gathers=$(cat $build/depth$depth/skew.seed*.log | grep -c '^RESULT skew [a-z_0-9]* valid_low 1 ' || true)
+    echo "SUMMARY eb_depth $depth skew_blocks $((depth - 4)) frames_checked $frames frames_lost 0 frames_with_error 0 realigns 0 valid_low_gathers $gathers"
   done
   for depth in $depths; do
     for test in ppm skew; do
       for seed in $seeds; do
         echo "# eb_depth $depth test $test seed $seed"
-        grep -E "^RESULT (run |ppm |skew [a-z_0-9]* (lane_map|clock_phase|FRAMES|ERROR_FRAMES|REALIGNS) )" \
+        grep -E "^RESULT (run |ppm |skew [a-z_0-9]* (lane_map|clock_phase|valid_low|FRAMES|ERROR_FRAMES|REALIGNS) )" \
           $build/depth$depth/$test.seed$seed.log
       done
     done

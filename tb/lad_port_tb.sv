@@ -1323,7 +1323,8 @@ module lad_port_tb;
   // limit (4.000 blocks at the default depth), and PCS lanes 0 and 1 on
   // lanes 0 and 2 at offsets 49 and 25, 1.27 and 1.36 blocks late. No frame
   // may be lost, cut or damaged, no lookup made for a flow never sent and no
-  // realignment counted.
+  // realignment counted. The last three cases gather as skew_idle does, the
+  // latest lane sampling 256 fs before its next word is complete in the last.
   task automatic test_skew();
     int     limit = (eb_depth - 4) * 66;
     int     order[$] = '{0, 1, 2, 3};
@@ -1369,6 +1370,20 @@ module lad_port_tb;
       end
       skew_case($sformatf("drawn_%0d", step), map, delay, offset, phase, period,
                 slowest + longint'($urandom_range(200)));
+    end
+
+    // The latest lane's marker block formed a lane cycle late, twice by a
+    // cycle with valid low between its two words and once by the latest
+    // sampling phase
+    for (int step = 0; step < 3; step++) begin
+      order.shuffle();
+      foreach (map[lane]) map[lane] = order[lane];
+      order.shuffle();
+      if (step < 2) begin
+        tolerance_case($sformatf("skew marker_idle_%0d", step), order[0], order[1], map, SAMPLE_DELAY_FS, 1'b1);
+      end else begin
+        tolerance_case("skew late_phase", order[0], order[1], map, SLOW_PERIOD_FS - SAMPLE_DELAY_FS, 1'b0);
+      end
     end
   endtask
 
@@ -1922,6 +1937,219 @@ module lad_port_tb;
     expect_register(REG_CTRL, DEFAULT_GROUP, "CTRL at the end");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Valid-low cycle in the latest lane's marker at the tolerance
+  // --------------------------------------------------------------------------
+
+  // The far end and every lane clock run at -100 ppm. One period of the
+  // latest lane's clock at +100 ppm makes its edge after the marker word find
+  // no word.
+  localparam longint SLOW_PERIOD_FS  = 64'd2560256;
+  localparam longint FAST_PERIOD_FS  = 64'd2559744;
+  localparam longint SAMPLE_DELAY_FS = 64'd256;
+  localparam int     ALIGNED_READS   = 300;
+
+  // Last rising edge of a lane clock, exact
+  function automatic longint lane_rise_fs(input int lane);
+    case (lane)
+      0:       return u_source.g_lane[0].rise_fs;
+      1:       return u_source.g_lane[1].rise_fs;
+      2:       return u_source.g_lane[2].rise_fs;
+      default: return u_source.g_lane[3].rise_fs;
+    endcase
+  endfunction
+
+  // Time at which word k of a lane is complete, in units of 1/66 fs
+  function automatic longint word_done_66(input int lane, input longint word);
+    return u_source.schedule_base[lane]
+         + (66 * word + u_source.lane_delay_bits[lane] + 66 - u_source.lane_bit_offset[lane])
+           * u_source.transmit_period_fs;
+  endfunction
+
+  // Largest marker round whose first word a lane has sent
+  function automatic int last_marker_round(input int lane);
+    int round = u_source.next_marker_round();
+    while (round >= u_source.words_taken[lane]) round -= marker_interval;
+    return round;
+  endfunction
+
+  // One gather from a core reset at EB_DEPTH - 4 blocks of skew. The earliest
+  // lane's blocks start at bit 65 of its words and the latest lane's at bit 0.
+  // The earliest lane samples every word 256 fs after it is complete, and the
+  // latest lane after latest_fs. The other two lanes lie between them at
+  // drawn delays, offsets and phases. With valid_low, the latest lane's edge
+  // after its marker word in the gathering round finds no word. The port must
+  // align on that round and stay aligned with no realignment, and frames sent
+  // afterwards must pass.
+  task automatic tolerance_case(input string when, input int earliest, input int latest, input int map[4],
+                                input longint latest_fs, input bit valid_low);
+    int          limit  = (eb_depth - 4) * 66;
+    int          frames = received_frames;
+    int          delay [4];
+    int          offset[4];
+    longint      late  [4];
+    longint      wanted[4];
+    longint      edge_fs;
+    longint      shift;
+    longint      deadline_fs;
+    int          extra  = 0;
+    int          round  = 0;
+    int          waited = 0;
+    logic [3:0]  locked = '0;
+    logic [31:0] status;
+
+    // Lanes, set while the core is in reset
+    @(negedge core_clk);
+    core_rst_n   = 1'b0;
+    reset_cycles = 0;
+    u_source.set_lane_map(map[0], map[1], map[2], map[3]);
+    u_source.set_far_end_period(SLOW_PERIOD_FS);
+    for (int lane = 0; lane < 4; lane++) begin
+      delay[lane]  = (lane == earliest) ? 0 : (lane == latest) ? limit : 1 + $urandom_range(limit - 2);
+      offset[lane] = (lane == earliest) ? 65 : (lane == latest) ? 0 : $urandom_range(65);
+      wanted[lane] = (lane == latest) ? latest_fs : SAMPLE_DELAY_FS;
+      u_source.set_lane_period(lane, SLOW_PERIOD_FS);
+      u_source.set_bit_offset(lane, offset[lane]);
+      u_source.set_delay_bits(lane, delay[lane]);
+    end
+    wait_cycles(12);
+
+    // Sampling phases
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane == earliest || lane == latest) begin
+        edge_fs = (word_done_66(lane, u_source.words_taken[lane]) + 66 * wanted[lane] + 65) / 66;
+        shift   = ((edge_fs - lane_rise_fs(lane)) % SLOW_PERIOD_FS + SLOW_PERIOD_FS) % SLOW_PERIOD_FS;
+      end else begin
+        shift   = longint'($urandom_range(int'(SLOW_PERIOD_FS) - 1));
+      end
+      u_source.lane_phase_fs[lane] += shift;
+    end
+    wait_cycles(12);
+
+    // Edges that move later can leave a complete word waiting a cycle, which
+    // would add to that lane's skew. Whole words of delay on every lane take
+    // the longest such wait out and keep the skew.
+    for (int lane = 0; lane < 4; lane++) begin
+      @(negedge lane_clk[lane]);
+      late[lane] = 66 * (lane_rise_fs(lane) + SLOW_PERIOD_FS) - word_done_66(lane, u_source.words_taken[lane]);
+      while (late[lane] >= 66 * (extra + 1) * SLOW_PERIOD_FS) extra++;
+    end
+    foreach (delay[lane]) u_source.set_delay_bits(lane, delay[lane] + 66 * extra);
+    wait_cycles(12);
+
+    // Time from completion to sampling of the word taken at each lane's last
+    // edge, read at the falling edge after the lane model has taken it
+    foreach (late[lane]) begin
+      @(negedge lane_clk[lane]);
+      late[lane] = 66 * lane_rise_fs(lane) - word_done_66(lane, u_source.words_taken[lane] - 1);
+      if ((lane == earliest || lane == latest)
+          ? (late[lane] < 66 * wanted[lane] || late[lane] >= 66 * (wanted[lane] + 1))
+          : (late[lane] < 0 || late[lane] > 66 * SLOW_PERIOD_FS)) begin
+        fail($sformatf("lane %0d samples its words %0d fs after they are complete %s", lane, late[lane] / 66, when));
+      end
+    end
+
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    last_tag   = -1;
+    clear_counts();
+    configure(1'b1);
+
+    // Marker lock on every lane
+    forever begin
+      reg_read_word(REG_STATUS, status);
+      if (status[8]) begin
+        fail($sformatf("port aligned before marker lock was seen on every lane %s", when));
+        break;
+      end
+      if (status[7:4] == 4'hF) break;
+      locked  = status[7:4];
+      waited += 4;
+      if (waited > 20000) begin
+        fail($sformatf("no marker lock on every lane %0d cycles %s (STATUS %h)", waited, when, status));
+        finish_run();
+      end
+    end
+
+    // Every lane is less than half an interval behind the earliest, so the
+    // port gathers one interval after the round on which the last lane took
+    // marker lock.
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!locked[lane] && last_marker_round(lane) > round) round = last_marker_round(lane);
+    end
+    round += marker_interval;
+    if (u_source.words_taken[latest] >= round) begin
+      fail($sformatf("lane %0d sent the marker of round %0d before the gather %s", latest, round, when));
+    end
+
+    // One short period right after the edge that takes the marker word. The
+    // lane model sets each half period at the edge before it, so the period
+    // is changed at the falling edges on either side of that rising edge.
+    do @(negedge lane_clk[latest]); while (u_source.words_taken[latest] < round);
+    if (valid_low) u_source.set_lane_period(latest, FAST_PERIOD_FS);
+    @(negedge lane_clk[latest]);
+    u_source.set_lane_period(latest, SLOW_PERIOD_FS);
+    @(negedge lane_clk[latest]);
+    if (valid_low && (u_source.words_taken[latest] != round + 1 || lane_valid[latest])) begin
+      fail($sformatf("lane %0d sent a word in the cycle after its marker of round %0d %s", latest, round, when));
+    end
+
+    // Alignment on that round, within the realignment latency of the word
+    // that completes the latest lane's marker
+    deadline_fs = word_done_66(latest, round + 1) / 66 + SLOW_PERIOD_FS
+                + REALIGN_LATENCY_BLOCKS * u_source.transmit_period_fs;
+    reg_read_word(REG_STATUS, status);
+    if (status[8]) fail($sformatf("port aligned before the marker round %0d %s", round, when));
+    while (!status[8] && now_fs() < deadline_fs) reg_read_word(REG_STATUS, status);
+    if (!status[8]) fail($sformatf("port not aligned on the marker round %0d %s (STATUS %h)", round, when, status));
+
+    // Aligned from then on
+    for (int read = 0; read < ALIGNED_READS && status[8:0] == 9'h1FF; read++) begin
+      reg_read_word(REG_STATUS, status);
+      if (status[8:0] != 9'h1FF) begin
+        fail($sformatf("port lost the alignment %0d cycles after aligning %s (STATUS %h)", 4 * read, when, status));
+      end
+    end
+    if (!status[8]) wait_aligned(20000, when);
+    check_status(when);
+
+    traffic_set = SET_MIXED;
+    traffic_on  = 1'b1;
+    wait_cycles(3000);
+    drain(when);
+    check_status(when);
+    $display("RESULT %s lane_map %h delay_bits %0d %0d %0d %0d bit_offsets %0d %0d %0d %0d", when,
+             u_source.lane_map_word(), delay[0], delay[1], delay[2], delay[3],
+             offset[0], offset[1], offset[2], offset[3]);
+    $display("RESULT %s clock_phase %0.3f %0.3f %0.3f %0.3f lane_period_fs %0d %0d %0d %0d far_end_fs %0d frames %0d",
+             when, real'(late[0]) / real'(66 * SLOW_PERIOD_FS), real'(late[1]) / real'(66 * SLOW_PERIOD_FS),
+             real'(late[2]) / real'(66 * SLOW_PERIOD_FS), real'(late[3]) / real'(66 * SLOW_PERIOD_FS),
+             SLOW_PERIOD_FS, SLOW_PERIOD_FS, SLOW_PERIOD_FS, SLOW_PERIOD_FS, SLOW_PERIOD_FS, received_frames - frames);
+    $display("RESULT %s valid_low %0d lane %0d marker_round %0d sample_delay_fs %0d %0d %0d %0d", when, valid_low,
+             latest, round, late[0] / 66, late[1] / 66, late[2] / 66, late[3] / 66);
+    check_counters(when);
+  endtask
+
+  // Gathers at the tolerance with a valid-low cycle in the latest lane's
+  // marker, each lane the latest twice. +valid_low=0 leaves the cycle out.
+  task automatic test_skew_idle();
+    int order[$]  = '{0, 1, 2, 3};
+    int map[4];
+    int valid_low = 1;
+    void'($value$plusargs("valid_low=%d", valid_low));
+    marker_interval = 32;
+    u_source.set_am_interval(marker_interval);
+    check_flows    = 1'b1;
+    conflict_rate  = 50;
+    not_ready_rate = 50;
+    for (int gather = 0; gather < 8; gather++) begin
+      order.shuffle();
+      foreach (map[lane]) map[lane] = order[lane];
+      tolerance_case($sformatf("skew_idle gather_%0d", gather), (gather + 1 + $urandom_range(2)) % 4, gather % 4, map,
+                     SAMPLE_DELAY_FS, valid_low != 0);
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1940,6 +2168,7 @@ module lad_port_tb;
       "parse":        test_parse();
       "ppm":          test_ppm();
       "skew":         test_skew();
+      "skew_idle":    test_skew_idle();
       "realign":      test_realign();
       "lane_reset":   test_lane_reset();
       "core_reset":   test_core_reset();
