@@ -28,17 +28,15 @@ R1   All eight ports present a request   serious   Lookups are slotted. Each por
      decision comes at cycle 11, over              then.                              workload run
      the limit of 8.
 R2   Two lookups on one flowlet word a   serious   A request waits for its next slot  Pipeline model; block bench,
-     few cycles apart. The later one               when its entry was given to a      two ports on one word at
-     reads before the earlier write-               lookup, or its word to the scrub,  distances 1 to 4 and on its two
-     back, and its whole-word write                in the two cycles before. The      entries at line rate; engine
-     restores the old entry or the                 scrub waits on its word in the     unit test, pairs of ports on
-     other entry of the word.                      same way. A lookup given the other the two entries of a word at
-                                                   entry one or two cycles after an   line rate
-                                                   earlier one takes that entry for
-                                                   its write-back from the earlier
-                                                   write-back. From three cycles on,
-                                                   the read takes the queued
-                                                   write-back.
+     few cycles apart. The later one               when its word was given to the     two ports on one word at
+     reads before the earlier write-               scrub in the two cycles before,    distances 1 to 4, on its two
+     back, and its whole-word write                and the scrub waits on its word    entries and on one entry at
+     restores the old entry or the                 in the same way. A lookup given    line rate; engine unit test,
+     other entry of the word.                      one or two cycles after an earlier pairs of ports on one word
+                                                   one on its word takes both entries and on one entry at line
+                                                   from the nearer write-back. From   rate
+                                                   three cycles on, the read takes
+                                                   the queued write-back.
 R3   ``EB_DEPTH`` of 6 gives a skew      serious   Depth 8 to 12 only. Pointers step  Lane offset run at four
      tolerance of 2, below the four                through a cyclic Gray sequence of  blocks of skew; pointer unit
      blocks of the required run. At 10             ``2 x EB_DEPTH`` codes.            test at depths 8 to 12

@@ -474,9 +474,8 @@ Lookups are slotted in frames of four core cycles. In slot ``s`` of frame
 ``2((s - f) mod 4) + 1``, so every port has one slot in each frame and the
 odd ports change partner from frame to frame. A request waits for its port's
 next slot, as a counted conflict, when the other lane was given the same bank
-in the same cycle, when its bank's write queue is full, when its entry
-(section 3.7) was given to a lookup in the two cycles before, or when its word
-was given to the scrub in the two cycles before. A bank's queue counts as full
+in the same cycle, when its bank's write queue is full, or when its word was
+given to the scrub in the two cycles before. A bank's queue counts as full
 when its queued write-backs plus the reads already given the bank and not yet
 written back reach four. The top holds up to two requests of each port in
 arrival order, and holds ``lkup_ready`` at 0 in a port's slot only while it
@@ -498,21 +497,19 @@ so one bank carries at most three ports at line rate. Traffic beyond that makes
 requests wait until hold pipelines overflow (section 4.3), and the lane rules
 give no fairness between the ports that share the bank.
 
-Lookups of one entry are at least three cycles apart. Under the slot schedule
-any two ports then get at most one lookup of a shared entry every four cycles
-on average, while two ports at line rate need one every 3.94 cycles. Two ports
-at line rate whose flows share one entry therefore lose frames in their hold
-pipelines (section 4.3). Flows on the two entries of one word wait for each
+Lookups of one word, on one entry (section 3.7) or on its two entries, can be
+given in consecutive cycles, so flows on one entry or one word wait for each
 other only as flows on two words of one bank do.
 
 The table is single-ported and has no write mask, so every lookup writes its
 whole word back. Write-backs wait in a queue of four words for each bank and
 are written in cycles in which the bank is not read. A read whose word is in
 the queue, or is being written back, takes that data, so every read sees the
-latest write-back formed before it. A lookup given the other entry of a word
-one or two cycles after another lookup reads the word before that lookup's
-write-back is formed. Its own write-back takes that other entry from the
-earlier write-back, so no write-back undoes another.
+latest write-back formed before it. A lookup given one or two cycles after
+another lookup on its word reads the word before that lookup's write-back is
+formed. It takes both entries from the nearer such write-back, so it decides
+on the entry as every earlier lookup left it, and no write-back undoes
+another.
 
 4.3 Hold pipeline and egress
 ----------------------------
@@ -587,7 +584,7 @@ address name                  type  reset      function
                                                entry in ticks
 0x0014  ``TIMER``             RO    0          bits 15:0, ``now``
 0x0018  ``LOOKUPS``           RC    0          decisions returned
-0x001C  ``CONFLICTS``         RC    0          waits for a bank, an entry, a
+0x001C  ``CONFLICTS``         RC    0          waits for a bank, the scrub's
                                                word, a full queue or a map
                                                write
 0x0020  ``REPICKS``           RC    0          decisions with ``repick``
@@ -731,11 +728,8 @@ case                               apart     outcome
 two lanes on one bank              0         lane 0 is given the bank; the lane
                                              1 request waits for its next slot
                                              (conflict)
-two lookups on one entry           1 or 2    the later one waits for its next
-                                             slot (conflict)
-lookups on both entries of a word  1 or 2    no conflict between them; the
-                                             later one's write-back takes the
-                                             earlier one's entry from the
+two lookups on one word            1 or 2    no conflict; the later one takes
+                                             both entries from the nearer
                                              earlier write-back
 two lookups on one word            3 or more the later one reads the earlier
                                              one's write-back as it enters the
@@ -747,10 +741,11 @@ lookup and full write queue                  the lookup waits for its next slot
                                              (conflict)
 scrub and lookup on one bank       0         the lookup is given the bank; the
                                              scrub waits
-scrub and lookup on one word       1 or more as two lookups on one entry,
-                                             whichever entry the lookup has;
-                                             the scrub never makes a valid,
-                                             fresh entry invalid
+scrub and lookup on one word       1 or 2    the later one waits, a lookup for
+                                             its next slot (conflict); from 3
+                                             cycles on as two lookups on one
+                                             word; the scrub never makes a
+                                             valid, fresh entry invalid
 member-map write and lookups                 section 4.5
 two AXI accesses                   0         the write first
 register write and traffic                   a port register write takes

@@ -92,13 +92,14 @@ cycle stage
 ===== ===================================================================
 0     request transferred from the partition (``lkup_slot``, ``lkup_ready``
       and ``lkup_valid`` at 1)
-1     request in the port slice, lane register loaded at the turn, entry
-      and word checks against the last grants precomputed
-2     grant, bank, entry, word, queue and map-write checks, addresses at the
-      bank and member-map pins, bypass select registered
-3     bank and map data out, bypass applied, entry select, registered
-4     parity, age against ``GAP`` or ``GAP_LONG``, group, liveness, live
-      count and pick, match against the last write-backs, registered
+1     request in the port slice, lane register loaded at the turn, word
+      checks against the scrub's last grants precomputed
+2     grant, bank, word, queue and map-write checks, addresses at the bank
+      and member-map pins, bypass select registered
+3     bank and map data out, bypass applied, entry select, word matched
+      against stages 4 and 5 of both lanes, registered
+4     entry taken from a write-back, parity, age against ``GAP`` or
+      ``GAP_LONG``, group, liveness, live count and pick, registered
 5     rate check, decision and write-back word with its other entry,
       registered
 6     decision to the port slice register, write-back into the bank's queue
@@ -126,21 +127,16 @@ are listed below.
 case                                                outcome
 =================================================== =========================================
 both lanes on one bank                              lane 0 is given the bank, lane 1 waits
-entry given to a lane one or two cycles before      the request waits
 word given to the scrub one or two cycles before    the request waits
 bank reserved four times                            the request waits (section 5)
 forced member-map write                             both lanes wait (section 6)
 odd port's newer request, its older one refused     the request waits, not counted
 =================================================== =========================================
 
-An entry is the word ``i[10:3]`` of bank ``i[2:0]`` together with ``i[11]``,
-so lookups of the two entries of one word can be given one or two cycles
-apart (section 5). Grants on one entry are at least three cycles apart.
-Two ports at line rate whose flows share one entry need a lookup on it every
-3.94 cycles, and the slot schedule gives them less (ports 0 and 2, whose slots
-are one cycle apart in every frame, get at most two grants in eight cycles).
-Such a pair falls behind and loses frames in its hold pipelines. This is a
-dependency in the traffic, which the lookup path does not remove.
+Lookups of one word, on the same entry or on its two entries, can be given
+in consecutive cycles, because each takes the word from the earlier lookup's
+write-back (section 5). Flows on one entry or one word therefore wait for
+each other only as flows on two words of one bank do.
 
 5 Write-back queue and bypass
 =============================
@@ -167,29 +163,30 @@ priority    source                                        grant of the writer
 No queued word leaves between the read and the use of its select, because the
 bank is read in cycle 2 and writes only in a cycle without a read.
 
-A lookup given the other entry of a word one or two cycles after an earlier
-grant on that word reads the word before the earlier write-back. Its own
-entry is current, because the entry rule keeps the earlier grant off it, but
-its copy of the other entry is not. Its write-back therefore takes the other
-entry from the earlier write-back. Each engine keeps its lane's write-back of
-the cycle before for this. The word is compared with the registers below of
-both lanes in cycle 4 and the select is registered, so that cycle 5 adds only
-an AND-OR in front of the write-back register.
+A lookup given one or two cycles after an earlier grant on its word reads
+the word before the earlier write-back. It takes the whole word from the
+nearer such grant instead, its entry for the decision in cycle 4 and the
+other entry for its write-back in cycle 5. The word is compared in cycle 3
+with stages 4 and 5 of both lanes, and the matches are registered. The table
+below gives the sources.
 
-=================== ============================ ================================
-earlier grant       compared in cycle 4 with     other entry taken in cycle 5 from
-=================== ============================ ================================
-1 cycle before      stage 5 of either lane       write-back register of that lane
-2 cycles before     write-back register of       previous write-back of that lane
-                    either lane
-=================== ============================ ================================
+=================== ================================ ================================
+earlier grant       entry taken in cycle 4 from      other entry taken in cycle 5 from
+=================== ================================ ================================
+1 cycle before      write-back word forming in       write-back register of that lane
+                    stage 5 of that lane
+2 cycles before     write-back register of that      previous write-back of that lane
+                    lane
+=================== ================================ ================================
 
-At most one source matches. Two earlier lookups on the word within two
-cycles would both be on the other entry and one cycle apart, which the entry
-rule forbids. The scrub keeps every other grant off its word for two cycles
-either way, and two grants in one cycle are on different banks. Every word
-written back is therefore complete and newer than every copy before it, and
-the read sources above stay as they are.
+A grant one cycle before takes precedence over one two cycles before, and
+two grants in one cycle are on different banks, so one source is taken. The
+parity of the entry is checked as for a read one, except that an entry written
+in stage 5 one cycle before brings a flag for its parity, whose bit forms
+late in that stage. The scrub keeps every lookup off its word for two cycles
+either way. Every word written back is therefore complete and newer than every
+copy before it, each lookup decides on the entry as every earlier grant left
+it, and the read sources above stay as they are.
 
 6 Member-map writes
 ===================

@@ -82,12 +82,12 @@ cycle stage
 ===== ======================================================================
 0     request on the partition's output register
 1     port slice register above the partition
-2     lane grant, bank, entry, word and queue checks, SRAM and member-map
-      address at the macro pins
+2     lane grant, bank, word and queue checks, SRAM and member-map address
+      at the macro pins
 3     SRAM read (about 0.22 ns clock to output, typical view), entry and
-      bypass select, registered
-4     parity, timer compare, member liveness and pick, match against the last
-      write-backs, registered
+      bypass select, word match against the later stages, registered
+4     entry from a write-back, parity, timer compare, member liveness and
+      pick, registered
 5     rate check, decision and write-back with its other entry, registered
 6     decision to the port slice register, write-back to the bank queue
 7     decision on ``dec_*`` at the partition pins

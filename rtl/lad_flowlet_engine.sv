@@ -23,17 +23,26 @@ module lad_flowlet_engine (
   input  logic [57:0]      table_word,
   input  logic [63:0]      map_word,
 
-  // write-backs of both lanes, for the other entry of the word
+  // stages 4 and 5 and write-backs of both lanes, for forwarding
+  input  logic [1:0]       lanes_mid_valid,
+  input  logic [1:0][11:0] lanes_mid_index,
   input  logic [1:0]       lanes_late_valid,
   input  logic [1:0][10:0] lanes_late_index,
-  input  logic [1:0]       lanes_wb_valid,
-  input  logic [1:0][10:0] lanes_wb_index,
+  input  logic [1:0][28:0] lanes_late_written,
+  input  logic [1:0]       lanes_late_written_ok,
+  input  logic [1:0][28:0] lanes_late_other,
   input  logic [1:0][63:0] lanes_wb_data,
   input  logic [1:0][57:0] lanes_wb_previous,
 
-  // stage 5 for the bypass, write-back and decision in cycle 6
+  // stages 4 and 5 for forwarding and the bypass, write-back and decision in
+  // cycle 6
+  output logic             mid_valid,
+  output logic [11:0]      mid_index,
   output logic             late_valid,
   output logic [10:0]      late_index,
+  output logic [28:0]      late_written,
+  output logic             late_written_ok,
+  output logic [28:0]      late_other,
   output logic             wb_valid,
   output logic [10:0]      wb_index,
   output logic [63:0]      wb_data,
@@ -110,6 +119,23 @@ module lad_flowlet_engine (
     end
   end
 
+  // Grants on the same word one cycle earlier are in stage 4 now, and two
+  // cycles earlier in stage 5. The word is taken from the nearer one.
+  logic [1:0] near_word;
+  logic [1:0] near_entry;
+  logic [1:0] far_word;
+  logic [1:0] far_low;
+  logic [1:0] far_high;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_match
+    assign near_word[lane]  = s3_valid & lanes_mid_valid[lane] & (lanes_mid_index[lane][10:0] == s3_flow_hash[10:0]);
+    assign near_entry[lane] = near_word[lane] & (lanes_mid_index[lane][11] == s3_flow_hash[11]);
+    assign far_word[lane]   = s3_valid & lanes_late_valid[lane] & (lanes_late_index[lane] == s3_flow_hash[10:0])
+                            & ~|near_word;
+    assign far_low[lane]    = far_word[lane] & ~s3_flow_hash[11];
+    assign far_high[lane]   = far_word[lane] & s3_flow_hash[11];
+  end
+
   // Live members of the group, counted as the map word leaves the macro. The
   // read path has room for it, and the pick of stage 4 does not.
   logic [3:0] map_live_count;
@@ -141,6 +167,13 @@ module lad_flowlet_engine (
   logic [28:0] s4_other;
   logic [63:0] s4_map;
   logic [3:0]  s4_live_count;
+  logic [1:0]  s4_near;
+  logic [1:0]  s4_near_entry;
+  logic [1:0]  s4_near_other;
+  logic [1:0]  s4_far;
+  logic [1:0]  s4_far_low;
+  logic [1:0]  s4_far_high;
+  logic        s4_read;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -160,6 +193,13 @@ module lad_flowlet_engine (
       s4_other     <= '0;
       s4_map       <= '0;
       s4_live_count <= '0;
+      s4_near      <= '0;
+      s4_near_entry <= '0;
+      s4_near_other <= '0;
+      s4_far       <= '0;
+      s4_far_low   <= '0;
+      s4_far_high  <= '0;
+      s4_read      <= 1'b1;
     end else begin
       s4_valid     <= s3_valid;
       s4_port      <= s3_port;
@@ -178,10 +218,39 @@ module lad_flowlet_engine (
       s4_other     <= s3_valid ? (s3_flow_hash[11] ? table_word[28:0] : table_word[57:29]) : 29'd0;
       s4_map       <= s3_valid ? map_word : 64'd0;
       s4_live_count <= s3_valid ? map_live_count : 4'd0;
+      s4_near      <= near_word;
+      s4_near_entry <= near_entry;
+      s4_near_other <= near_word & ~near_entry;
+      s4_far       <= far_word;
+      s4_far_low   <= far_low;
+      s4_far_high  <= far_high;
+      s4_read      <= ~|{near_word, far_word};
     end
   end
 
+  // Entry of this lookup. A grant on the word one cycle earlier is forming
+  // its write-back in stage 5 now, one two cycles earlier holds it in its
+  // write-back register, and both are newer than the read. Each source's
+  // parity is found beside the select. An entry written one cycle earlier
+  // brings its own flag, because its parity bit forms late in stage 5.
+  logic [28:0] entry;
   logic        parity_ok;
+
+  always_comb begin
+    entry     = {29{s4_read}} & s4_entry;
+    parity_ok = s4_read & ~(^s4_entry);
+    for (int lane = 0; lane < 2; lane++) begin
+      entry = entry | ({29{s4_near_entry[lane]}} & lanes_late_written[lane])
+                    | ({29{s4_near_other[lane]}} & lanes_late_other[lane])
+                    | ({29{s4_far_low[lane]}}    & lanes_wb_data[lane][28:0])
+                    | ({29{s4_far_high[lane]}}   & lanes_wb_data[lane][60:32]);
+      parity_ok = parity_ok | (s4_near_entry[lane] & lanes_late_written_ok[lane])
+                            | (s4_near_other[lane] & ~(^lanes_late_other[lane]))
+                            | (s4_far_low[lane]    & ~(^lanes_wb_data[lane][28:0]))
+                            | (s4_far_high[lane]   & ~(^lanes_wb_data[lane][60:32]));
+    end
+  end
+
   logic        entry_valid;
   logic [15:0] age;
   logic        expired_short;
@@ -202,16 +271,15 @@ module lad_flowlet_engine (
   logic [6:0]  picked_byte;
   logic [6:0]  chosen_byte;
 
-  assign parity_ok   = ~(^s4_entry);
-  assign entry_valid = s4_entry[26] & parity_ok;
-  assign age         = now - s4_entry[18:3];
+  assign entry_valid = entry[26] & parity_ok;
+  assign age         = now - entry[18:3];
 
   // Both gaps are compared at once and the spill bit selects the result, so
   // that the compare does not wait for the limit select.
   assign expired_short = age > gap;
   assign expired_long  = age > gap_long;
-  assign expired       = s4_entry[27] ? expired_long : expired_short;
-  assign same_group  = s4_entry[25:19] == s4_group;
+  assign expired       = entry[27] ? expired_long : expired_short;
+  assign same_group  = entry[25:19] == s4_group;
 
   always_comb begin
     for (int member = 0; member < 8; member++) begin
@@ -219,7 +287,7 @@ module lad_flowlet_engine (
     end
   end
 
-  assign member_live = live[s4_entry[2:0]];
+  assign member_live = live[entry[2:0]];
   assign live_count  = s4_live_count;
 
   always_comb begin
@@ -252,36 +320,21 @@ module lad_flowlet_engine (
   assign none        = ~keep & (live_count == 4'd0);
   assign member_down = entry_valid & same_group & ~expired & ~member_live;
   assign foreign     = entry_valid & ~same_group & ~expired;
-  assign chosen      = keep ? s4_entry[2:0] : picked;
+  assign chosen      = keep ? entry[2:0] : picked;
 
   // Map bytes of the entry's member and of the picked member are selected
   // before the keep decision is known, which then drives only the last
   // select of the stage.
-  assign entry_byte  = s4_map[8*s4_entry[2:0] +: 7];
+  assign entry_byte  = s4_map[8*entry[2:0] +: 7];
   assign picked_byte = s4_map[8*picked +: 7];
   assign chosen_byte = keep ? entry_byte : picked_byte;
 
-  // Write-backs on the same word. A grant one cycle earlier is in stage 5
-  // now and one two cycles earlier is in its write-back register. The entry
-  // to take is decoded here, so that stage 5 only selects it.
-  logic [1:0] near_match;
-  logic [1:0] far_match;
+  // Other entry, taken in stage 5 from the same source as the entry
   logic [1:0] near_low;
   logic [1:0] near_high;
-  logic [1:0] far_low;
-  logic [1:0] far_high;
-  logic       read_other;
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_match
-    assign near_match[lane] = s4_valid & lanes_late_valid[lane] & (lanes_late_index[lane] == s4_flow_hash[10:0]);
-    assign far_match[lane]  = s4_valid & lanes_wb_valid[lane] & (lanes_wb_index[lane] == s4_flow_hash[10:0]);
-    assign near_low[lane]   = near_match[lane] & s4_flow_hash[11];
-    assign near_high[lane]  = near_match[lane] & ~s4_flow_hash[11];
-    assign far_low[lane]    = far_match[lane] & s4_flow_hash[11];
-    assign far_high[lane]   = far_match[lane] & ~s4_flow_hash[11];
-  end
-
-  assign read_other = ~|{near_match, far_match};
+  assign near_low  = s4_near & {2{s4_flow_hash[11]}};
+  assign near_high = s4_near & {2{~s4_flow_hash[11]}};
 
   // ==========================================================================
   // Stage 5: rate check, decision and write-back word
@@ -342,7 +395,7 @@ module lad_flowlet_engine (
       s5_tag          <= s4_tag;
       s5_stamp        <= s4_stamp;
       s5_waited       <= s4_waited;
-      s5_entry        <= s4_entry;
+      s5_entry        <= entry;
       s5_other        <= s4_other;
       s5_keep         <= keep;
       s5_none         <= none;
@@ -354,12 +407,14 @@ module lad_flowlet_engine (
       s5_now          <= now;
       s5_near_low     <= near_low;
       s5_near_high    <= near_high;
-      s5_far_low      <= far_low;
-      s5_far_high     <= far_high;
-      s5_read_other   <= read_other;
+      s5_far_low      <= s4_far_high;
+      s5_far_high     <= s4_far_low;
+      s5_read_other   <= s4_read;
     end
   end
 
+  assign mid_valid  = s4_valid;
+  assign mid_index  = s4_flow_hash;
   assign late_valid = s5_valid;
   assign late_index = s5_flow_hash[10:0];
 
@@ -388,9 +443,6 @@ module lad_flowlet_engine (
   assign written = (s5_none | s5_foreign) ? s5_entry : new_entry;
 
   // Other entry of the word
-  // A grant on the other entry one or two cycles earlier writes the word back
-  // after this lookup read it, so that entry is taken from its write-back.
-  // The entry and bank rules leave at most one such grant.
   logic [28:0] other;
 
   always_comb begin
@@ -402,6 +454,10 @@ module lad_flowlet_engine (
                     | ({29{s5_far_high[lane]}}  & lanes_wb_previous[lane][57:29]);
     end
   end
+
+  assign late_written    = written;
+  assign late_written_ok = ~(s5_none | s5_foreign) | ~s5_parity_error;
+  assign late_other      = other;
 
   assign decision = s5_none ? {s5_waited, s5_parity_error, 1'b1, 13'd0}
                             : {s5_waited, s5_parity_error, 1'b0, pick, 1'b0, spill, s5_member_byte[6:5], s5_member, s5_member_byte[4:0]};

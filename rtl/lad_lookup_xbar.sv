@@ -117,12 +117,12 @@ module lad_lookup_xbar (
   logic [2:0][11:0] given_index_before;
   logic [2:0][11:0] given_index_two;
 
-  // Checks against the grants of the cycle before and the cycle before that
-  // are compared here, one cycle early, because the grant in cycle 2 drives
-  // the macro pins. A lookup meets an earlier lookup on its entry and the
-  // scrub on its word.
-  logic [1:0][2:0] match_last;
-  logic [1:0][2:0] match_before;
+  // Checks against the scrub's grants of the cycle before and the cycle
+  // before that are compared here, one cycle early, because the grant in
+  // cycle 2 drives the macro pins. Lookups on one word need no check, since
+  // each engine takes the word from an earlier lookup's write-back.
+  logic [1:0]      match_last;
+  logic [1:0]      match_before;
   logic            same_bank;
   logic            same_port;
 
@@ -148,12 +148,8 @@ module lad_lookup_xbar (
         lane_group[lane]       <= req_group[next_port[lane]];
         lane_tag[lane]         <= req_tag[next_port[lane]];
         lane_stamp[lane]       <= req_stamp[next_port[lane]];
-        for (int reader = 0; reader < 2; reader++) begin
-          match_last[lane][reader]   <= next_flow_hash[lane] == given_index[reader];
-          match_before[lane][reader] <= next_flow_hash[lane] == given_index_before[reader];
-        end
-        match_last[lane][2]   <= next_flow_hash[lane][10:0] == given_index[2][10:0];
-        match_before[lane][2] <= next_flow_hash[lane][10:0] == given_index_before[2][10:0];
+        match_last[lane]   <= next_flow_hash[lane][10:0] == given_index[2][10:0];
+        match_before[lane] <= next_flow_hash[lane][10:0] == given_index_before[2][10:0];
       end
       same_bank <= next_flow_hash[0][2:0] == next_flow_hash[1][2:0];
       same_port <= next_port[1] == lane_port[1];
@@ -185,7 +181,7 @@ module lad_lookup_xbar (
   logic [1:0] refused;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_check
-    assign hazard[lane]  = |(match_last[lane] & given_before) | |(match_before[lane] & given_before_two);
+    assign hazard[lane]  = (match_last[lane] & given_before[2]) | (match_before[lane] & given_before_two[2]);
     assign blocked[lane] = bank_blocked[lane_flow_hash[lane][2:0]];
   end
 

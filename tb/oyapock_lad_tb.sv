@@ -62,6 +62,7 @@ module oyapock_lad_tb;
   localparam int FLOW_GROUP_PAIRS = 288;
   localparam int FLOW_SPILL       = 292;
   localparam int FLOW_MEMBER      = 300;
+  localparam int FLOW_ENTRY_PAIRS = 364;
 
   localparam int DEFAULT_GROUP_BASE = 16;
   localparam int SPILL_GROUP        = 7;
@@ -74,6 +75,8 @@ module oyapock_lad_tb;
   localparam int GAP_TICKS     = 32;
   localparam int GAP_LONG_TICKS = 96;
   localparam int TICK_CYCLES   = TIMER_TICK + 1;
+
+  int am_interval = AM_INTERVAL;
 
   localparam int CORE_RESET_CYCLES = 32;
   localparam int CSR_RESET_CYCLES  = 16;
@@ -755,7 +758,7 @@ module oyapock_lad_tb;
     u_axi.expect_read(REG_ID, 32'hFFFF_FFFF, BLOCK_ID, "ID");
     wait_init();
     for (int port = 0; port < 8; port++) begin
-      u_axi.write(port_register(port, PORT_AM_INTERVAL), AM_INTERVAL);
+      u_axi.write(port_register(port, PORT_AM_INTERVAL), am_interval);
       u_axi.write(port_register(port, PORT_CTRL), DEFAULT_GROUP_BASE + port);
       u_scoreboard.default_group[port] = DEFAULT_GROUP_BASE + port;
     end
@@ -820,7 +823,7 @@ module oyapock_lad_tb;
   task automatic start_block(input logic [7:0] ports);
     int first;
     for (int port = 0; port < 8; port++) begin
-      `ON_SOURCE(port, set_am_interval(AM_INTERVAL))
+      `ON_SOURCE(port, set_am_interval(am_interval))
       first = port + lane_rotation;
       if (!lane_map_own) `ON_SOURCE(port, set_lane_map(first % 4, (first + 1) % 4, (first + 2) % 4, (first + 3) % 4))
     end
@@ -828,7 +831,7 @@ module oyapock_lad_tb;
     csr_rst_n  = 1'b1;
     core_rst_n = 1'b1;
     configure();
-    wait_aligned(ports, 6000);
+    wait_aligned(ports, 6000 + 6 * am_interval);
     clear_counters();
   endtask
 
@@ -1026,12 +1029,13 @@ module oyapock_lad_tb;
     end
   endtask
 
-  // One flow a port at line rate, alone and on one bank with every partner
+  // One flow a port at line rate, alone and on one bank with every partner,
+  // then pairs of ports on one entry
   task automatic test_line_rate();
     logic [31:0] conflicts;
     int          bank;
     int          flow;
-    start_block(8'hFF);
+    start_entry_block();
     feed(0, FLOW_SAME_BANK, 1, 64);
     wait_cycles(1200);
     stop_feeds();
@@ -1057,13 +1061,14 @@ module oyapock_lad_tb;
     $display("line_rate: CONFLICTS %0d with slot partners on one bank", conflicts);
     if (conflicts == 0) fail("bench: no conflict with slot partners on one bank");
     check_counters(8'hFF, 1'b1);
+    entry_pairs();
   endtask
 
   // Two ports on one flowlet word at request distances of a few cycles,
   // then two ports at line rate on the two entries of one word. The ninth
   // pair is a workload flow and a group-pair flow that share a word of bank
-  // 7, which no word pair reaches. Lookups of one entry are never one or two
-  // cycles apart, while lookups of the two entries of a word may be.
+  // 7, which no word pair reaches. Lookups of one entry, and of the two
+  // entries of a word, may be one or two cycles apart.
   task automatic test_word();
     localparam int BANK7_FIRST  = 50;
     localparam int BANK7_SECOND = FLOW_GROUP_PAIRS;
@@ -1071,6 +1076,7 @@ module oyapock_lad_tb;
     int          second_port[9] = '{2, 4, 6, 1, 3, 5, 3, 7, 6};
     int          distance_seen[9];
     int          close_entries;
+    int          close_same;
     int          first_flow;
     int          second_flow;
     longint      apart;
@@ -1079,6 +1085,7 @@ module oyapock_lad_tb;
     start_block(8'hFF);
     foreach (distance_seen[index]) distance_seen[index] = 0;
     close_entries = 0;
+    close_same    = 0;
     for (int pair = 0; pair < 9; pair++) begin
       for (int offset = 0; offset < 6; offset++) begin
         first_flow  = pair < 8 ? FLOW_WORD_PAIRS + 2 * pair : BANK7_FIRST;
@@ -1091,10 +1098,7 @@ module oyapock_lad_tb;
         later = apart >= 0 ? u_scoreboard.last_decision[second_port[pair]]
                            : u_scoreboard.last_decision[first_port[pair]];
         if (apart < 0) apart = -apart;
-        if (apart <= 2 && second_flow == first_flow) begin
-          fail($sformatf("bench: lookups of one entry on ports %0d and %0d %0d cycles apart", first_port[pair],
-                         second_port[pair], apart));
-        end
+        if (apart <= 2 && second_flow == first_flow) close_same++;
         if (apart <= 2 && second_flow != first_flow) close_entries++;
         distance = later[15] ? int'(apart) - 4 : int'(apart);
         if (distance >= 0 && distance <= 8) distance_seen[distance]++;
@@ -1110,7 +1114,8 @@ module oyapock_lad_tb;
     $display("word: request distances 0 to 8 seen %0d %0d %0d %0d %0d %0d %0d %0d %0d", distance_seen[0],
              distance_seen[1], distance_seen[2], distance_seen[3], distance_seen[4], distance_seen[5],
              distance_seen[6], distance_seen[7], distance_seen[8]);
-    $display("word: %0d lookups of the two entries of a word one or two cycles apart", close_entries);
+    $display("word: %0d lookups of one entry and %0d of the two entries of a word one or two cycles apart",
+             close_same, close_entries);
     for (int distance_wanted = 1; distance_wanted <= 4; distance_wanted++) begin
       if (distance_seen[distance_wanted] == 0) fail($sformatf("bench: no pair at distance %0d", distance_wanted));
     end
@@ -1118,12 +1123,40 @@ module oyapock_lad_tb;
     check_counters(8'hFF, 1'b1);
 
     // Pairs in groups of 8, 5, 2, 3 and 6 live members
-    line_rate_pair(0, 0, 2, 8'hFF);
-    line_rate_pair(1, 4, 6, 8'h5B);
-    line_rate_pair(2, 2, 3, 8'h24);
-    line_rate_pair(3, 5, 7, 8'h83);
-    line_rate_pair(4, 6, 5, 8'hE7);
+    line_rate_pair("word", FLOW_WORD_PAIRS + 0, 0, 2, 8'hFF);
+    line_rate_pair("word", FLOW_WORD_PAIRS + 2, 4, 6, 8'h5B);
+    line_rate_pair("word", FLOW_WORD_PAIRS + 4, 2, 3, 8'h24);
+    line_rate_pair("word", FLOW_WORD_PAIRS + 6, 5, 7, 8'h83);
+    line_rate_pair("word", FLOW_WORD_PAIRS + 8, 6, 5, 8'hE7);
     write_map(WORD_GROUP, group_word(8'hFF));
+  endtask
+
+  // Markers come every 2,048 blocks and every lane runs 100 ppm fast, so that
+  // a port offers as many lookups as it can at line rate
+  task automatic start_entry_block();
+    for (int port = 0; port < 8; port++) begin
+      for (int lane = 0; lane < 4; lane++) `ON_SOURCE(port, set_ppm(lane, 100.0))
+    end
+    am_interval = 2048;
+    start_block(8'hFF);
+  endtask
+
+  // Two ports at line rate on one flowlet entry, each with a flow of group 1
+  // whose header hashes to the same flow index as the other's
+  task automatic entry_pairs();
+    localparam int PAIRS = 4;
+    int         first_port [PAIRS] = '{0, 0, 2, 5};
+    int         second_port[PAIRS] = '{2, 1, 3, 7};
+    logic [7:0] live       [PAIRS] = '{8'hFF, 8'h24, 8'h5B, 8'h83};
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      line_rate_pair("entry", FLOW_ENTRY_PAIRS + 2 * pair, first_port[pair], second_port[pair], live[pair]);
+    end
+    write_map(WORD_GROUP, group_word(8'hFF));
+  endtask
+
+  task automatic test_entry();
+    start_entry_block();
+    entry_pairs();
   endtask
 
   // Group 1 word, as write_maps sets it, with the given members live
@@ -1136,14 +1169,15 @@ module oyapock_lad_tb;
   endfunction
 
   // Two ports at line rate, every other port idle, each with one flow of
-  // back-to-back 64-byte frames on one entry of a word pair. The member of
-  // one flow, then of the other, is taken out of the group and put back
-  // every 100 to 160 cycles, so that picks are written back while the other
-  // port's lookup of the other entry is one or two cycles behind. A
-  // write-back that undid such a pick shows in the flow's next decision as a
-  // second repick or as the old member kept once it is live again.
-  task automatic line_rate_pair(input int pair, input int first_port, input int second_port,
-                                input logic [7:0] live);
+  // back-to-back 64-byte frames, the two flows on one word or on one entry.
+  // The member of one flow, then of the other, is taken out of the group and
+  // put back every 100 to 160 cycles, so that picks are written back while
+  // the other port's lookup of the same word is one or two cycles behind. A
+  // write-back that undid such a pick, or a lookup that missed it, shows in
+  // a later decision as a second repick or as the old member kept once it
+  // is live again.
+  task automatic line_rate_pair(input string test, input int first_flow, input int first_port,
+                                input int second_port, input logic [7:0] live);
     int          ports[2];
     int          flows[2];
     int          left[2];
@@ -1158,7 +1192,7 @@ module oyapock_lad_tb;
     string       name;
 
     ports = '{first_port, second_port};
-    flows = '{FLOW_WORD_PAIRS + 2 * pair, FLOW_WORD_PAIRS + 2 * pair + 1};
+    flows = '{first_flow, first_flow + 1};
     name  = $sformatf("ports %0d and %0d at line rate", first_port, second_port);
     spare = -1;
     for (int candidate = 7; candidate >= 0; candidate--) if (!live[candidate]) spare = candidate;
@@ -1194,8 +1228,8 @@ module oyapock_lad_tb;
       waits[side]   = u_scoreboard.waited[ports[side]];
       repicks[side] = u_scoreboard.repicks[ports[side]];
     end
-    $display("word: %s on entries 0x%03h and 0x%03h, %0d live: %0d and %0d of %0d frames out, HOLD_OVERFLOWS %0d and %0d, %0d and %0d waited, CONFLICTS %0d, %0d member moves, %0d and %0d repicks",
-             name, u_scoreboard.flow_index(flows[0]), u_scoreboard.flow_index(flows[1]), $countones(live), left[0],
+    $display("%s: %s on flow indices 0x%03h and 0x%03h, %0d live: %0d and %0d of %0d frames out, HOLD_OVERFLOWS %0d and %0d, %0d and %0d waited, CONFLICTS %0d, %0d member moves, %0d and %0d repicks",
+             test, name, u_scoreboard.flow_index(flows[0]), u_scoreboard.flow_index(flows[1]), $countones(live), left[0],
              left[1], LINE_RATE_FRAMES, overflows[0], overflows[1], waits[0], waits[1], conflicts, moves, repicks[0],
              repicks[1]);
     for (int side = 0; side < 2; side++) begin
@@ -1911,7 +1945,7 @@ module oyapock_lad_tb;
     void'($urandom(seed));
     case (test_name)
       "member", "all_resets", "spill", "lane_reset": watchdog_ns = 40000;
-      "word":                                        watchdog_ns = 100000;
+      "word", "entry", "line_rate":                  watchdog_ns = 100000;
       default: watchdog_ns = 30000;
     endcase
     case (test_name)
@@ -1927,6 +1961,7 @@ module oyapock_lad_tb;
       "phase":      test_phase();
       "line_rate":  test_line_rate();
       "word":       test_word();
+      "entry":      test_entry();
       "groups":     test_groups();
       "spill":      test_spill();
       "member":     test_member();
