@@ -10,8 +10,10 @@ partitions and the top, and on the read-modify-write pipeline of the flowlet
 table. Both are checked by two Murphi models in ``model/murphi/``, which the
 explicit-state checker Rumur turns into C. ``model/murphi/run_models.sh``
 generates, compiles and runs them from the repository root into
-``build/model/`` and fails unless every run ends with ``No error found.``. It
-runs outside CI (``make model``).
+``build/model/`` and fails unless every run ends with ``No error found.``. Its
+two optional arguments name another folder of model files and another output
+folder. It runs outside CI (``make model``). A third model, in Python, checks
+the slot schedule at line rate (section 1.3).
 
 The contract that the models check is the Oyapock-LAD interface specification,
 sections 2.4, 3.7, 4.2, 4.4, 4.5, 4.6, 7 and 8. Where a model found that
@@ -58,16 +60,25 @@ channel and two descriptor slots in the packet buffer.
 
 ``lad_pipeline.m`` steps the lookup path one core cycle at a time. It contains
 both lookup lanes with the slot rotation of the interface specification,
-section 4.2, the two-entry port slices and their waits, the bank, entry and
-word rules and the merge into a write-back, the bank's write-back queue with
-read bypass, the scrub, the staged member-map write with its forced cycle, and
-the lookup outcomes of section 4.2. The model follows the latency table of the
-Oyapock-LAD specification, section 3. A request is given the bank in cycle G,
-the SRAM data comes out in G+1, the decision and the write-back data are
-formed in G+3, and the write-back reaches the bank's queue in G+4. A
-write-back that reaches the queue gives its entry to the lookups on the other
-entry of its word that were given one or two cycles after it, before they
-form their own write-back.
+section 4.2, the two-entry port slices and their waits, the bank and word
+rules, the entry forwarding, the bank's write-back queue with read bypass, the
+scrub, the staged member-map write with its forced cycle, and the lookup
+outcomes of section 4.2. The model follows the pipeline table of the chapter
+"Lookup path", section 3. A request is given the bank in cycle G (cycle 2 of
+that table), the SRAM data comes out and the bypass is applied in G+1, the
+entry is taken and decided in G+2, the write-back word is formed with its
+other entry in G+3, and the write-back reaches the bank's queue in G+4.
+
+A request waits when the other lane was given the bank in the same cycle,
+when the bank's queue is full (section 4.5), when a forced member-map write
+takes the cycle, or when its word was given to the scrub one or two cycles
+before. It never waits for a lookup given in an earlier cycle. A lookup
+given one or two cycles after a lookup of its word takes its entry in G+2
+from the nearer of them, from the write-back word being formed one cycle
+before or from the write-back register two cycles before. In G+3 it takes the
+other entry from the same write-back, which has then moved one register on.
+Otherwise both entries come from the read. Because two grants in one cycle are on different banks, a
+single bank holds every case of the forwarding.
 The slice sees the grant or wait one cycle after the crossbar gives it, so at
 the second of two adjacent slots the older request is still in flight. The
 slice then offers the newer request, which the crossbar makes wait when the
@@ -78,57 +89,109 @@ Time is abstracted to three ages: within ``GAP``, beyond ``GAP``, and beyond
 of every entry at once. The member hash of a flow is fixed by its entry and
 group. Member 1 is slow (below 100 Gb/s) and member 0 is not.
 
-The model is run in three configurations, because one that holds everything
+The model is run in five configurations, because one that holds everything
 does not finish in five minutes. The table below gives their sizes.
 
-================== ================== ================== ==================
-item               flowlet run        traffic run        port run
-================== ================== ================== ==================
-banks, words       1 bank, 1 word     1 bank, 2 words    1 bank, 2 words
-ports              0 and 1            0 and 1            0, 1 and 3
-slice entries      1                  2                  2
-groups, members    2 groups,          1 group,           1 group,
-                   2 members          2 members          2 members
-flows              3 a word           2 a word           1 a word
-timer              ticks at any cycle stopped            stopped
-member-map writes  group 0, any time  none               none
-write queue depth  2                  2                  2
-forced map write   after 2 cycles     none               none
-wait bound         4 slots            4 slots            7 slots
-================== ================== ================== ==================
+================== ============ ============ ============ ============ ============
+item               flowlet run  traffic run  port run     forwarding   map run
+                                                          run
+================== ============ ============ ============ ============ ============
+banks, words       1, 1         1, 2         1, 2         1, 1         1, 1
+ports              0, 1         0, 1         0, 1, 3      0, 1, 3      0, 1, 3
+slice entries      1            2            2            1            1
+groups, members    2, 2         1, 2         1, 2         2, 2         1, 2
+flows              3 a word     2 a word     1 a word     3 a word     2 a word
+timer              ticks at any stopped      stopped      ticks at any stopped
+                   cycle                                  cycle
+member-map writes  group 0      none         none         none         group 0
+write queue depth  2            2            2            4            4
+forced map write   after 2      none         none         none         after 2
+                   cycles                                              cycles
+wait bound         1 slot       2 slots      5 slots      2 slots      2 slots
+================== ============ ============ ============ ============ ============
 
 The flowlet run checks the lookup outcomes, the spill rule, the map writes and
-the merge on the two entries of a single word. It keeps one slice entry, so a
-port never has a newer request to offer at the second of two adjacent slots.
-The traffic run checks slots, waits, the queue and the bypass on two words of
-two entries each. It is the only run in which a newer request can be given at
-the second of two adjacent slots on the other entry of its older request's
-word. The port run adds port 3, whose adjacent slots follow a slot of port 1,
-so that an older request can wait at the first of them and the newer one is
-offered behind it. It sends one flow a word, because a lookup waits for one on
-the other entry of its word only as for one on another word of the bank, and
-the two entries differ only in the data, which the traffic run checks. The
-write queue is cut to 2 places (4 in the design), at which the queue limit
-still makes requests wait.
+the forwarding on the two entries of a single word. It keeps one slice entry,
+so a port never has a newer request to offer at the second of two adjacent
+slots. The traffic run checks slots, waits, the queue and the bypass on two
+words of two entries each. The port run adds port 3, whose adjacent slots
+follow a slot of port 1, so that an older request can wait at the first of
+them and the newer one is offered behind it. It sends one flow a word. In the
+traffic and port runs a newer request can be given at the second of two
+adjacent slots, one cycle after its older request and on the same word.
+The write queue of these three runs is cut to 2 places (4 in the design), at
+which the queue limit still makes requests wait.
 
-With two slice entries, runs of the flowlet configuration, of the traffic
-configuration with three ports and a wait bound of 7 slots, and of the port
-run with two flows a word each reached the limit of five minutes without an
-error. The flowlet configuration had then explored over 36 million states.
+The forwarding run has ports 0, 1 and 3 on one word and the design's four
+queue places. Ports 0, 1 and 3 have slots in three cycles in a row (cycles 4,
+5 and 6 of the 16-cycle period), and the queue lets all three be given. In
+this run and the map run alone a lookup finds lookups of its word both one
+and two cycles before, and it must take the nearer one. The map run is the
+forwarding run with member-map writes, two flows and the timer stopped. It is
+the only run in which a request is shown in a forced map-write cycle, because
+with ports 0 and 1 alone no slot follows two grant cycles in a row.
+
+Each run must reach a lookup that takes its entry from a lookup of that entry
+one cycle before, and one that takes it from two cycles before. The
+forwarding and map runs must also reach a lookup with lookups of its word at
+both distances, and the map run a request made to wait by a forced map
+write. These are Rumur covers, and a run fails when one of them is never
+reached.
+
+Runs of the forwarding configuration with member-map writes (two or three
+flows) or with two slice entries reached the limit of five minutes without an
+error, after more than 35 million states each.
 
 The models leave out parity errors, the rate-class part of the member map
 (the rate of each member is fixed), register writes of ``GAP`` and
 ``GAP_LONG``, the timer wrap, more than one bank, and the hold pipeline's
-overflow.
+overflow, which section 1.3 covers.
 
-In the flowlet run a staged member-map write reaches its forced cycle after
-the two entries of the word are given in two cycles in a row. The entry rule
-gives no lookup of the word in the forced cycle that follows, so the forced
-cycle never makes a request wait. A copy of the model that asserts this
-passes. A traffic run with map writes and a forced write after one cycle
-reaches the forced cycle, but did not finish in five minutes with either two
-or three ports, so the waits of a forced write are covered only by case M8 of
-section 5.
+1.3 Slot schedule model
+-----------------------
+
+``model/lad_lookup.py`` holds the reference model of the lookup decision and a
+cycle model of the slot schedule, which ``tests/test_lookup.py`` runs under
+pytest (``make model-tests``). The crossbar model steps the slot rotation, the
+two-entry port slices with the wait behind a refused request, the bank rule
+between the lanes and the queue reservation of four places. It leaves out the
+scrub and member-map writes. Each port feeds back-to-back 64-byte frames, one
+every 7.875 cycles, into a hold pipeline that admits a frame only while fewer
+than 8 frames are held and fewer than 4 requests wait, and cuts a frame when
+one of its beats finds the 32-beat store full. A decided frame leaves at one
+beat a cycle. A table model then runs the granted lookups cycle by cycle, with
+a read that sees the write-backs of grants three or more cycles before and the
+forwarding from the two cycles before. Every decision and every entry it
+leaves is compared with a table that applies the same lookups one at a time in
+grant order, lane 0 before lane 1.
+
+The table below gives the results at line rate, each pair run at the eight
+phases of the second port against the first (0 to 7 cycles) with 1,500 frames
+a port.
+
+====================================== =====================================
+case                                   result
+====================================== =====================================
+every pair of the eight ports on one   no frame lost, every frame decided
+entry
+every pair on the two entries of one   no frame lost, at most 3 requests of
+word                                   a port waiting
+the same pairs on one entry with the   ports 0 and 2: 46 frames lost, ports
+former entry rule (a lookup waits on   1 and 3: 783, every pair loses frames
+its entry given one or two cycles
+before)
+grants of four pairs at line rate,     every decision and entry equal to the
+and 4,000 cycles of random grants on   table in grant order
+five flows, through the table model
+====================================== =====================================
+
+The former rule was run in a copy of the model outside the repository, in
+which the crossbar refuses a lookup of an entry given one or two cycles before
+and the table model takes the entry from the read. Of the 109 tests of
+``tests/test_lookup.py``, 36 fail on that copy: the 28 pairs on one entry, the
+three forwarding unit tests, the random grants, the distances of grants on one
+entry, and three of the four line-rate grant sequences, whose frames are not
+all decided. The pairs of ports on one word pass there as here.
 
 2 Properties
 ============
@@ -151,14 +214,19 @@ credits                    the port's credits plus descriptors in flight
                            once the restart has ended and nothing is in
                            flight they equal them
 data                       the data taken by a read after its bypass equals
-                           the latest write-back of its word
-no restored entry          when a write-back is formed, the word it is
-                           formed from (the word read, with the other entry
-                           taken from an earlier write-back where there is
-                           one) equals the latest write-back of its word
-entry rule                 no two lookups of one entry are given within two
-                           cycles, and at most one earlier write-back gives
-                           a lookup its other entry
+                           the latest write-back of its word to reach the
+                           queue
+entry seen                 the entry that a lookup decides on, forwarded or
+                           read, equals the entry as every earlier grant
+                           left it, in a table that applies the grants one
+                           at a time in grant order. The scrub sees its
+                           whole word in the same way
+complete write-back        every write-back word, when formed, equals that
+                           table's word after its own grant, in both entries
+table holds every grant    with no grant of a word in flight, the word's
+                           newest copy in the queue or the bank equals that
+                           table's word
+covers                     every cover of section 1.2 is reached
 member kept                a flow whose entry is valid and not expired keeps
                            its member and spill bit while the member is live
 spill kept                 a spilled flow keeps spill across a member
@@ -177,25 +245,29 @@ no deadlock                message model: from every state all frames can be
 =========
 
 Both models pass with the rules of section 4. The runs below were made on 4
-threads with ``model/murphi/run_models.sh``.
+threads with ``model/murphi/run_models.sh``, which every run passed with
+every cover reached.
 
 ======================== =========== ============= ========= =======
 run                      states      rules fired   time (s)  result
 ======================== =========== ============= ========= =======
 ``lad_messages``         50,163      341,375       1         pass
-``lad_pipeline``         6,265,476   21,408,779    53        pass
-``lad_pipeline_traffic`` 1,142,084   2,117,306     17        pass
-``lad_pipeline_ports``   269,992     452,814       5         pass
+``lad_pipeline``         7,923,234   27,830,855    52        pass
+``lad_pipeline_traffic`` 1,304,184   2,545,744     17        pass
+``lad_pipeline_ports``   414,178     721,508       6         pass
+``lad_pipeline_forward`` 1,151,374   3,525,388     10        pass
+``lad_pipeline_map``     5,420,416   13,500,520    40        pass
 ======================== =========== ============= ========= =======
 
-Once the traffic stops, a port of the traffic run goes at most 4 of its slots
-without a grant, and a port of the port run at most 7. A limit of 3 and a
-limit of 6 respectively are exceeded. In the port run a request of port 3 on
-the word that ports 0 and 1 also use waits five times behind their grants and
-the scrub of that word, each one or two cycles before its slot. Twice more it
-is still in flight at the second of its two adjacent slots, where it is not
-offered. Each of ports 0 and 1 holds two requests when the traffic stops,
-which is what lengthens the bound from the one-entry slice's 4.
+Once the traffic stops, a port goes at most 1 of its slots without a grant in
+the flowlet run, 2 in the traffic, forwarding and map runs, and 5 in the port
+run. A limit one lower fails in each of them. The waits come from the other
+lane on the bank, the queue limit at 2 places, the scrub of the word and, for
+port 3, the second of its adjacent slots while the first answer is in flight.
+In the port run a request of port 3 waits three times on the queue limit and
+once on the scrub of its word, and once more it is still in flight at the
+second of its two adjacent slots. The model's single word lets the scrub come
+back to it within 16 cycles, which the design's 2,048 words do not.
 
 4 Counterexamples and rules
 ===========================
@@ -236,7 +308,7 @@ behind an older one of its port is decided after it.
 ------------------------------
 
 A lookup is given the bank in cycle 0, and a lookup or scrub read of the same
-word is given it in cycle 3, which the entry and word rules allow. The first
+word is given it in cycle 3, which the word rules allow. The first
 write-back reaches the bank in cycle 4, and because the bank is not read in
 that cycle it is written at the end of cycle 4. The second read took its SRAM
 data in cycle 3 and matches against the queue in cycle 5, as the latency
@@ -291,15 +363,20 @@ If one bank is read in every cycle, nothing is drained, the queue holds
 ``t - 4`` words at cycle ``t``, and grants continue until cycle 7. Eight
 write-backs then arrive at a queue of four.
 
-This case needs the bank to be read in eight cycles in a row, which no run of
-the model reaches. The flowlet and port runs send to two entries, which the
-entry rule gives at most two cycles in a row, and in the traffic run ports 0
-and 1 have slots in only 7 cycles of every 16. The case is derived here and is
-not a model counterexample.
+At the design's four places this case needs the bank to be read in eight
+cycles in a row, which no run reaches, because ports 0, 1 and 3 have slots in
+at most three cycles in a row. The case is derived here. The model checks the
+limit at 2 places in the first three runs and at 4 in the forwarding and map
+runs. A copy that counts only the queued words fails in the port run, where a
+full queue writes its oldest word to the bank between a read and that read's
+bypass, so the read misses it. A copy without the limit overflows the queue in
+the port, forwarding and map runs.
 
 Rule: a bank counts as full when its queued write-backs plus the lookups and
 scrub reads already given the bank and not yet written back reach 4. The model
-checks this rule, and with it the queue never overflows.
+checks this rule, and with it the queue never overflows. A copy that lets one
+more read through still passes every run, so the models show the rule safe
+but not that it is the loosest safe one.
 
 4.6 Other decisions
 -------------------
@@ -315,6 +392,33 @@ These points were open in the contract and were fixed as follows in the model.
   scrub does not read the map.
 * A lookup that meets ``valid, other group, not expired`` or decides ``none``
   still writes its word back unchanged, so every grant reserves a queue place.
+
+4.7 Lookups of one entry
+------------------------
+
+An earlier rule made a lookup wait when its entry had been given to a lookup
+one or two cycles before, so grants of one entry were at least three cycles
+apart. A lookup given the other entry of the word one or two cycles after an
+earlier one took only that other entry from the earlier write-back. Under the
+slot schedule the rule gives two ports at most one grant of a shared entry in
+each four-cycle frame, 0.25 a cycle, while two ports at line rate need 0.254.
+The slot schedule model loses frames in every pair of ports with that rule
+(section 1.3). A copy of the pipeline model with the rule put back exceeds
+every run's wait bound. On the traffic configuration with a bound of 7 slots
+it holds every other property, but never reaches a lookup that takes its
+entry from a lookup of that entry.
+
+Rule: a lookup never waits for a lookup given in an earlier cycle. A lookup
+given one or two cycles after a lookup of its word takes its whole word from
+the nearer of them, one cycle before ahead of two cycles before, and
+otherwise from the read. It takes the entry for its decision in cycle 4 and the other entry for
+its write-back in cycle 5. Two grants in one cycle are on different banks, so
+at most one lookup of the word is found at each distance. Every write-back is
+a complete word that holds every earlier grant of its word, so the nearer
+write-back is newer than the farther one and than the read, in both entries.
+The scrub keeps every lookup off its word for two cycles either way, so it
+needs no forwarding. No case was found in which the nearer write-back is not
+the newest copy of the word.
 
 5 Cases for the testbench
 =========================
@@ -354,7 +458,7 @@ M5      Send flows of eight different words of one bank from both lanes in
         ``CONFLICTS``.
 M6      Send two requests each of ports 0, 1 and 3 on one flowlet entry in
         the same frames and then stop all traffic. Check that each port's
-        oldest request is decided within 8 of its port's slots and that
+        oldest request is decided within 6 of its port's slots and that
         ``LOOKUPS`` equals the frames sent.
 M7      Send a spilled flow (slow member), clear its member's ``live`` bit by
         a member-map write, and send again after an idle gap between ``GAP``
@@ -366,16 +470,89 @@ M8      Keep both lookup lanes granted in every cycle and write
         requests of that cycle wait (``MAP_FORCED`` and ``CONFLICTS`` count
         it), and that every lookup decided before the write uses the old word
         and every later one the new word.
+M9      In cycles 4, 5 and 6 of the 16-cycle period, port 0 sends flow A on
+        entry 0 of a word, port 1 flow B on entry 1 of the same word, and
+        port 3 flow A again, all new, so that the three are granted in
+        consecutive cycles. Send A and B once more within ``GAP``. Check that
+        A is picked once and kept by its next two lookups, that B keeps its
+        member, and that ``REPICKS`` counts two.
 ======= ======================================================================
 
 6 Checks seen to fail
 =====================
 
-Each model was also run on copies in which one rule was put back to the
-contract's wording or broken on purpose. Every copy fails as the table below
-shows. None of the copies is committed. The number of states explored before
-the failure differs from run to run, because the four threads search in
-parallel.
+Each model was also run on copies in which one rule was put back to an
+earlier wording or broken on purpose. None of the copies is committed. The
+pipeline copies were run with ``model/murphi/run_models.sh``, given the copy's
+folder and an output folder. Every copy but one fails as the table below
+shows, which gives the runs that fail and the first message of each. The
+number of states explored before the failure differs from run to run,
+because the four threads search in parallel.
+
+================================================== =========== ==============================
+change in the copy                                 runs        result
+================================================== =========== ==============================
+bypass matched in G+2                              all five    ``read missed the latest
+                                                               write`` (97 to 3,278 states)
+entry from the farther of two write-backs          forwarding, ``lookup missed an earlier
+                                                   map         grant`` (14,069 to 34,715
+                                                               states)
+entry from the read after its entry 1 cycle before all five    ``lookup missed an earlier
+                                                               grant`` (110 to 135,449
+                                                               states)
+no forwarding                                      all five    ``lookup missed an earlier
+                                                               grant`` or ``write-back not
+                                                               complete and newest`` (110 to
+                                                               5,613 states)
+other entry from the read                          all but     ``write-back not complete and
+                                                   port        newest`` (126 to 15,372
+                                                               states)
+other entry of 2 cycles before, register too new   all five    ``write-back not complete and
+                                                               newest`` (322 to 33,919
+                                                               states)
+lookups not waiting on the scrub                   flowlet,    ``lookup missed an earlier
+                                                   forwarding  grant`` (1,026 to 1,250
+                                                               states)
+lookups waiting on the scrub one cycle only        flowlet,    ``lookup missed an earlier
+                                                   forwarding  grant`` (4,214 to 10,797
+                                                               states)
+scrub waiting one cycle only                       all five    ``scrub missed an earlier
+                                                               grant`` (84 to 941 states)
+spilled entries expire at ``GAP``                  flowlet,    ``scrub cleared a live flow``
+                                                   forwarding  (551 to 1,050 states)
+no wait behind a refused request                   port        ``newer request overtakes a
+                                                               waiting one`` (5,440 states)
+queue limit on queued words only                   port        ``read missed the latest
+                                                               write`` (35,505 states)
+no queue limit                                     port,       ``write queue overflow`` (493
+                                                   forwarding, states in the port run)
+                                                   map
+queue limit one read later                         none        passes every run
+entry rule of section 4.7 put back                 all five    ``request decided within
+                                                               bounded slots`` (8,943 states
+                                                               in the flowlet run)
+forced map write without a wait                    map         ``write of out-of-range value
+                                                               into staged_wait`` (3,211
+                                                               states)
+wait bound one slot lower                          each run    ``request decided within
+                                                   alone       bounded slots`` (1,065 to
+                                                               464,727 states)
+================================================== =========== ==============================
+
+Copies that change the lookups' wait on the scrub, or the expiry, fail only in
+the runs whose timer runs, because with the timer stopped the scrub clears
+nothing. The
+copy that takes the other entry from the read passes the port run, which has
+one flow a word. The entry-rule copy was run once more on the traffic
+configuration with a wait bound of 7 slots. It then fails on its two covers
+alone (``cover "entry forwarded from one cycle before" not hit``). A copy in
+which that cover can never hold fails every run of the script with the same
+line. The copies
+with a lower wait bound were made with the run script's own constants and run
+with the same commands, outside the script, which sets every run's bound.
+
+The message model is unchanged and its copies were not run again. Its copies
+were run when it was last changed, with the results below.
 
 ==================================== ======== =================================
 change in the copy                   run      result
@@ -387,40 +564,21 @@ restart ends before round trip       message  ``write of out-of-range value
                                               too many in flight (94 states)
 newer request granted before oldest  message  ``decision discarded outside
                                               realignment`` (159 states)
-bypass matched in G+2                flowlet  ``read missed the latest write``
-                                              (539 states)
-merge into the write-back left out   flowlet  ``write-back would restore an old
-                                              word`` (8,971 states)
-lookups not waiting on the scrub     flowlet  ``write-back would restore an old
-                                              word`` (8,015 states)
-lookups waiting over one cycle only  flowlet  ``write-back would restore an old
-                                              word`` (1,304 states)
-spilled entries expire at ``GAP``    flowlet  ``scrub cleared a live flow``
-                                              (1,628 states)
-no wait behind a refused request     port     ``newer request overtakes a
-                                              waiting one`` (3,546 states)
-wait limit 3                         traffic  ``request decided within bounded
-                                              slots`` (268,165 states)
-wait limit 6                         port     ``request decided within bounded
-                                              slots`` (263,309 states)
 ==================================== ======== =================================
 
-The copy whose lookups wait over one cycle only fails in the traffic and port
-runs as well, there on ``two lookups on one entry within two cycles``.
-
-The run script itself was run once on a pair of such copies, the message copy
-that does not count stale decisions and the pipeline copy without the wait
-behind a refused request, in one folder given to ``model/murphi/run_models.sh``
-as its argument. It was run once more without ``rumur`` on the path. Both runs
-exit with 1 and print the lines below. The flowlet and traffic runs pass on the
-pipeline copy, because only the port run reaches a newer request behind a
-refused one.
+Each failing copy made the run script print a ``FAIL`` line for every run that
+failed and exit with 1, and the copy with the queue limit one read later made
+it exit with 0. The script was also run once without ``rumur`` on the path,
+where it exits with 1. The lines below are from the copy that takes the
+farther write-back, and from the run without ``rumur``.
 
 .. code-block:: text
 
-   FAIL lad_messages: exit 1   Assertion failed: ... decision discarded outside realignment
-   PASS lad_pipeline:     6265476 states, 21408779 rules fired in 46s.
-   PASS lad_pipeline_traffic:     1142084 states, 2117306 rules fired in 16s.
-   FAIL lad_pipeline_ports: exit 1   Assertion failed: ... newer request overtakes a waiting one
+   PASS lad_messages:     50163 states, 341375 rules fired in 0s.
+   PASS lad_pipeline:     7923234 states, 27830855 rules fired in 50s.
+   PASS lad_pipeline_traffic:     1304184 states, 2545744 rules fired in 14s.
+   PASS lad_pipeline_ports:       414178 states, 721508 rules fired in 6s.
+   FAIL lad_pipeline_forward: exit 1   Assertion failed: ... lookup missed an earlier grant
+   FAIL lad_pipeline_map: exit 1       Assertion failed: ... lookup missed an earlier grant
 
    FAIL rumur not found (apt package rumur)

@@ -248,7 +248,7 @@ class LookupModel:
 
 
 # ---------------------------------------------------------------------------
-# Grant rules and write-back
+# Grant rules and forwarding
 # ---------------------------------------------------------------------------
 
 def word_of(flow_index):
@@ -256,15 +256,13 @@ def word_of(flow_index):
     return flow_index & 0x7FF
 
 
-def lookup_waits(flow_index, lookups_before, scrubs_before):
-    """Whether a lookup waits for the grants of the two cycles before.
+def lookup_waits(flow_index, scrubs_before):
+    """Whether a lookup waits on the words given to the scrub one or two cycles before.
 
-    lookups_before holds the flow indices given to a lane and scrubs_before the
-    words given to the scrub, both in the cycle before and the one before that.
-    A lookup meets a lookup on its entry and the scrub on its word.
+    Lookups never wait on each other, because each one forwards the nearest
+    earlier write-back of its word (source_word).
     """
-    return (flow_index & 0xFFF) in {index & 0xFFF for index in lookups_before} \
-        or word_of(flow_index) in set(scrubs_before)
+    return word_of(flow_index) in set(scrubs_before)
 
 
 def scrub_waits(word, lookups_before, scrubs_before):
@@ -272,17 +270,77 @@ def scrub_waits(word, lookups_before, scrubs_before):
     return word in {word_of(index) for index in lookups_before} or word in set(scrubs_before)
 
 
-def write_back(read_word, flow_index, entry_word, earlier=None):
-    """64-bit word that a lookup of flow_index writes back.
+def source_word(read_word, one_before=None, two_before=None):
+    """Word a lookup decides on and writes back from.
 
-    read_word is the word as the lookup read it and entry_word its new entry.
-    earlier is the write-back of a grant on the other entry of the word one or
-    two cycles before, which the read missed, and gives the other entry.
+    one_before and two_before are the write-backs of the grants on the same
+    word one and two cycles earlier, which the read missed. The nearest one
+    holds every earlier grant of the word in both entries.
     """
+    if one_before is not None:
+        return one_before
+    if two_before is not None:
+        return two_before
+    return read_word
+
+
+def entry_of(word, flow_index):
+    """The 32-bit half of a table word that holds the entry of flow_index."""
+    return (word >> (32 * ((flow_index >> 11) & 1))) & 0xFFFFFFFF
+
+
+def write_back(word, flow_index, entry_word):
+    """64-bit word written back: the new entry and the other entry of word."""
     half = (flow_index >> 11) & 1
-    source = read_word if earlier is None else earlier
-    other = (source >> (32 * (1 - half))) & 0x1FFFFFFF
+    other = (word >> (32 * (1 - half))) & 0x1FFFFFFF
     return (entry_word << (32 * half)) | (other << (32 * (1 - half)))
+
+
+class FlowletPipeline:
+    """Flowlet table as the lookup lanes see it, one grant cycle a step.
+
+    A read sees the write-backs of grants three or more cycles before (bank,
+    queue and bypass). The write-backs of the two cycles before come from the
+    engines' forwarding.
+    """
+
+    def __init__(self, gap=GAP_RESET, gap_long=GAP_LONG_RESET):
+        self.gap = gap
+        self.gap_long = gap_long
+        self.words = {}
+        self.recent = [{}, {}]
+        self.member_map = [0] * GROUPS
+
+    def write_map(self, group, word):
+        self.member_map[group & 0x7F] = word & 0xFFFFFFFFFFFFFFFF
+
+    def step(self, grants, now):
+        """Results of one cycle's grants, (flow_index, group, member_hash) in lane order."""
+        banks = [flow_index & 7 for flow_index, _, _ in grants]
+        assert len(banks) == len(set(banks)), "two grants in one cycle on one bank"
+
+        results = []
+        written = {}
+        for flow_index, group, member_hash in grants:
+            word = word_of(flow_index)
+            source = source_word(self.words.get(word, 0), self.recent[0].get(word),
+                                 self.recent[1].get(word))
+            result = lookup(entry_of(source, flow_index), group, member_hash,
+                            self.member_map[group & 0x7F], now & TIME_MASK, self.gap, self.gap_long)
+            written[word] = write_back(source, flow_index, result.entry_word)
+            results.append(result)
+
+        self.words.update(self.recent[1])
+        self.recent = [written, self.recent[0]]
+        return results
+
+    def table_entry(self, flow_index):
+        """Entry as the table holds it once every write-back has been written."""
+        word = word_of(flow_index)
+        for written in (self.recent[0], self.recent[1], self.words):
+            if word in written:
+                return entry_of(written[word], flow_index)
+        return 0
 
 
 # ---------------------------------------------------------------------------
@@ -290,6 +348,8 @@ def write_back(read_word, flow_index, entry_word, earlier=None):
 # ---------------------------------------------------------------------------
 
 SLICE_DEPTH = 2
+QUEUE_DEPTH = 4
+WRITE_BACK_DELAY = 4
 
 
 def slot_ports(cycle):
@@ -302,6 +362,7 @@ def slot_ports(cycle):
 class Request:
     flow_index: int
     arrival: int
+    frame: int = 0
     waited: bool = False
     shown: bool = False
 
@@ -318,8 +379,10 @@ class Crossbar:
 
     A request transferred in its port's slot is in the slice at the turn one
     cycle later and is granted or made to wait in the cycle after the turn,
-    and the slice learns the answer one cycle after that. The bank queue
-    limit, the scrub and member-map writes are left out.
+    and the slice learns the answer one cycle after that. A grant's write-back
+    enters its bank's queue four cycles after the grant, and the queue writes
+    one word in a cycle without a read of its bank. The scrub and member-map
+    writes are left out.
     """
 
     def __init__(self):
@@ -330,15 +393,20 @@ class Crossbar:
         self.shown_port = [None, None]
         self.behind = [False, False]
         self.answers = []
-        self.history = [[], []]
         self.last_refused = [False] * 8
+        self.queued = [0] * 8
+        self.in_flight = []
+        self.conflicts = 0
         self.granted = []
 
-    def arrive(self, port, flow_index):
-        self.pending[port].append(Request(flow_index, self.cycle))
+    def arrive(self, port, flow_index, frame=0):
+        self.pending[port].append(Request(flow_index, self.cycle, frame))
 
     def backlog(self, port):
         return len(self.pending[port]) + len(self.slices[port])
+
+    def reserved(self, bank):
+        return self.queued[bank] + sum(1 for _, flight_bank in self.in_flight if flight_bank == bank)
 
     def step(self):
         cycle = self.cycle
@@ -352,26 +420,37 @@ class Crossbar:
                 request.waited = True
         self.answers = []
 
+        # Write-backs entering the bank queues
+        for entering in [flight for flight in self.in_flight if flight[0] == cycle]:
+            self.in_flight.remove(entering)
+            self.queued[entering[1]] += 1
+
         # Grants of the requests shown at the turns of the cycle before
-        lookups_before = self.history[0] + self.history[1]
         given = []
         for lane in range(2):
             port = self.shown_port[lane]
             request = self.shown[lane]
             if request is None:
                 continue
-            grant = not lookup_waits(request.flow_index, lookups_before, [])
-            if lane == 1:
-                if given and (given[0].request.flow_index & 7) == (request.flow_index & 7):
-                    grant = False
-                if self.behind[1] and self.last_refused[port]:
-                    grant = False
+            bank = request.flow_index & 7
+            counted = (any((grant.request.flow_index & 7) == bank for grant in given)
+                       or self.reserved(bank) >= QUEUE_DEPTH)
+            behind = lane == 1 and self.behind[1] and self.last_refused[port]
+            grant = not counted and not behind
+            if counted and not behind:
+                self.conflicts += 1
             self.last_refused[port] = not grant
             self.answers.append((port, request, grant))
             if grant:
                 given.append(Grant(port, request, cycle))
+                self.in_flight.append((cycle + WRITE_BACK_DELAY, bank))
         self.granted += given
-        self.history = [[grant.request.flow_index for grant in given], self.history[0]]
+
+        # Queue writes in banks without a read
+        read = {grant.request.flow_index & 7 for grant in given}
+        for bank in range(8):
+            if self.queued[bank] and bank not in read:
+                self.queued[bank] -= 1
 
         # Turns of the ports whose slot was the cycle before
         for lane, port in enumerate(slot_ports(cycle - 1)):
@@ -388,6 +467,116 @@ class Crossbar:
                 self.slices[port].append(self.pending[port].pop(0))
 
         self.cycle += 1
+
+
+# ---------------------------------------------------------------------------
+# Hold pipelines at line rate
+# ---------------------------------------------------------------------------
+
+LINE_RATE_GAP = 7.875
+BEAT_OFFSETS = (0, 2, 3, 5)
+REQUEST_DELAY = 10
+DECISION_DELAY = 6
+HOLD_BEATS = 32
+HOLD_FRAMES = 8
+HOLD_REQUESTS = 4
+
+
+@dataclass
+class HeldFrame:
+    number: int
+    first: int
+    kept: int = 0
+    sent: int = 0
+    cut: bool = False
+    decided: bool = False
+
+
+@dataclass
+class PortResult:
+    frames: int = 0
+    decided: int = 0
+    not_admitted: int = 0
+    cut: int = 0
+    worst_backlog: int = 0
+
+    @property
+    def lost(self):
+        return self.not_admitted + self.cut
+
+
+def line_rate_run(flows, frames, phases=None, tail=400):
+    """Back-to-back 64-byte frames on each port of flows (port: flow index).
+
+    Each frame enters its port's hold pipeline, which admits it only while
+    fewer than 8 frames are held and fewer than 4 requests wait, and cuts it
+    when a beat finds the 32-beat store full. Frames leave one beat a cycle
+    once decided. Returns the crossbar and a PortResult for each port.
+    """
+    phases = phases or {}
+    ports = sorted(flows)
+    crossbar = Crossbar()
+    starts = {port: [int(number * LINE_RATE_GAP) + 20 + phases.get(port, 0) for number in range(frames)]
+              for port in ports}
+    held = {port: [] for port in ports}
+    requested = {port: [] for port in ports}
+    decisions = {port: [] for port in ports}
+    results = {port: PortResult() for port in ports}
+    granted_seen = 0
+    last = max(start[-1] for start in starts.values()) + tail
+
+    for cycle in range(last):
+        for grant in crossbar.granted[granted_seen:]:
+            decisions[grant.port].append((grant.cycle + DECISION_DELAY, grant.request.frame))
+        granted_seen = len(crossbar.granted)
+
+        for port in ports:
+            store = held[port]
+            result = results[port]
+
+            # Decisions reaching the egress
+            while decisions[port] and decisions[port][0][0] == cycle:
+                _, number = decisions[port].pop(0)
+                frame = requested[port].pop(0)
+                assert frame.number == number, "decision out of order"
+                frame.decided = True
+                result.decided += 1
+
+            # Admission at the first beat
+            number = result.frames
+            if number < frames and starts[port][number] == cycle:
+                result.frames += 1
+                waiting = len(requested[port])
+                if len(store) < HOLD_FRAMES and waiting < HOLD_REQUESTS:
+                    store.append(HeldFrame(number, cycle))
+                else:
+                    result.not_admitted += 1
+
+            # Beats into the store
+            for frame in store:
+                if cycle - frame.first in BEAT_OFFSETS and not frame.cut:
+                    if sum(item.kept - item.sent for item in store) >= HOLD_BEATS:
+                        frame.cut = True
+                        result.cut += 1
+                    else:
+                        frame.kept += 1
+                if cycle - frame.first == REQUEST_DELAY:
+                    crossbar.arrive(port, flows[port], frame.number)
+                    requested[port].append(frame)
+
+            # Egress, one beat a cycle
+            if store and store[0].decided:
+                head = store[0]
+                if head.sent < head.kept:
+                    head.sent += 1
+                if head.sent == head.kept and (head.cut or cycle - head.first >= BEAT_OFFSETS[-1]):
+                    store.pop(0)
+
+        crossbar.step()
+        for port in ports:
+            results[port].worst_backlog = max(results[port].worst_backlog, crossbar.backlog(port))
+
+    return crossbar, results
 
 
 def egress_decision(decision, credit_available):

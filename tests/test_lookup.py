@@ -2,6 +2,7 @@
 # test_lookup.py : tests of the lookup reference model
 # ---------------------------------------------------------------------------
 
+import random
 import sys
 from pathlib import Path
 
@@ -293,20 +294,14 @@ def test_run_returns_decisions_in_order():
 
 
 # ---------------------------------------------------------------------------
-# Grant rules and write-back
+# Grant rules and forwarding
 # ---------------------------------------------------------------------------
 
-def test_lookup_waits_on_its_entry_only():
-    assert lk.lookup_waits(0x123, [0x123], [])
-    assert not lk.lookup_waits(0x123, [0x923], [])
-    assert not lk.lookup_waits(0x123, [0x124, 0x12B], [])
-    assert not lk.lookup_waits(0x123, [], [])
-
-
-def test_lookup_waits_on_scrub_of_its_word():
-    assert lk.lookup_waits(0x923, [], [0x123])
-    assert lk.lookup_waits(0x123, [], [0x123])
-    assert not lk.lookup_waits(0x923, [], [0x124])
+def test_lookup_waits_only_on_scrub_of_its_word():
+    assert lk.lookup_waits(0x923, [0x123])
+    assert lk.lookup_waits(0x123, [0x123])
+    assert not lk.lookup_waits(0x923, [0x124])
+    assert not lk.lookup_waits(0x123, [])
 
 
 def test_scrub_waits_on_either_entry():
@@ -322,38 +317,112 @@ def test_write_back_keeps_read_entry_without_earlier_grant():
     assert word == (entry(member=3, time=NOW) << 32) | low
 
 
+def test_source_word_takes_nearest_earlier_write_back():
+    read, near, far = 0x11, 0x22, 0x33
+    assert lk.source_word(read) == read
+    assert lk.source_word(read, two_before=far) == far
+    assert lk.source_word(read, one_before=near) == near
+    assert lk.source_word(read, one_before=near, two_before=far) == near
+
+
 def test_write_back_takes_other_entry_from_earlier_grant():
     old_low, old_high = entry(member=1, time=NOW - 8), entry(member=6, time=NOW - 8)
     read = (old_high << 32) | old_low
     first = lk.write_back(read, 0x123, entry(member=2, time=NOW))
-    second = lk.write_back(read, 0x923, entry(member=5, time=NOW + 1), earlier=first)
+    source = lk.source_word(read, one_before=first)
+    second = lk.write_back(source, 0x923, entry(member=5, time=NOW + 1))
     assert second == (entry(member=5, time=NOW + 1) << 32) | entry(member=2, time=NOW)
-    assert lk.write_back(read, 0x923, entry(member=5, time=NOW + 1)) & 0xFFFFFFFF == old_low
+
+
+def test_entry_given_one_cycle_before_is_forwarded():
+    pipeline = lk.FlowletPipeline(gap=16, gap_long=256)
+    pipeline.write_map(GROUP, group_map())
+    first = pipeline.step([(0x123, GROUP, 0xFFFF)], now=10)[0]
+    second = pipeline.step([(0x123, GROUP, 0x0000)], now=10)[0]
+    assert first.outcome == lk.OUTCOME_NEW and first.member == 7
+    assert second.outcome == lk.OUTCOME_KEEP and second.member == 7
+
+
+def test_entry_given_two_cycles_before_is_forwarded():
+    pipeline = lk.FlowletPipeline(gap=16, gap_long=256)
+    pipeline.write_map(GROUP, group_map())
+    first = pipeline.step([(0x123, GROUP, 0xFFFF)], now=10)[0]
+    pipeline.step([], now=10)
+    second = pipeline.step([(0x123, GROUP, 0x0000)], now=10)[0]
+    assert first.member == 7
+    assert second.outcome == lk.OUTCOME_KEEP and second.member == 7
+
+
+def test_nearest_grant_carries_both_entries():
+    pipeline = lk.FlowletPipeline(gap=16, gap_long=256)
+    pipeline.write_map(GROUP, group_map())
+    pipeline.step([(0x123, GROUP, 0xFFFF)], now=10)
+    pipeline.step([(0x923, GROUP, 0x0000)], now=10)
+    third = pipeline.step([(0x123, GROUP, 0x0000)], now=10)[0]
+    pipeline.step([], now=10)
+    pipeline.step([], now=10)
+    assert third.outcome == lk.OUTCOME_KEEP and third.member == 7
+    assert lk.decode_entry(pipeline.table_entry(0x123))[0].member == 7
+    assert lk.decode_entry(pipeline.table_entry(0x923))[0].member == 0
+
+
+def sequential_check(schedule, gap=2, gap_long=6, map_writes=None):
+    """Run (cycle, grants) through the pipeline and the sequential model, compare every result."""
+    map_writes = map_writes or {}
+    pipeline = lk.FlowletPipeline(gap=gap, gap_long=gap_long)
+    model = lk.LookupModel(gap=gap, gap_long=gap_long)
+    for group in (GROUP, OTHER):
+        pipeline.write_map(group, group_map())
+        model.write_map(group, group_map())
+
+    indices = set()
+    compared = 0
+    for cycle, grants in schedule:
+        if cycle in map_writes:
+            pipeline.write_map(*map_writes[cycle])
+            model.write_map(*map_writes[cycle])
+        now = cycle // 4
+        results = pipeline.step(grants, now)
+        for (flow_index, group, member_hash), result in zip(grants, results):
+            expected = model.lookup(flow_index, group, member_hash, now)
+            assert (result.decision, result.entry_word) == (expected.decision, expected.entry_word), \
+                f"cycle {cycle}: flow {flow_index:#05x} differs from the sequential table"
+            indices.add(flow_index)
+            compared += 1
+    for _ in range(2):
+        pipeline.step([], 0)
+    for flow_index in indices:
+        assert pipeline.table_entry(flow_index) == model.table[flow_index]
+    return compared
+
+
+def test_pipeline_matches_sequential_table_on_random_grants():
+    generator = random.Random(7)
+    flows = [0x02B, 0x82B, 0x033, 0x833, 0x02C]
+    schedule = []
+    for cycle in range(4000):
+        grants = []
+        for _ in range(generator.choice((0, 1, 1, 2))):
+            flow_index = generator.choice(flows)
+            if all((flow_index & 7) != (other & 7) for other, _, _ in grants):
+                grants.append((flow_index, generator.choice((GROUP, GROUP, OTHER)),
+                               generator.randrange(0x10000)))
+        schedule.append((cycle, grants))
+    map_writes = {cycle: (GROUP, group_map(live=generator.randrange(256), slow=0x0F))
+                  for cycle in range(100, 4000, 333)}
+    assert sequential_check(schedule, map_writes=map_writes) > 3000
 
 
 # ---------------------------------------------------------------------------
 # Slot schedule at line rate
 # ---------------------------------------------------------------------------
 
-LINE_RATE_GAP = 7.875
 PAIR_FRAMES = 1500
+PORT_PAIRS = [(first, second) for first in range(8) for second in range(first + 1, 8)]
 
 
 def run_pair(ports, flows, phase):
-    """Worst backlog of either port and decisions, one request every 7.875 cycles."""
-    crossbar = lk.Crossbar()
-    arrivals = [[int(number * LINE_RATE_GAP) + 20 + (phase if side else 0) for number in range(PAIR_FRAMES)]
-                for side in range(2)]
-    sent = [0, 0]
-    worst = 0
-    for cycle in range(int(PAIR_FRAMES * LINE_RATE_GAP) + 400):
-        for side in range(2):
-            if sent[side] < PAIR_FRAMES and arrivals[side][sent[side]] == cycle:
-                crossbar.arrive(ports[side], flows[side])
-                sent[side] += 1
-        crossbar.step()
-        worst = max(worst, crossbar.backlog(ports[0]), crossbar.backlog(ports[1]))
-    return worst, len(crossbar.granted)
+    return lk.line_rate_run(dict(zip(ports, flows)), PAIR_FRAMES, {ports[1]: phase})
 
 
 def test_slot_ports_cover_every_port_each_frame():
@@ -363,15 +432,65 @@ def test_slot_ports_cover_every_port_each_frame():
     assert [lk.slot_ports(cycle)[1] for cycle in (3, 4)] == [7, 7]
 
 
-@pytest.mark.parametrize("ports", [(0, 2), (4, 6), (2, 3), (5, 7), (6, 5), (0, 1), (1, 3)])
+@pytest.mark.parametrize("ports", PORT_PAIRS)
 def test_two_ports_on_one_word_at_line_rate(ports):
     for phase in range(8):
-        worst, decided = run_pair(ports, (0x123, 0x923), phase)
-        assert decided == 2 * PAIR_FRAMES
-        assert worst <= 3
+        _, results = run_pair(ports, (0x123, 0x923), phase)
+        for port in ports:
+            assert results[port].lost == 0
+            assert results[port].decided == PAIR_FRAMES
+            assert results[port].worst_backlog <= 3
 
 
-@pytest.mark.parametrize("ports", [(0, 2), (2, 3)])
-def test_two_ports_on_one_entry_at_line_rate_fall_behind(ports):
-    worst, _ = run_pair(ports, (0x123, 0x123), 0)
-    assert worst > 20
+@pytest.mark.parametrize("ports", PORT_PAIRS)
+def test_two_ports_on_one_entry_at_line_rate(ports):
+    for phase in range(8):
+        _, results = run_pair(ports, (0x123, 0x123), phase)
+        lost = {port: results[port].lost for port in ports}
+        assert lost == {port: 0 for port in ports}, f"phase {phase}"
+        assert all(results[port].decided == PAIR_FRAMES for port in ports)
+
+
+def test_grants_on_one_entry_come_one_and_two_cycles_apart():
+    crossbar, _ = run_pair((0, 2), (0x123, 0x123), 0)
+    cycles = [grant.cycle for grant in crossbar.granted]
+    gaps = {later - earlier for earlier, later in zip(cycles, cycles[1:])}
+    assert 1 in gaps and 0 not in gaps
+    crossbar, _ = run_pair((1, 3), (0x123, 0x123), 0)
+    cycles = [grant.cycle for grant in crossbar.granted]
+    assert 2 in {later - earlier for earlier, later in zip(cycles, cycles[1:])}
+
+
+@pytest.mark.parametrize("ports,flows", [
+    ((0, 2), (0x123, 0x123)),
+    ((1, 3), (0x123, 0x123)),
+    ((6, 7), (0x123, 0x923)),
+    ((2, 5), (0x123, 0x123)),
+])
+def test_line_rate_grants_match_sequential_table(ports, flows):
+    crossbar, _ = run_pair(ports, flows, 3)
+    by_cycle = {}
+    for grant in crossbar.granted:
+        member_hash = (grant.request.frame * 0x9E37 + grant.port) & 0xFFFF
+        by_cycle.setdefault(grant.cycle, []).append(
+            (grant.port & 1, (grant.request.flow_index, GROUP, member_hash)))
+    schedule = [(cycle, [item for _, item in sorted(by_cycle.get(cycle, []))])
+                for cycle in range(max(by_cycle) + 1)]
+    map_writes = {cycle: (GROUP, group_map(live=0xFF & ~(1 << (cycle // 400) % 8), slow=0x55))
+                  for cycle in range(0, len(schedule), 400)}
+    assert sequential_check(schedule, gap=1, gap_long=3, map_writes=map_writes) == 2 * PAIR_FRAMES
+
+
+def test_bank_queue_is_never_reserved_beyond_its_depth():
+    crossbar = lk.Crossbar()
+    worst = 0
+    for cycle in range(2000):
+        for port in range(8):
+            if crossbar.backlog(port) < 2:
+                crossbar.arrive(port, 0x005 + 8 * port)
+        crossbar.step()
+        worst = max(worst, crossbar.reserved(5))
+    assert worst == lk.QUEUE_DEPTH
+    assert crossbar.conflicts > 0
+    assert all(crossbar.granted[index].cycle != crossbar.granted[index + 1].cycle
+               for index in range(len(crossbar.granted) - 1))

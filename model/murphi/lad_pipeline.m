@@ -7,7 +7,7 @@ const
   WORD_COUNT  : 1;
   QUEUE_DEPTH : 2;
   MAP_FORCE   : 2;
-  RETRY_LIMIT : 4;
+  RETRY_LIMIT : 2;
   FLOW_COUNT  : 3;
   TIMER_RUNS  : 1;
   MAP_WRITES  : 1;
@@ -25,6 +25,7 @@ type
   queue_t  : 0 .. QUEUE_DEPTH;
   choice_t : 0 .. 3 * WORD_COUNT;
   slot_t   : 0 .. 1;
+  source_t : 0 .. 2;
 
   -- Age 0 is within GAP, 1 beyond GAP, 2 beyond GAP_LONG
   flowlet_t : record
@@ -54,6 +55,13 @@ type
     group  : group_t;
     data   : data_t;
     map    : map_word_t;
+    source : source_t;
+  end;
+
+  written_t : record
+    active : boolean;
+    word   : word_t;
+    data   : data_t;
   end;
 
   request_t : record
@@ -82,6 +90,7 @@ var
   queue          : array [0 .. QUEUE_DEPTH - 1] of queue_item_t;
   queue_count    : queue_t;
   stage          : array [stage_t] of operation_t;
+  previous       : written_t;
   map_copy       : array [0 .. 1] of map_t;
   staged         : boolean;
   staged_group   : group_t;
@@ -97,7 +106,8 @@ var
   stopped        : boolean;
   retries        : array [port_t] of 0 .. RETRY_LIMIT + 1;
 
-  ghost_data     : array [word_t] of data_t;
+  ghost_table    : array [word_t] of data_t;
+  ghost_written  : array [word_t] of data_t;
   ghost_map      : map_t;
   ghost_flow     : array [word_t] of array [entry_t] of array [group_t] of flow_t;
 
@@ -132,6 +142,14 @@ begin
   undefine o.group;
   undefine o.data;
   undefine o.map;
+  undefine o.source;
+end;
+
+procedure clear_written(var w : written_t);
+begin
+  w.active := false;
+  undefine w.word;
+  undefine w.data;
 end;
 
 function expired(f : flowlet_t) : boolean;
@@ -201,17 +219,12 @@ begin
   return PORT_COUNT;
 end;
 
--- A lookup waits on its entry given to a lookup, or its word given to the
--- scrub, one or two cycles before
-function entry_given_recently(w : word_t; e : entry_t) : boolean;
+-- A lookup waits on its word given to the scrub one or two cycles before
+function scrub_given_recently(w : word_t) : boolean;
 begin
   for k := 1 to 2 do
-    if stage[k].active & stage[k].word = w then
-      if stage[k].kind = operation_scrub then
-        return true;
-      elsif stage[k].entry = e then
-        return true;
-      end;
+    if stage[k].active & stage[k].kind = operation_scrub & stage[k].word = w then
+      return true;
     end;
   end;
   return false;
@@ -222,6 +235,39 @@ function word_given_recently(w : word_t) : boolean;
 begin
   return (stage[1].active & stage[1].word = w)
        | (stage[2].active & stage[2].word = w);
+end;
+
+-- Nearest earlier lookup of the word: 1 in its stage 5, 2 in its write-back
+-- register, 0 for none
+function source_of(w : word_t) : source_t;
+begin
+  if stage[3].active & stage[3].kind = operation_lookup & stage[3].word = w then
+    return 1;
+  elsif stage[4].active & stage[4].kind = operation_lookup & stage[4].word = w then
+    return 2;
+  end;
+  return 0;
+end;
+
+-- With nothing of the word in flight, its newest copy in the queue or the
+-- bank is the word as every grant left it
+function table_holds(w : word_t) : boolean;
+var d : data_t;
+begin
+  for k : stage_t do
+    if stage[k].active & stage[k].word = w then
+      return true;
+    end;
+  end;
+  d := sram[w];
+  for i := 0 to QUEUE_DEPTH - 1 do
+    if i < queue_count then
+      if queue[i].word = w then
+        d := queue[i].data;
+      end;
+    end;
+  end;
+  return d = ghost_table[w];
 end;
 
 -- Every write-back still to come counts against the queue
@@ -261,10 +307,10 @@ begin
 end;
 
 -------------------------------------------------------------------------------
--- Flowlet engine and scrub, stage 3
+-- Flowlet engine and scrub, stage 4 of the lookup path
 -------------------------------------------------------------------------------
 
-procedure engine(var o : operation_t);
+procedure decide(var o : operation_t);
 var old      : flowlet_t;
 var flow     : flow_t;
 var member   : member_t;
@@ -272,9 +318,8 @@ var spill    : boolean;
 var none     : boolean;
 var own      : boolean;
 begin
-  assert o.data = ghost_data[o.word] "write-back would restore an old word";
-
   if o.kind = operation_scrub then
+    assert o.data = ghost_table[o.word] "scrub missed an earlier grant";
     for e : entry_t do
       if o.data[e].valid & expired(o.data[e]) then
         assert !(ghost_flow[o.word][e][o.data[e].group].owned
@@ -284,10 +329,32 @@ begin
         clear_flowlet(o.data[e]);
       end;
     end;
+    ghost_table[o.word] := o.data;
     return;
   end;
 
-  old  := o.data[o.entry];
+  -- Entry from the nearest earlier write-back of the word, else the read
+  o.source := source_of(o.word);
+  if o.source = 1 then
+    old := stage[3].data[o.entry];
+  elsif o.source = 2 then
+    old := stage[4].data[o.entry];
+  else
+    old := o.data[o.entry];
+  end;
+  assert old = ghost_table[o.word][o.entry] "lookup missed an earlier grant";
+  o.data[o.entry] := old;
+
+  -- Grants of a bank in three cycles in a row need three ports and three
+  -- queue places
+  cover "entry forwarded from one cycle before"
+    o.source = 1 & stage[3].entry = o.entry;
+  cover "entry forwarded from two cycles before"
+    o.source = 2 & stage[4].entry = o.entry;
+  cover "nearer of two write-backs taken"
+    PORT_COUNT < 3 | QUEUE_DEPTH < 3
+    | (o.source = 1 & stage[4].active & stage[4].kind = operation_lookup & stage[4].word = o.word);
+
   none := pick_count(o.map) = 0;
   own  := true;
 
@@ -327,10 +394,29 @@ begin
   o.data[o.entry].group  := o.group;
   o.data[o.entry].spill  := spill;
   o.data[o.entry].age    := 0;
+  ghost_table[o.word][o.entry] := o.data[o.entry];
   ghost_flow[o.word][o.entry][o.group].owned  := true;
   ghost_flow[o.word][o.entry][o.group].member := member;
   ghost_flow[o.word][o.entry][o.group].spill  := spill;
   ghost_flow[o.word][o.entry][o.group].age    := 0;
+end;
+
+-------------------------------------------------------------------------------
+-- Write-back word, stage 5
+-------------------------------------------------------------------------------
+
+-- The other entry comes from the write-back the entry came from, which has
+-- moved one register on since
+procedure form_write_back(var o : operation_t);
+begin
+  if o.kind = operation_lookup then
+    if o.source = 1 then
+      o.data[1 - o.entry] := stage[4].data[1 - o.entry];
+    elsif o.source = 2 then
+      o.data[1 - o.entry] := previous.data[1 - o.entry];
+    end;
+  end;
+  assert o.data = ghost_table[o.word] "write-back not complete and newest";
 end;
 
 -------------------------------------------------------------------------------
@@ -342,7 +428,8 @@ startstate
   for w : word_t do
     for e : entry_t do
       clear_flowlet(sram[w][e]);
-      clear_flowlet(ghost_data[w][e]);
+      clear_flowlet(ghost_table[w][e]);
+      clear_flowlet(ghost_written[w][e]);
       for g : group_t do
         clear_flow(ghost_flow[w][e][g]);
       end;
@@ -353,6 +440,7 @@ startstate
   for k : stage_t do
     clear_operation(stage[k]);
   end;
+  clear_written(previous);
   for g : group_t do
     for m : member_t do
       ghost_map[g].live[m] := true;
@@ -386,7 +474,8 @@ rule "timer tick"
 begin
   for w : word_t do
     age_data(sram[w]);
-    age_data(ghost_data[w]);
+    age_data(ghost_table[w]);
+    age_data(ghost_written[w]);
     for e : entry_t do
       for g : group_t do
         if ghost_flow[w][e][g].owned then
@@ -404,6 +493,9 @@ begin
     if stage[k].active then
       age_data(stage[k].data);
     end;
+  end;
+  if previous.active then
+    age_data(previous.data);
   end;
 end;
 
@@ -501,7 +593,7 @@ ruleset choice0 : choice_t; choice1 : choice_t do
         if offered < 2 then
           request := slice[p][offered];
           if !forced & !behind & !granted.active
-             & !entry_given_recently(request.word, request.entry) & !queue_full() then
+             & !scrub_given_recently(request.word) & !queue_full() then
             assert offered = 0 | answer[p] = answer_taken
                    "newer request overtakes a waiting one";
             granted.active := true;
@@ -515,6 +607,9 @@ ruleset choice0 : choice_t; choice1 : choice_t do
             assert granted.map = ghost_map[request.group] "map copies differ";
             answered[p] := answer_taken;
           else
+            -- A request follows two grant cycles in a row only with port 3
+            cover "forced map write refuses a request"
+              PORT_COUNT < 3 | MAP_WRITES = 0 | forced;
             answered[p] := answer_refused;
           end;
         end;
@@ -560,19 +655,6 @@ ruleset choice0 : choice_t; choice1 : choice_t do
     end;
 
     -- Write-back reaches the bank
-    -- A lookup given the other entry of this word one or two cycles later
-    -- read it before this write-back, and takes its other entry from it.
-    if stage[4].active & stage[4].kind = operation_lookup then
-      assert !(stage[3].active & stage[3].kind = operation_lookup & stage[3].word = stage[4].word
-               & stage[2].active & stage[2].kind = operation_lookup & stage[2].word = stage[4].word)
-             "two write-backs for one other entry";
-      for k := 2 to 3 do
-        if stage[k].active & stage[k].kind = operation_lookup & stage[k].word = stage[4].word then
-          assert stage[k].entry != stage[4].entry "two lookups on one entry within two cycles";
-          stage[k].data[stage[4].entry] := stage[4].data[stage[4].entry];
-        end;
-      end;
-    end;
     if stage[4].active then
       if queue_count = QUEUE_DEPTH & !granted.active then
         sram[queue[0].word] := queue[0].data;
@@ -586,7 +668,7 @@ ruleset choice0 : choice_t; choice1 : choice_t do
       queue[queue_count].word := stage[4].word;
       queue[queue_count].data := stage[4].data;
       queue_count := queue_count + 1;
-      ghost_data[stage[4].word] := stage[4].data;
+      ghost_written[stage[4].word] := stage[4].data;
     end;
 
     -- Bypass in the cycle the SRAM data comes out
@@ -598,7 +680,7 @@ ruleset choice0 : choice_t; choice1 : choice_t do
           end;
         end;
       end;
-      assert stage[1].data = ghost_data[stage[1].word] "read missed the latest write";
+      assert stage[1].data = ghost_written[stage[1].word] "read missed the latest write";
     end;
 
     -- Bank read
@@ -633,10 +715,21 @@ ruleset choice0 : choice_t; choice1 : choice_t do
       undefine queue[queue_count];
     end;
 
+    -- Stage 5 forms its write-back before stage 4 takes an entry from it
     if stage[3].active then
-      engine(stage[3]);
+      form_write_back(stage[3]);
+    end;
+    if stage[2].active then
+      decide(stage[2]);
     end;
 
+    if stage[4].active & stage[4].kind = operation_lookup then
+      previous.active := true;
+      previous.word   := stage[4].word;
+      previous.data   := stage[4].data;
+    else
+      clear_written(previous);
+    end;
     stage[4] := stage[3];
     stage[3] := stage[2];
     stage[2] := stage[1];
@@ -656,6 +749,11 @@ end;
 invariant "request decided within bounded slots"
   forall p : port_t do
     retries[p] <= RETRY_LIMIT
+  end;
+
+invariant "table holds every grant"
+  forall w : word_t do
+    table_holds(w)
   end;
 
 invariant "map copies equal"

@@ -5,7 +5,7 @@
 set -euo pipefail
 
 source_dir=${1:-model/murphi}
-build_dir=build/model
+build_dir=${2:-build/model}
 threads=4
 time_limit=300
 
@@ -15,8 +15,9 @@ if ! command -v rumur >/dev/null 2>&1; then
 fi
 mkdir -p "$build_dir"
 
-# The flowlet run keeps one slice entry, the traffic and port runs hold the
-# timer and the member map still, all to stay within the time limit.
+# Each run leaves out part of the model to stay within the time limit. Only
+# the forwarding and map runs have the design's four queue places, which
+# three grants of a bank in a row need.
 variant() {
     local name=$1
     shift
@@ -36,15 +37,21 @@ variant() {
     done
 }
 
-variant lad_pipeline         "SLICE_DEPTH" 1
-variant lad_pipeline_traffic "WORD_COUNT " 2 "FLOW_COUNT " 2 "TIMER_RUNS " 0 "MAP_WRITES " 0
+variant lad_pipeline         "SLICE_DEPTH" 1 "RETRY_LIMIT" 1
+variant lad_pipeline_traffic "WORD_COUNT " 2 "FLOW_COUNT " 2 "TIMER_RUNS " 0 "MAP_WRITES " 0 \
+                             "RETRY_LIMIT" 2
 variant lad_pipeline_ports   "WORD_COUNT " 2 "PORT_COUNT " 3 "FLOW_COUNT " 1 "TIMER_RUNS " 0 \
-                             "MAP_WRITES " 0 "RETRY_LIMIT" 7
+                             "MAP_WRITES " 0 "RETRY_LIMIT" 5
+variant lad_pipeline_forward "PORT_COUNT " 3 "SLICE_DEPTH" 1 "QUEUE_DEPTH" 4 "MAP_WRITES " 0 \
+                             "RETRY_LIMIT" 2
+variant lad_pipeline_map     "PORT_COUNT " 3 "SLICE_DEPTH" 1 "QUEUE_DEPTH" 4 "FLOW_COUNT " 2 \
+                             "TIMER_RUNS " 0 "RETRY_LIMIT" 2
 
 cp "$source_dir/lad_messages.m" "$build_dir/lad_messages.m"
 
 failures=0
-for name in lad_messages lad_pipeline lad_pipeline_traffic lad_pipeline_ports; do
+for name in lad_messages lad_pipeline lad_pipeline_traffic lad_pipeline_ports lad_pipeline_forward \
+            lad_pipeline_map; do
     log=$build_dir/$name.log
     status=0
     rumur --threads "$threads" --pack-state off \
@@ -62,6 +69,7 @@ for name in lad_messages lad_pipeline lad_pipeline_traffic lad_pipeline_ports; d
         echo "PASS $name:$summary"
     else
         reason=$(grep -m 1 -A 2 'error trace for' "$log" | tail -n 1 || true)
+        [ -z "$reason" ] && reason=$(grep -m 1 'not hit' "$log" || true)
         [ "$status" -eq 124 ] && reason="time limit of ${time_limit} s"
         echo "FAIL $name: exit $status ${reason:-see $log}"
         failures=$((failures + 1))
