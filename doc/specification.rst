@@ -402,7 +402,7 @@ partition  101    lane 1's reset synchronizer output not cleared Survives. Lane 
                                                                  edge before the reset still reaches the core. The
                                                                  frame in progress is cut either way, and the
                                                                  specification leaves its cut point open.
-top        8      ``u_port4.core_reset_age[10]`` stuck at 0      Equivalent. ``reset_age.sby`` proves with PDR, for
+top        29     ``u_port4.core_reset_age[10]`` stuck at 0      Equivalent. ``reset_age.sby`` proves with PDR, for
                                                                  any lane and core clocks, that an elastic buffer
                                                                  and its block lock, the only reader of its word,
                                                                  give the same outputs whether or not the read

@@ -1886,7 +1886,10 @@ module oyapock_lad_tb;
     check_counters(8'hFF, 1'b0);
   endtask
 
-  // Lanes at +100 and -100 ppm with four blocks of skew
+  // Lanes at +100 and -100 ppm with four blocks of skew. Halfway through,
+  // the skew pattern turns by one lane, so that every lane of every port
+  // runs three or four blocks ahead of its port's latest lane for part of
+  // the run and waits with its word and block registers full.
   task automatic test_ppm();
     int     skew[4] = '{0, 4, 1, 3};
     int     frames;
@@ -1910,7 +1913,15 @@ module oyapock_lad_tb;
                         "LANE_MAP");
     end
     for (int port = 0; port < 8; port++) feed(port, FLOW_WORKLOAD + 32 * port, 32, 64 + 16 * (port % 3));
-    wait_cycles(6000);
+    wait_cycles(3000);
+
+    // Second pattern
+    // The delays only grow, so the lanes hold valid low and drop no word.
+    // Every round keeps its blocks and the ports stay aligned.
+    for (int port = 0; port < 8; port++) begin
+      for (int lane = 0; lane < 4; lane++) `ON_SOURCE(port, set_skew(lane, 3 + skew[(lane + port + 1) % 4]))
+    end
+    wait_cycles(3000);
     stop_feeds();
     drain(3000);
 
