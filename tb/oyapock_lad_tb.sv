@@ -1064,6 +1064,279 @@ module oyapock_lad_tb;
     entry_pairs();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Slot timing seen at egress
+  // --------------------------------------------------------------------------
+
+  // Phase of the 16-cycle slot period in scoreboard cycles, and the cycle in
+  // which a request is ready less the lane edge after which its frame was
+  // queued. Both are measured by measure_slots.
+  int     slot_phase   = 0;
+  longint ready_offset = 0;
+
+  function automatic int period_cycle(input longint at);
+    int position;
+    position = int'((at - longint'(slot_phase)) % 16);
+    return position < 0 ? position + 16 : position;
+  endfunction
+
+  // Slot of a port in a cycle, as the lookup path chapter, section 2, gives it
+  function automatic bit slot_of(input int port, input longint at);
+    int position;
+    position = period_cycle(at);
+    if (port % 2 == 0) return position % 4 == port / 2;
+    return (position % 4 - position / 4 + 4) % 4 == port / 2;
+  endfunction
+
+  function automatic longint first_slot(input int port, input longint ready);
+    longint at;
+    at = ready;
+    while (!slot_of(port, at)) at++;
+    return at;
+  endfunction
+
+  task automatic wait_out(input logic [7:0] ports, input int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 1'b0;
+      for (int port = 0; port < 8; port++) begin
+        if (ports[port] && (waiting_on(port) != 0 || u_scoreboard.expected_frames[port].size() != 0)) busy = 1'b1;
+      end
+      if (busy) begin
+        wait_cycles(1);
+        waited++;
+      end
+    end while (busy && waited < limit);
+    if (busy) fail($sformatf("bench: frames of ports 0x%02h still queued after %0d cycles", ports, limit));
+  endtask
+
+  // Every lane clock runs in step, so frames queued in the core cycle after
+  // one lane edge start on every port at the next edge. Edges near a marker
+  // are passed over, because a marker inside a frame delays its request.
+  task automatic after_lane_edge(output longint edge_cycle);
+    int to_marker;
+    do begin
+      @(posedge lane_clk[0][0]);
+      edge_cycle = u_scoreboard.cycle;
+      to_marker  = g_port[0].u_source.rounds_to_marker;
+    end while (to_marker < 5 || to_marker > g_port[0].u_source.am_interval - 5);
+    @(negedge core_clk);
+  endtask
+
+  // One frame a port, each on its own bank, so that none waits. The requests
+  // are ready in one cycle, which is a slot of some even port, so the
+  // earliest transfer is that cycle and the transfers together fix the phase.
+  // A decision leaves egress 8 cycles after its transfer.
+  task automatic measure_slots(output bit found);
+    longint edge_cycle;
+    longint transfer[8];
+    longint earliest;
+    bit     waited;
+    bit     fits;
+    int     phases;
+    int     found_phase;
+    phases = 0;
+    for (int attempt = 0; attempt < 4 && phases != 1; attempt++) begin
+      wait_cycles(40);
+      after_lane_edge(edge_cycle);
+      for (int port = 0; port < 8; port++) send(port, FLOW_PHASE + port, 64);
+      wait_out(8'hFF, 400);
+      waited = 1'b0;
+      for (int port = 0; port < 8; port++) begin
+        transfer[port] = u_scoreboard.last_sop[port] - 8;
+        if (port == 0 || transfer[port] < earliest) earliest = transfer[port];
+        if (u_scoreboard.last_decision[port][15]) waited = 1'b1;
+      end
+      phases = 0;
+      for (int phase = 0; phase < 16 && !waited; phase++) begin
+        slot_phase = phase;
+        fits       = 1'b1;
+        for (int port = 0; port < 8; port++) if (first_slot(port, earliest) != transfer[port]) fits = 1'b0;
+        if (fits) begin
+          phases++;
+          found_phase = phase;
+        end
+      end
+      if (phases == 1) begin
+        slot_phase   = found_phase;
+        ready_offset = earliest - edge_cycle;
+      end
+    end
+    found = phases == 1;
+    if (!found) fail("bench: no single slot phase fits one frame on every port");
+  endtask
+
+  // Queue frames after the lane edge whose requests are ready in the given
+  // cycle of the slot period
+  task automatic ready_in(input int position, output longint ready);
+    longint edge_cycle;
+    int     edges;
+    edges = 0;
+    do begin
+      after_lane_edge(edge_cycle);
+      ready = edge_cycle + ready_offset;
+      edges++;
+    end while (period_cycle(ready) != position && edges < 64);
+    if (period_cycle(ready) != position) fail($sformatf("bench: no lane edge for slot period cycle %0d", position));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Three ports on one word or entry
+  // --------------------------------------------------------------------------
+
+  // Ports 0, 1 and 3 have slots in cycles 4, 5 and 6 of the period. Their
+  // requests are made ready in cycle 3, so they are granted in three cycles
+  // in a row. Port 0 sends flow A, port 1 flow B on the other entry of A's
+  // word, and port 3 flow A again, all new. The third lookup must take A's
+  // entry from the second lookup's word, which holds the first one's pick,
+  // and must keep B's entry. Then A and B are sent once more within GAP.
+  task automatic word_three_in_a_row();
+    int          ports[3] = '{0, 1, 3};
+    logic [31:0] repicks_before;
+    logic [31:0] repicks_after;
+    logic [15:0] decision[4];
+    logic [15:0] again;
+    longint      sop[4];
+    longint      ready;
+    int          first;
+    int          flow_a;
+    int          flow_b;
+    logic [11:0] index;
+    bit          found;
+    bit          in_a_row;
+    in_a_row = 1'b0;
+
+    // A later word pair when the lane timing moved between measurement and
+    // use. Every pair is new at the start of the run.
+    for (int pair = 7; pair > 4 && !in_a_row; pair--) begin
+      first  = FLOW_WORD_PAIRS + 2 * pair;
+      index  = u_scoreboard.flow_index(first);
+      flow_a = index[11] ? first + 1 : first;
+      flow_b = index[11] ? first : first + 1;
+      measure_slots(found);
+      if (!found) return;
+      u_axi.read(REG_REPICKS, repicks_before);
+      ready_in(3, ready);
+      send(0, flow_a, 64);
+      send(1, flow_b, 64);
+      send(3, flow_a, 64);
+      wait_out(8'h0B, 400);
+      foreach (ports[side]) begin
+        sop[ports[side]]      = u_scoreboard.last_sop[ports[side]];
+        decision[ports[side]] = u_scoreboard.last_decision[ports[side]];
+      end
+      in_a_row = sop[1] == sop[0] + 1 && sop[3] == sop[1] + 1 && !decision[0][15] && !decision[1][15]
+                 && !decision[3][15] && period_cycle(sop[0] - 8) == 4;
+      $display("word: ports 0, 1 and 3 on flow indices 0x%03h, 0x%03h and 0x%03h ready in period cycle %0d, transferred in cycles %0d, %0d and %0d, decisions 0x%04h 0x%04h 0x%04h",
+               u_scoreboard.flow_index(flow_a), u_scoreboard.flow_index(flow_b), u_scoreboard.flow_index(flow_a),
+               period_cycle(ready), period_cycle(sop[0] - 8), period_cycle(sop[1] - 8), period_cycle(sop[3] - 8),
+               decision[0], decision[1], decision[3]);
+    end
+    if (!in_a_row) begin
+      fail("bench: ports 0, 1 and 3 were never granted in three cycles in a row");
+      return;
+    end
+
+    // A picked once and kept, B kept
+    expect_bits("flow A, new", decision[0], BIT_REPICK, BIT_REPICK);
+    expect_bits("flow B, new", decision[1], BIT_REPICK, BIT_REPICK);
+    expect_bits("flow A two cycles after its pick", decision[3], BIT_REPICK | MEMBER, decision[0] & MEMBER);
+    wait_cycles(20);
+    send(0, flow_a, 64);
+    send(1, flow_b, 64);
+    wait_out(8'h03, 400);
+    again = u_scoreboard.last_decision[0];
+    expect_bits("flow A within GAP", again, BIT_REPICK | MEMBER, decision[0] & MEMBER);
+    again = u_scoreboard.last_decision[1];
+    expect_bits("flow B within GAP", again, BIT_REPICK | MEMBER, decision[1] & MEMBER);
+    u_axi.read(REG_REPICKS, repicks_after);
+    if (repicks_after - repicks_before != 2) begin
+      fail($sformatf("bench: REPICKS counts %0d for flows A and B on one word", repicks_after - repicks_before));
+    end
+  endtask
+
+  // Two frames each of ports 0, 1 and 3 on one flowlet entry, queued so that
+  // the three first requests are ready in one cycle and the three second
+  // requests in a later one. No traffic follows. The oldest request of each
+  // port must be decided within 6 of its port's slots, counted from the slot
+  // in which it was transferred.
+  task automatic entry_three_ports();
+    localparam int SLOT_BOUND = 6;
+    localparam int FIRST_FLOW = FLOW_ENTRY_PAIRS + 14;
+    int          ports[3] = '{0, 1, 3};
+    logic [31:0] lookups_before;
+    logic [31:0] lookups_after;
+    longint      ready;
+    longint      shown;
+    longint      decided;
+    int          received[8];
+    bit          seen[8];
+    longint      first_sop[8];
+    logic [15:0] first_decision[8];
+    int          slots[8];
+    int          waits;
+    int          flow;
+    int          cycles;
+    bit          found;
+    measure_slots(found);
+    if (!found) return;
+    u_axi.read(REG_LOOKUPS, lookups_before);
+    foreach (ports[side]) begin
+      received[ports[side]] = u_scoreboard.frames_received[ports[side]];
+      seen[ports[side]]     = 1'b0;
+    end
+
+    // Ports 0 and 3 send one header and port 1 the other header of the pair
+    ready_in(3, ready);
+    foreach (ports[side]) begin
+      flow = ports[side] == 1 ? FIRST_FLOW + 1 : FIRST_FLOW;
+      repeat (2) send(ports[side], flow, 64);
+    end
+
+    // Oldest frame of each port as it leaves
+    cycles = 0;
+    while ((!seen[0] || !seen[1] || !seen[3]) && cycles < 600) begin
+      wait_cycles(1);
+      cycles++;
+      foreach (ports[side]) begin
+        if (!seen[ports[side]] && u_scoreboard.frames_received[ports[side]] > received[ports[side]]) begin
+          seen[ports[side]]           = 1'b1;
+          first_sop[ports[side]]      = u_scoreboard.last_sop[ports[side]];
+          first_decision[ports[side]] = u_scoreboard.last_decision[ports[side]];
+        end
+      end
+    end
+    wait_out(8'h0B, 600);
+    u_axi.read(REG_LOOKUPS, lookups_after);
+
+    waits = 0;
+    foreach (ports[side]) begin
+      waits += int'(first_decision[ports[side]][15]) + int'(u_scoreboard.last_decision[ports[side]][15]);
+    end
+    foreach (ports[side]) begin
+      shown   = first_slot(ports[side], ready);
+      decided = first_sop[ports[side]] - 8;
+      slots[ports[side]] = 0;
+      for (longint at = shown; at <= decided; at++) slots[ports[side]] += int'(slot_of(ports[side], at));
+      if (!seen[ports[side]]) begin
+        fail($sformatf("bench: oldest frame of port %0d on one entry never left", ports[side]));
+      end else if (!first_decision[ports[side]][15] && decided != shown) begin
+        fail($sformatf("bench: port %0d transferred in period cycle %0d, expected %0d", ports[side],
+                       period_cycle(decided), period_cycle(shown)));
+      end else if (slots[ports[side]] > SLOT_BOUND) begin
+        fail($sformatf("bench: oldest request of port %0d on one entry decided in slot %0d of its port",
+                       ports[side], slots[ports[side]]));
+      end
+    end
+    $display("word: ports 0, 1 and 3 with two frames each on flow index 0x%03h, oldest requests decided in slot %0d, %0d and %0d of their ports, %0d of 6 decisions waited, LOOKUPS %0d",
+             u_scoreboard.flow_index(FIRST_FLOW), slots[0], slots[1], slots[3], waits, lookups_after - lookups_before);
+    if (lookups_after - lookups_before != 6) begin
+      fail($sformatf("bench: LOOKUPS counts %0d for 6 frames on one entry", lookups_after - lookups_before));
+    end
+  endtask
+
   // Two ports on one flowlet word at request distances of a few cycles,
   // then two ports at line rate on the two entries of one word. The ninth
   // pair is a workload flow and a group-pair flow that share a word of bank
@@ -1083,6 +1356,12 @@ module oyapock_lad_tb;
     logic [15:0] later;
     int          distance;
     start_block(8'hFF);
+
+    // Ports 0, 1 and 3 in three slots in a row, on one word and then on one
+    // entry, as the protocol models chapter, section 5, asks
+    word_three_in_a_row();
+    entry_three_ports();
+
     foreach (distance_seen[index]) distance_seen[index] = 0;
     close_entries = 0;
     close_same    = 0;
