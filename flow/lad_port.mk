@@ -26,7 +26,7 @@ LAD_PORT_RTL       ?= $(filter-out $(LAD_PORT_TOP_ONLY:%=rtl/%.sv) rtl/lad_sram_
 LAD_PORT_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 LAD_PORT_STAGES    := synth floorplan pdn taps scan place detail stitch cts groute
-LAD_PORT_LATE      := route eco eco_shift eco_route eco_hold eco_slew eco_swap finish views
+LAD_PORT_LATE      := route eco eco_shift eco_route eco_hold eco_slew eco_setup eco_swap finish views
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -55,8 +55,9 @@ LAD_PORT_KEY_eco_route = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_route.tcl,$(LA
 LAD_PORT_KEY_eco_hold  = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_hold.tcl $(LAD_PORT_FLOW)/eco_edit.tcl \
                            constraints/lad_port_shift.sdc,$(LAD_PORT_KEY_eco_route))
 LAD_PORT_KEY_eco_slew  = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_slew.tcl,$(LAD_PORT_KEY_eco_hold))
+LAD_PORT_KEY_eco_setup = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_setup.tcl,$(LAD_PORT_KEY_eco_slew))
 LAD_PORT_KEY_eco_swap  = $(call lad_port_key,$(LAD_PORT_FLOW)/eco_swap.tcl $(LAD_PORT_FLOW)/eco_swap_check.tcl \
-                           constraints/lad_port_shift.sdc,$(LAD_PORT_KEY_eco_slew))
+                           constraints/lad_port_shift.sdc,$(LAD_PORT_KEY_eco_setup))
 LAD_PORT_KEY_finish    = $(call lad_port_key,$(LAD_PORT_FLOW)/finish.tcl scripts/def_path_ends.py,$(LAD_PORT_KEY_eco_swap))
 LAD_PORT_KEY_views     = $(call lad_port_key,$(LAD_PORT_FLOW)/views.tcl $(LAD_PORT_VIEWS_SDC) \
                            scripts/merge_timing_views.py,$(LAD_PORT_KEY_finish))
@@ -163,9 +164,13 @@ $(LAD_PORT_BUILD)/eco_hold.odb: $(LAD_PORT_BUILD)/eco_hold.key $(LAD_PORT_BUILD)
 $(LAD_PORT_BUILD)/eco_slew.odb: $(LAD_PORT_BUILD)/eco_slew.key $(LAD_PORT_BUILD)/eco_hold.odb
 	$(call lad_port_stage,eco_slew,$(LAD_PORT_ROUTE_THREADS))
 
+# Threshold swaps for the last setup misses in the functional mode
+$(LAD_PORT_BUILD)/eco_setup.odb: $(LAD_PORT_BUILD)/eco_setup.key $(LAD_PORT_BUILD)/eco_slew.odb
+	$(call lad_port_stage,eco_setup)
+
 # Threshold swaps for the last hold misses, then their check in the
 # functional mode; the check's failure stops the database.
-$(LAD_PORT_BUILD)/eco_swap.odb: $(LAD_PORT_BUILD)/eco_swap.key $(LAD_PORT_BUILD)/eco_slew.odb
+$(LAD_PORT_BUILD)/eco_swap.odb: $(LAD_PORT_BUILD)/eco_swap.key $(LAD_PORT_BUILD)/eco_setup.odb
 	$(call lad_port_stage,eco_swap)
 	$(call lad_port_stage,eco_swap_check) || { rm -f $@; exit 1; }
 
@@ -214,6 +219,7 @@ lad_port-eco_shift: $(LAD_PORT_BUILD)/eco_shift.odb
 lad_port-eco_route: $(LAD_PORT_BUILD)/eco_route.odb
 lad_port-eco_hold: $(LAD_PORT_BUILD)/eco_hold.odb
 lad_port-eco_slew: $(LAD_PORT_BUILD)/eco_slew.odb
+lad_port-eco_setup: $(LAD_PORT_BUILD)/eco_setup.odb
 lad_port-eco_swap: $(LAD_PORT_BUILD)/eco_swap.odb
 lad_port-finish: $(LAD_PORT_BUILD)/6_final.odb
 lad_port-views:  $(LAD_PORT_BUILD)/views.done

@@ -10,9 +10,11 @@
 # inputs (lane2_block[1] to block_in[1], three BUFx2 in RVT already, so no
 # threshold swap was left) where eco_swap.tcl read +3.2 ps. The shift ECO
 # before the route repaired to 5 ps; here, on the route's own extraction,
-# hold is repaired to the 10 ps that eco_swap.tcl keeps. The new buffers and
-# the nets they cut are left without wires, and eco_slew.tcl routes the
-# block again.
+# hold is repaired to the 10 ps that eco_swap.tcl keeps. The extraction is
+# loaded before the SDC, which sets the port budgets when it is read: the
+# other order left reg_wdata[6] at +9.0 ps here and -2.5 ps at sign-off on
+# partition run 015. The new buffers and the nets they cut are left without
+# wires, and eco_slew.tcl routes the block again.
 
 foreach file [glob flow/common/*.tcl] { source $file }
 read_settings $::env(SETTINGS)
@@ -23,12 +25,12 @@ set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
 read_asap7_corners [setting ASAP7_USE_VT] {slow {} fast {}}
 read_db $::env(BUILD_DIR)/eco_route.odb
-read_sdc constraints/lad_port_shift.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(BUILD_DIR)/eco_route.spef
 }
+read_sdc constraints/lad_port_shift.sdc
 
 set hold_margin 10.0
 set worst [worst_group_slack fast min]

@@ -18,16 +18,18 @@ set ::clock_tree_built 1
 
 set_thread_count $::env(THREADS)
 read_asap7_corners [setting ASAP7_USE_VT] {slow {} fast {}}
-read_db $::env(BUILD_DIR)/eco_slew.odb
-read_sdc constraints/lad_port_shift.sdc
+read_db $::env(BUILD_DIR)/eco_setup.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(BUILD_DIR)/eco_slew.spef
 }
+read_sdc constraints/lad_port_shift.sdc
 
-# On partition run 012 sign-off read -0.6 ps of hold at FF on reg_wdata[12],
-# an input whose budget follows the tree's mean arrival, where this stage
-# read more than 5 ps; so hold is taken to 10 ps. A swap must leave 10 ps of
+# The extraction is loaded before the SDC, whose port budgets follow the
+# registers' mean clock arrival when it is read (eco_setup.tcl). On partition
+# run 012 sign-off read -0.6 ps of hold at FF on reg_wdata[12], an input with
+# such a budget, where this stage read more than 5 ps; so hold is taken to
+# 10 ps. A swap must leave 10 ps of
 # setup slack through its cell, the functional ECO's margin for the same
 # difference in the other direction.
 set hold_margin 10.0

@@ -15,11 +15,11 @@ set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
 read_asap7_corners [setting ASAP7_USE_VT] {slow {} fast {}}
 read_db $::env(BUILD_DIR)/eco_swap.odb
-read_sdc constraints/lad_port_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(BUILD_DIR)/eco_slew.spef
 }
+read_sdc constraints/lad_port_func.sdc
 
 set setup_margin 10.0
 set failures 0
