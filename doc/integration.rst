@@ -22,12 +22,12 @@ block keeps run 019's area with a lower south strip. The partition's
 figures are those of partition run 013.
 
 These notes describe the block of top run 023 and partition run 013, on the
-RTL before the mends of the elastic buffer, the marker rounds and the lookup
-arbitration. The mended partition (partition run 014) signs off with a die
-of 16,215 um2 against run 013's 16,429 um2, pins placed by the same
-floorplan stage, and 22.30 mW in sign-off's power check; the block is not
-yet finished on the mended RTL (top run 025), so its outline, pins and
-figures below are still run 023's.
+RTL before the mends of the elastic buffer, the marker rounds, the lane path
+and the lookup arbitration. The current partition (partition run 015) signs
+off with a die of 16,215 um2 against run 013's 16,429 um2, pins placed by
+the same floorplan stage, and 22.43 mW in sign-off's power check; the block
+is not yet finished on the current RTL (top run 026), so its outline, pins
+and figures below are still run 023's.
 
 ================================== ============================ ===============
 figure                             value                        source
