@@ -472,10 +472,12 @@ slow member, in timer ticks.
 Lookups are slotted in frames of four core cycles. In slot ``s`` of frame
 ``f``, lookup lane 0 serves port ``2s`` and lane 1 serves port
 ``2((s - f) mod 4) + 1``, so every port has one slot in each frame and the
-odd ports change partner from frame to frame. A request waits for its port's
-next slot, as a counted conflict, when the other lane was given the same bank
-in the same cycle, when its bank's write queue is full, or when its word was
-given to the scrub in the two cycles before. A bank's queue counts as full
+odd ports change partner from frame to frame. When both lanes' requests are
+on one bank in the same cycle, a request that has waited is given the bank
+ahead of one that has not, and lane 0 is given it otherwise. A request waits
+for its port's next slot, as a counted conflict, when the other lane was given
+the same bank in the same cycle, when its bank's write queue is full, or when
+its word was given to the scrub in the two cycles before. A bank's queue counts as full
 when its queued write-backs plus the reads already given the bank and not yet
 written back reach four. The top holds up to two requests of each port in
 arrival order, and holds ``lkup_ready`` at 0 in a port's slot only while it
@@ -494,8 +496,9 @@ is 4 cycles for an even port and 1 or 5 cycles for an odd port.
 
 A bank completes at most one lookup in two cycles, a read and a write-back,
 so one bank carries at most three ports at line rate. Traffic beyond that makes
-requests wait until hold pipelines overflow (section 4.3), and the lane rules
-give no fairness between the ports that share the bank.
+requests wait until hold pipelines overflow (section 4.3). Because a request
+that has waited goes first, a port is never refused twice in a row for a
+fresh request of the other lane, whichever lane serves it.
 
 Lookups of one word, on one entry (section 3.7) or on its two entries, can be
 given in consecutive cycles, so flows on one entry or one word wait for each
@@ -725,8 +728,9 @@ same cycle).
 ================================== ========= ==================================
 case                               apart     outcome
 ================================== ========= ==================================
-two lanes on one bank              0         lane 0 is given the bank; the lane
-                                             1 request waits for its next slot
+two lanes on one bank              0         the request that has waited is
+                                             given the bank, else lane 0; the
+                                             other waits for its next slot
                                              (conflict)
 two lookups on one word            1 or 2    no conflict; the later one takes
                                              both entries from the nearer

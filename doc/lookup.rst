@@ -123,15 +123,21 @@ once in ``CONFLICTS`` except the one in the last row below, which is a
 consequence of an earlier refusal. The grant rules are checked in cycle 2 and
 are listed below.
 
-=================================================== =========================================
+=================================================== ===========================================================================
 case                                                outcome
-=================================================== =========================================
-both lanes on one bank                              lane 0 is given the bank, lane 1 waits
+=================================================== ===========================================================================
+both lanes on one bank                              the request that has waited is given the bank, else lane 0; the other waits
 word given to the scrub one or two cycles before    the request waits
 bank reserved four times                            the request waits (section 5)
 forced member-map write                             both lanes wait (section 6)
 odd port's newer request, its older one refused     the request waits, not counted
-=================================================== =========================================
+=================================================== ===========================================================================
+
+The ``waited`` flag comes with each request from its port slice, so the
+order needs no compare of ages in cycle 2. An odd port's slot partner changes
+from frame to frame, so a fixed order between the lanes would refuse an odd
+port that shares its bank with even ports in slot after slot, while the even
+ports never wait for it.
 
 Lookups of one word, on the same entry or on its two entries, can be given
 in consecutive cycles, because each takes the word from the earlier lookup's

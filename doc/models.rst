@@ -72,9 +72,13 @@ other entry in G+3, and the write-back reaches the bank's queue in G+4.
 A request waits when the other lane was given the bank in the same cycle,
 when the bank's queue is full (section 4.5), when a forced member-map write
 takes the cycle, or when its word was given to the scrub one or two cycles
-before. It never waits for a lookup given in an earlier cycle. A lookup
-given one or two cycles after a lookup of its word takes its entry in G+2
-from the nearer of them, from the write-back word being formed one cycle
+before. It never waits for a lookup given in an earlier cycle. When both
+lanes' requests could be given one bank in the same cycle, a request that has
+waited is given the bank ahead of one that has not, and lane 0 is given it
+when both or neither have waited (section 4.8).
+
+A lookup given one or two cycles after a lookup of its word takes its entry in
+G+2 from the nearer of them, from the write-back word being formed one cycle
 before or from the write-back register two cycles before. In G+3 it takes the
 other entry from the same write-back, which has then moved one register on.
 Otherwise both entries come from the read. Because two grants in one cycle are on different banks, a
@@ -135,8 +139,9 @@ Each run must reach a lookup that takes its entry from a lookup of that entry
 one cycle before, and one that takes it from two cycles before. The
 forwarding and map runs must also reach a lookup with lookups of its word at
 both distances, and the map run a request made to wait by a forced map
-write. These are Rumur covers, and a run fails when one of them is never
-reached.
+write. The traffic and port runs must reach a cycle in which lane 1 is given
+the bank ahead of lane 0. These are Rumur covers, and a run fails when one of
+them is never reached.
 
 Runs of the forwarding configuration with member-map writes (two or three
 flows) or with two slice entries reached the limit of five minutes without an
@@ -154,20 +159,27 @@ overflow, which section 1.3 covers.
 cycle model of the slot schedule, which ``tests/test_lookup.py`` runs under
 pytest (``make model-tests``). The crossbar model steps the slot rotation, the
 two-entry port slices with the wait behind a refused request, the bank rule
-between the lanes and the queue reservation of four places. It leaves out the
-scrub and member-map writes. Each port feeds back-to-back 64-byte frames, one
-every 7.875 cycles, into a hold pipeline that admits a frame only while fewer
+between the lanes of section 4.8 and the queue reservation of four places. It
+leaves out the scrub and member-map writes. Each port feeds back-to-back
+64-byte frames, one every 7.875 cycles, into a hold pipeline that admits a frame only while fewer
 than 8 frames are held and fewer than 4 requests wait, and cuts a frame when
 one of its beats finds the 32-beat store full. A decided frame leaves at one
 beat a cycle. A table model then runs the granted lookups cycle by cycle, with
 a read that sees the write-backs of grants three or more cycles before and the
 forwarding from the two cycles before. Every decision and every entry it
 leaves is compared with a table that applies the same lookups one at a time in
-grant order, lane 0 before lane 1.
+grant order. Two grants of one cycle are on different banks, so the table
+takes them in lane order.
 
-The table below gives the results at line rate, each pair run at the eight
-phases of the second port against the first (0 to 7 cycles) with 1,500 frames
-a port.
+The table below gives the results at line rate. Each pair of ports is run at
+the eight phases of the second port against the first (0 to 7 cycles) with
+1,500 frames a port. Each of the 56 triples of ports is run on one bank in
+three ways (three words, the two entries of one word with the third port on
+the first port's entry, and one entry), each at three phases (the second and
+third ports 0 and 0, 1 and 2, or 2 and 4 cycles after the first), with 600
+frames a port. In the pool runs all eight ports send, each frame takes a
+random flow index from its port's own pool of 64 random indices, the phases
+are random, and each port sends 1,500 frames.
 
 ====================================== =====================================
 case                                   result
@@ -180,6 +192,15 @@ the same pairs on one entry with the   ports 0 and 2: 46 frames lost, ports
 former entry rule (a lookup waits on   1 and 3: 783, every pair loses frames
 its entry given one or two cycles
 before)
+every triple of the eight ports on     no frame lost in the 504 runs, every
+one bank                               frame decided, at most 3 requests of
+                                       a port waiting
+the same triples with lane 0 always    102 of the 504 runs lose frames (6,501
+given the bank                         frames), in 15 triples, among them
+                                       ports 2, 5 and 6
+pool runs, 40 seeds                    no frame lost, every frame decided
+the same with lane 0 always given the  9 of the 40 seeds lose 1 or 2 frames
+bank
 grants of four pairs at line rate,     every decision and entry equal to the
 and 4,000 cycles of random grants on   table in grant order
 five flows, through the table model
@@ -187,11 +208,18 @@ five flows, through the table model
 
 The former rule was run in a copy of the model outside the repository, in
 which the crossbar refuses a lookup of an entry given one or two cycles before
-and the table model takes the entry from the read. Of the 109 tests of
-``tests/test_lookup.py``, 36 fail on that copy: the 28 pairs on one entry, the
-three forwarding unit tests, the random grants, the distances of grants on one
-entry, and three of the four line-rate grant sequences, whose frames are not
-all decided. The pairs of ports on one word pass there as here.
+and the table model takes the entry from the read. On that copy 36 tests of
+``tests/test_lookup.py`` fail: the 28 pairs on one entry, the three forwarding
+unit tests, the random grants, the distances of grants on one entry, and three
+of the four line-rate grant sequences, whose frames are not all decided. The
+pairs of ports on one word pass there as here. The triple and pool tests were
+not run on that copy.
+
+Lane 0 always given the bank was run in the same way, in a copy in which the
+crossbar gives a bank that both lanes can have to lane 0. The test file runs
+every triple and the pool runs of seeds 0 to 7. Of its 173 tests, 16 fail on
+that copy: 15 triples, each of them in all three ways, and the pool run of
+seed 1. All 173 pass on the model.
 
 2 Properties
 ============
@@ -252,11 +280,11 @@ every cover reached.
 run                      states      rules fired   time (s)  result
 ======================== =========== ============= ========= =======
 ``lad_messages``         50,163      341,375       1         pass
-``lad_pipeline``         7,923,234   27,830,855    52        pass
-``lad_pipeline_traffic`` 1,304,184   2,545,744     17        pass
-``lad_pipeline_ports``   414,178     721,508       6         pass
-``lad_pipeline_forward`` 1,151,374   3,525,388     10        pass
-``lad_pipeline_map``     5,420,416   13,500,520    40        pass
+``lad_pipeline``         8,694,534   30,060,137    70        pass
+``lad_pipeline_traffic`` 1,398,584   2,815,856     21        pass
+``lad_pipeline_ports``   446,806     799,218       8         pass
+``lad_pipeline_forward`` 1,274,020   3,896,686     14        pass
+``lad_pipeline_map``     6,069,512   15,007,756    59        pass
 ======================== =========== ============= ========= =======
 
 Once the traffic stops, a port goes at most 1 of its slots without a grant in
@@ -420,6 +448,31 @@ The scrub keeps every lookup off its word for two cycles either way, so it
 needs no forwarding. No case was found in which the nearer write-back is not
 the newest copy of the word.
 
+4.8 Lanes on one bank
+---------------------
+
+With lane 0 always given a bank that both lanes can have, an odd port whose
+bank is also used by even ports can be refused in slot after slot. The even
+port that shares a slot with it changes from frame to frame, so in each frame
+the odd port can meet another even port of its bank and lose again, while the
+even ports never wait for it. With ports 2, 5 and 6 on three words of one bank
+at equal phases, port 5 loses 192 of its 1,500 frames in the slot schedule
+model.
+
+Rule: when both lanes' requests can be given one bank in the same cycle, a
+request that has waited is given the bank ahead of one that has not, and lane
+0 is given it when both or neither have waited. A request has waited once it
+was refused, or once it was left in its slice behind an older request offered
+in its port's slot. The queue limit, the scrub, the wait behind a refused
+request and the forced member-map write make a request wait before this order
+is applied. With this rule no run of section 1.3 loses a frame.
+
+In the pipeline model lane 0 serves port 0 alone, which an odd port meets only
+at the second of its two adjacent slots. A waited request is offered there
+only in the traffic and port runs, with two slice entries, as the newer request
+left behind at the first slot. Those two runs reach lane 1 given the bank
+ahead of lane 0.
+
 5 Cases for the testbench
 =========================
 
@@ -531,6 +584,9 @@ queue limit one read later                         none        passes every run
 entry rule of section 4.7 put back                 all five    ``request decided within
                                                                bounded slots`` (8,943 states
                                                                in the flowlet run)
+lane 0 always given the bank                       traffic,    ``cover "lane 1 goes first"
+                                                   port        not hit``, every other
+                                                               property holds
 forced map write without a wait                    map         ``write of out-of-range value
                                                                into staged_wait`` (3,211
                                                                states)

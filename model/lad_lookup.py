@@ -425,25 +425,39 @@ class Crossbar:
             self.in_flight.remove(entering)
             self.queued[entering[1]] += 1
 
-        # Grants of the requests shown at the turns of the cycle before
-        given = []
-        for lane in range(2):
-            port = self.shown_port[lane]
-            request = self.shown[lane]
+        # Requests shown at the turns of the cycle before
+        banks = [None, None]
+        eligible = [False, False]
+        waits_behind = [False, False]
+        for lane, request in enumerate(self.shown):
             if request is None:
                 continue
-            bank = request.flow_index & 7
-            counted = (any((grant.request.flow_index & 7) == bank for grant in given)
-                       or self.reserved(bank) >= QUEUE_DEPTH)
-            behind = lane == 1 and self.behind[1] and self.last_refused[port]
-            grant = not counted and not behind
-            if counted and not behind:
+            banks[lane] = request.flow_index & 7
+            waits_behind[lane] = lane == 1 and self.behind[1] and self.last_refused[self.shown_port[1]]
+            eligible[lane] = not waits_behind[lane] and self.reserved(banks[lane]) < QUEUE_DEPTH
+
+        # Both lanes on one bank: a request that has waited goes ahead of one
+        # that has not, and lane 0 goes first otherwise. An even port's slot
+        # partner changes from frame to frame, so with lane 0 always first an
+        # odd port can be refused in slot after slot.
+        if eligible[0] and eligible[1] and banks[0] == banks[1]:
+            first = 1 if self.shown[1].waited and not self.shown[0].waited else 0
+            eligible[1 - first] = False
+
+        # Grants and waits
+        given = []
+        for lane, request in enumerate(self.shown):
+            if request is None:
+                continue
+            port = self.shown_port[lane]
+            grant = eligible[lane]
+            if not grant and not waits_behind[lane]:
                 self.conflicts += 1
             self.last_refused[port] = not grant
             self.answers.append((port, request, grant))
             if grant:
                 given.append(Grant(port, request, cycle))
-                self.in_flight.append((cycle + WRITE_BACK_DELAY, bank))
+                self.in_flight.append((cycle + WRITE_BACK_DELAY, banks[lane]))
         self.granted += given
 
         # Queue writes in banks without a read
@@ -452,7 +466,8 @@ class Crossbar:
             if self.queued[bank] and bank not in read:
                 self.queued[bank] -= 1
 
-        # Turns of the ports whose slot was the cycle before
+        # Turns of the ports whose slot was the cycle before. A request left
+        # behind the one shown has missed a turn, so it counts as waited.
         for lane, port in enumerate(slot_ports(cycle - 1)):
             waiting = [request for request in self.slices[port] if not request.shown]
             self.shown[lane] = waiting[0] if waiting else None
@@ -460,6 +475,8 @@ class Crossbar:
             self.behind[lane] = bool(waiting) and waiting[0] is not self.slices[port][0]
             if waiting:
                 waiting[0].shown = True
+            for request in waiting[1:]:
+                request.waited = True
 
         # Transfers in this cycle's slots
         for port in slot_ports(cycle):
@@ -506,12 +523,14 @@ class PortResult:
 
 
 def line_rate_run(flows, frames, phases=None, tail=400):
-    """Back-to-back 64-byte frames on each port of flows (port: flow index).
+    """Back-to-back 64-byte frames on each port of flows.
 
-    Each frame enters its port's hold pipeline, which admits it only while
-    fewer than 8 frames are held and fewer than 4 requests wait, and cuts it
-    when a beat finds the 32-beat store full. Frames leave one beat a cycle
-    once decided. Returns the crossbar and a PortResult for each port.
+    flows maps a port to its flow index, or to a list with a flow index for
+    each frame. Each frame enters its port's hold pipeline, which admits it
+    only while fewer than 8 frames are held and fewer than 4 requests wait,
+    and cuts it when a beat finds the 32-beat store full. Frames leave one
+    beat a cycle once decided. Returns the crossbar and a PortResult for each
+    port.
     """
     phases = phases or {}
     ports = sorted(flows)
@@ -561,7 +580,8 @@ def line_rate_run(flows, frames, phases=None, tail=400):
                     else:
                         frame.kept += 1
                 if cycle - frame.first == REQUEST_DELAY:
-                    crossbar.arrive(port, flows[port], frame.number)
+                    flow = flows[port] if isinstance(flows[port], int) else flows[port][frame.number]
+                    crossbar.arrive(port, flow, frame.number)
                     requested[port].append(frame)
 
             # Egress, one beat a cycle

@@ -193,8 +193,18 @@ module lad_lookup_xbar (
   assign map_pending = map_wr_req & ~map_wr_done & enable;
   assign force_write = map_pending & (map_wait == 5'd16);
 
-  assign lane_grant[0] = lane_valid[0] & ~hazard[0] & ~blocked[0] & ~force_write;
-  assign lane_grant[1] = lane_valid[1] & ~hazard[1] & ~blocked[1] & ~force_write & ~(lane_grant[0] & same_bank) & ~behind1;
+  // Both lanes on one bank: the request that has waited is given the bank
+  // ahead of one that has not, and lane 0 otherwise. An even port's slot
+  // partner changes from frame to frame, so a fixed order would refuse an odd
+  // port in slot after slot while its bank's even ports never wait for it.
+  logic [1:0] eligible;
+  logic       first1;
+
+  assign eligible[0]   = lane_valid[0] & ~hazard[0] & ~blocked[0] & ~force_write;
+  assign eligible[1]   = lane_valid[1] & ~hazard[1] & ~blocked[1] & ~force_write & ~behind1;
+  assign first1        = waited_shown[1] & ~waited_shown[0];
+  assign lane_grant[0] = eligible[0] & ~(same_bank & eligible[1] & first1);
+  assign lane_grant[1] = eligible[1] & ~(same_bank & eligible[0] & ~first1);
   assign refused       = lane_valid & ~lane_grant;
   assign lane_waited   = waited_shown;
 

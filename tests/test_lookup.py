@@ -2,6 +2,7 @@
 # test_lookup.py : tests of the lookup reference model
 # ---------------------------------------------------------------------------
 
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -449,6 +450,44 @@ def test_two_ports_on_one_entry_at_line_rate(ports):
         lost = {port: results[port].lost for port in ports}
         assert lost == {port: 0 for port in ports}, f"phase {phase}"
         assert all(results[port].decided == PAIR_FRAMES for port in ports)
+
+
+TRIPLE_FRAMES = 600
+PORT_TRIPLES = list(itertools.combinations(range(8), 3))
+BANK_FLOWS = {
+    "three words": (0x008, 0x010, 0x018),
+    "one word": (0x04A, 0x84A, 0x04A),
+    "one entry": (0xA4F, 0xA4F, 0xA4F),
+}
+
+
+@pytest.mark.parametrize("ports", PORT_TRIPLES, ids=lambda ports: "-".join(map(str, ports)))
+def test_three_ports_on_one_bank_at_line_rate(ports):
+    for sharing, flows in BANK_FLOWS.items():
+        for phase in range(3):
+            phases = {ports[1]: phase, ports[2]: 2 * phase}
+            _, results = lk.line_rate_run(dict(zip(ports, flows)), TRIPLE_FRAMES, phases)
+            lost = {port: results[port].lost for port in ports}
+            assert lost == dict.fromkeys(ports, 0), f"{sharing}, phase {phase}"
+            assert all(results[port].decided == TRIPLE_FRAMES for port in ports)
+
+
+POOL_FRAMES = 1500
+POOL_FLOWS = 64
+
+
+@pytest.mark.parametrize("seed", range(8))
+def test_eight_ports_on_flow_pools_at_line_rate(seed):
+    generator = random.Random(seed)
+    flows = {}
+    for port in range(8):
+        pool = [generator.randrange(lk.TABLE_ENTRIES) for _ in range(POOL_FLOWS)]
+        flows[port] = [generator.choice(pool) for _ in range(POOL_FRAMES)]
+    phases = {port: generator.randrange(8) for port in range(8)}
+    _, results = lk.line_rate_run(flows, POOL_FRAMES, phases)
+    lost = {port: results[port].lost for port in range(8)}
+    assert lost == dict.fromkeys(range(8), 0)
+    assert all(result.decided == POOL_FRAMES for result in results.values())
 
 
 def test_grants_on_one_entry_come_one_and_two_cycles_apart():

@@ -68,6 +68,7 @@ type
     word   : word_t;
     entry  : entry_t;
     group  : group_t;
+    waited : boolean;
   end;
 
   answer_t : enum { answer_none, answer_taken, answer_refused };
@@ -531,6 +532,9 @@ end;
 -- at the second of two adjacent slots the older request is still in flight.
 -- The slice then offers the newer one, and the crossbar makes it wait when
 -- the older one was refused in the cycle before.
+-- A request has waited once it was refused or left behind an older one
+-- offered in its port's slot. The single bank puts both lanes on one bank in
+-- every cycle.
 ruleset choice0 : choice_t; choice1 : choice_t do
   rule "core cycle"
     forall lane : 0 .. 1 do
@@ -548,6 +552,9 @@ ruleset choice0 : choice_t; choice1 : choice_t do
   var offered    : 0 .. 2;
   var lookup     : boolean;
   var behind     : boolean;
+  var eligible   : array [0 .. 1] of boolean;
+  var waited     : array [0 .. 1] of boolean;
+  var first      : 0 .. 1;
   var answered   : array [port_t] of answer_t;
   var offered_at : array [port_t] of 0 .. 2;
   var removed    : boolean;
@@ -564,17 +571,20 @@ ruleset choice0 : choice_t; choice1 : choice_t do
       scrub_due := true;
     end;
 
-    -- Grant, lane 0 first
+    -- Offers of both lanes
     for lane := 0 to 1 do
       p := port_on_lane(lane);
       choice := lane = 0 ? choice0 : choice1;
+      eligible[lane] := false;
+      waited[lane]   := false;
       if p < PORT_COUNT then
 
         -- Transfer into the slice
         if choice > 0 then
-          request.word  := (choice - 1) / 3;
-          request.entry := (choice - 1) % 3 = 1 ? 1 : 0;
-          request.group := (choice - 1) % 3 = 2 ? 1 : 0;
+          request.word   := (choice - 1) / 3;
+          request.entry  := (choice - 1) % 3 = 1 ? 1 : 0;
+          request.group  := (choice - 1) % 3 = 2 ? 1 : 0;
+          request.waited := false;
           slice[p][slice_count[p]] := request;
           slice_count[p] := slice_count[p] + 1;
         end;
@@ -591,9 +601,31 @@ ruleset choice0 : choice_t; choice1 : choice_t do
         offered_at[p] := offered;
 
         if offered < 2 then
+          eligible[lane] := !forced & !behind & !scrub_given_recently(slice[p][offered].word)
+                            & !queue_full();
+          waited[lane]   := slice[p][offered].waited;
+          if offered = 0 & slice_count[p] = 2 then
+            slice[p][1].waited := true;
+          end;
+        end;
+      end;
+    end;
+
+    -- A request that has waited goes ahead of one that has not, else lane 0.
+    -- Lane 0 has only port 0, which an odd port meets only at the second of
+    -- its adjacent slots, so lane 1 can go first only with two slice entries.
+    first := waited[1] & !waited[0] ? 1 : 0;
+    cover "lane 1 goes first"
+      SLICE_DEPTH < 2 | (first = 1 & eligible[0] & eligible[1]);
+
+    -- Grant or wait
+    for lane := 0 to 1 do
+      p := port_on_lane(lane);
+      if p < PORT_COUNT then
+        offered := offered_at[p];
+        if offered < 2 then
           request := slice[p][offered];
-          if !forced & !behind & !granted.active
-             & !scrub_given_recently(request.word) & !queue_full() then
+          if eligible[lane] & !(eligible[1 - lane] & first != lane) then
             assert offered = 0 | answer[p] = answer_taken
                    "newer request overtakes a waiting one";
             granted.active := true;
@@ -611,6 +643,7 @@ ruleset choice0 : choice_t; choice1 : choice_t do
             cover "forced map write refuses a request"
               PORT_COUNT < 3 | MAP_WRITES = 0 | forced;
             answered[p] := answer_refused;
+            slice[p][offered].waited := true;
           end;
         end;
 
