@@ -395,6 +395,7 @@
       "+test=phase",
       "+test=line_rate",
       "+test=word",
+      "+test=bank",
       "+test=groups",
       "+test=spill",
       "+test=member",

@@ -1438,6 +1438,122 @@ module oyapock_lad_tb;
     entry_pairs();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Three ports on one bank
+  // --------------------------------------------------------------------------
+
+  // Three ports at line rate, every other port idle, each with one flow of
+  // back-to-back 64-byte frames of group 1, the three flows on one bank. A
+  // bank takes one lookup in two cycles, and three ports offer it 0.381 a
+  // cycle, so no frame may be lost whichever lane loses a bank conflict.
+  task automatic line_rate_bank(input int first_port, input int second_port, input int third_port,
+                                input int first_flow, input int second_flow, input int third_flow,
+                                input logic [7:0] live);
+    int          ports[3];
+    int          flows[3];
+    int          lost[3];
+    int          waits[3];
+    logic [31:0] overflows[3];
+    logic [31:0] conflicts;
+    logic [11:0] index[3];
+    string       layout;
+
+    ports = '{first_port, second_port, third_port};
+    flows = '{first_flow, second_flow, third_flow};
+    foreach (flows[side]) index[side] = u_scoreboard.flow_index(flows[side]);
+    if (index[0][2:0] != index[1][2:0] || index[0][2:0] != index[2][2:0]) begin
+      fail($sformatf("bench: flow indices 0x%03h, 0x%03h and 0x%03h are not on one bank", index[0], index[1],
+                     index[2]));
+    end
+    if (index[0] == index[1] && index[0] == index[2]) layout = "one entry";
+    else if (index[0][10:3] == index[1][10:3] && index[0][10:3] == index[2][10:3]) layout = "one word";
+    else if (index[0][10:3] != index[1][10:3] && index[0][10:3] != index[2][10:3]
+             && index[1][10:3] != index[2][10:3]) layout = "three words";
+    else layout = "two words";
+    zero_counters();
+    write_map(WORD_GROUP, group_word(live));
+
+    foreach (ports[side]) begin
+      feed_stop[ports[side]] = feed_sent[ports[side]] + LINE_RATE_FRAMES;
+      feed(ports[side], flows[side], 1, 64);
+    end
+    while (feed_on[first_port] || feed_on[second_port] || feed_on[third_port]) wait_cycles(64);
+    foreach (ports[side]) feed_stop[ports[side]] = -1;
+    drain(3000);
+
+    // Frames lost, cut or held too long
+    u_axi.read(REG_CONFLICTS, conflicts);
+    foreach (ports[side]) begin
+      u_axi.read(port_register(ports[side], PORT_HOLD_OVERFLOWS), overflows[side]);
+      lost[side]  = LINE_RATE_FRAMES - u_scoreboard.frames_received[ports[side]]
+                    + u_scoreboard.frames_error[ports[side]];
+      waits[side] = u_scoreboard.waited[ports[side]];
+    end
+    $display("bank: ports %0d, %0d and %0d on %s of bank %0d (flow indices 0x%03h, 0x%03h and 0x%03h), %0d live, lost %0d %0d %0d of %0d, HOLD_OVERFLOWS %0d %0d %0d, waited %0d %0d %0d, CONFLICTS %0d",
+             ports[0], ports[1], ports[2], layout, index[0][2:0], index[0], index[1], index[2], $countones(live),
+             lost[0], lost[1], lost[2], LINE_RATE_FRAMES, overflows[0], overflows[1], overflows[2], waits[0],
+             waits[1], waits[2], conflicts);
+    foreach (ports[side]) begin
+      if (lost[side] != 0 || overflows[side] != 0) begin
+        fail($sformatf("bench: ports %0d, %0d and %0d on %s: port %0d lost %0d frames, HOLD_OVERFLOWS %0d", ports[0],
+                       ports[1], ports[2], layout, ports[side], lost[side], overflows[side]));
+      end
+    end
+
+    // Frames lost would stand in the way of the next run
+    foreach (ports[side]) begin
+      if (u_scoreboard.expected_frames[ports[side]].size() != 0) u_scoreboard.forget_port(ports[side]);
+    end
+    check_counters(8'hFF, 1'b1);
+  endtask
+
+  // Eight ports at line rate, each drawing at random from its own 32
+  // workload flows
+  task automatic line_rate_eight();
+    localparam int FRAMES = 800;
+    int          lost[8];
+    logic [31:0] overflows[8];
+    logic [31:0] conflicts;
+    zero_counters();
+    write_map(WORD_GROUP, group_word(8'hFF));
+    for (int port = 0; port < 8; port++) begin
+      feed_stop[port] = feed_sent[port] + FRAMES;
+      feed(port, FLOW_WORKLOAD + 32 * port, 32, 64);
+    end
+    while (feed_on.or() != 1'b0) wait_cycles(64);
+    for (int port = 0; port < 8; port++) feed_stop[port] = -1;
+    drain(3000);
+
+    u_axi.read(REG_CONFLICTS, conflicts);
+    for (int port = 0; port < 8; port++) begin
+      u_axi.read(port_register(port, PORT_HOLD_OVERFLOWS), overflows[port]);
+      lost[port] = FRAMES - u_scoreboard.frames_received[port] + u_scoreboard.frames_error[port];
+    end
+    $display("bank: eight ports at line rate, lost %0d %0d %0d %0d %0d %0d %0d %0d of %0d, HOLD_OVERFLOWS %0d %0d %0d %0d %0d %0d %0d %0d, CONFLICTS %0d",
+             lost[0], lost[1], lost[2], lost[3], lost[4], lost[5], lost[6], lost[7], FRAMES, overflows[0],
+             overflows[1], overflows[2], overflows[3], overflows[4], overflows[5], overflows[6], overflows[7],
+             conflicts);
+    for (int port = 0; port < 8; port++) begin
+      if (lost[port] != 0 || overflows[port] != 0) begin
+        fail($sformatf("bench: eight ports at line rate: port %0d lost %0d frames, HOLD_OVERFLOWS %0d", port,
+                       lost[port], overflows[port]));
+      end
+    end
+    check_counters(8'hFF, 1'b1);
+  endtask
+
+  // Triples on three words of bank 0, on one word and on one entry, with
+  // 8, 5, 2, 3 and 6 live members, then all eight ports
+  task automatic test_bank();
+    start_entry_block();
+    line_rate_bank(2, 5, 6, FLOW_SAME_BANK + 0, FLOW_SAME_BANK + 1, FLOW_SAME_BANK + 2, 8'hFF);
+    line_rate_bank(2, 3, 6, FLOW_SAME_BANK + 3, FLOW_SAME_BANK + 4, FLOW_SAME_BANK + 5, 8'h5B);
+    line_rate_bank(6, 1, 2, FLOW_SAME_BANK + 6, FLOW_SAME_BANK + 7, FLOW_SAME_BANK + 0, 8'h24);
+    line_rate_bank(6, 5, 3, FLOW_WORD_PAIRS + 1, FLOW_WORD_PAIRS + 0, FLOW_WORD_PAIRS + 1, 8'h83);
+    line_rate_bank(3, 6, 1, FLOW_ENTRY_PAIRS + 4, FLOW_ENTRY_PAIRS + 5, FLOW_ENTRY_PAIRS + 4, 8'hE7);
+    line_rate_eight();
+  endtask
+
   // Group 1 word, as write_maps sets it, with the given members live
   function automatic logic [63:0] group_word(input logic [7:0] live);
     logic [63:0] word;
@@ -2236,6 +2352,7 @@ module oyapock_lad_tb;
     case (test_name)
       "member", "all_resets", "spill", "lane_reset": watchdog_ns = 40000;
       "word", "entry", "line_rate":                  watchdog_ns = 100000;
+      "bank":                                        watchdog_ns = 120000;
       default: watchdog_ns = 30000;
     endcase
     case (test_name)
@@ -2252,6 +2369,7 @@ module oyapock_lad_tb;
       "line_rate":  test_line_rate();
       "word":       test_word();
       "entry":      test_entry();
+      "bank":       test_bank();
       "groups":     test_groups();
       "spill":      test_spill();
       "member":     test_member();
