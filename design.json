@@ -395,7 +395,6 @@
       "+test=phase",
       "+test=line_rate",
       "+test=word",
-      "+test=bank",
       "+test=groups",
       "+test=spill",
       "+test=member",

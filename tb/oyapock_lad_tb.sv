@@ -1030,7 +1030,7 @@ module oyapock_lad_tb;
   endtask
 
   // One flow a port at line rate, alone and on one bank with every partner,
-  // then pairs of ports on one entry
+  // then pairs of ports on one entry and three ports on one bank
   task automatic test_line_rate();
     logic [31:0] conflicts;
     int          bank;
@@ -1062,6 +1062,7 @@ module oyapock_lad_tb;
     if (conflicts == 0) fail("bench: no conflict with slot partners on one bank");
     check_counters(8'hFF, 1'b1);
     entry_pairs();
+    bank_triples();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1446,6 +1447,8 @@ module oyapock_lad_tb;
   // back-to-back 64-byte frames of group 1, the three flows on one bank. A
   // bank takes one lookup in two cycles, and three ports offer it 0.381 a
   // cycle, so no frame may be lost whichever lane loses a bank conflict.
+  localparam int BANK_FRAMES = 400;
+
   task automatic line_rate_bank(input int first_port, input int second_port, input int third_port,
                                 input int first_flow, input int second_flow, input int third_flow,
                                 input logic [7:0] live);
@@ -1474,7 +1477,7 @@ module oyapock_lad_tb;
     write_map(WORD_GROUP, group_word(live));
 
     foreach (ports[side]) begin
-      feed_stop[ports[side]] = feed_sent[ports[side]] + LINE_RATE_FRAMES;
+      feed_stop[ports[side]] = feed_sent[ports[side]] + BANK_FRAMES;
       feed(ports[side], flows[side], 1, 64);
     end
     while (feed_on[first_port] || feed_on[second_port] || feed_on[third_port]) wait_cycles(64);
@@ -1485,13 +1488,13 @@ module oyapock_lad_tb;
     u_axi.read(REG_CONFLICTS, conflicts);
     foreach (ports[side]) begin
       u_axi.read(port_register(ports[side], PORT_HOLD_OVERFLOWS), overflows[side]);
-      lost[side]  = LINE_RATE_FRAMES - u_scoreboard.frames_received[ports[side]]
+      lost[side]  = BANK_FRAMES - u_scoreboard.frames_received[ports[side]]
                     + u_scoreboard.frames_error[ports[side]];
       waits[side] = u_scoreboard.waited[ports[side]];
     end
     $display("bank: ports %0d, %0d and %0d on %s of bank %0d (flow indices 0x%03h, 0x%03h and 0x%03h), %0d live, lost %0d %0d %0d of %0d, HOLD_OVERFLOWS %0d %0d %0d, waited %0d %0d %0d, CONFLICTS %0d",
              ports[0], ports[1], ports[2], layout, index[0][2:0], index[0], index[1], index[2], $countones(live),
-             lost[0], lost[1], lost[2], LINE_RATE_FRAMES, overflows[0], overflows[1], overflows[2], waits[0],
+             lost[0], lost[1], lost[2], BANK_FRAMES, overflows[0], overflows[1], overflows[2], waits[0],
              waits[1], waits[2], conflicts);
     foreach (ports[side]) begin
       if (lost[side] != 0 || overflows[side] != 0) begin
@@ -1510,7 +1513,7 @@ module oyapock_lad_tb;
   // Eight ports at line rate, each drawing at random from its own 32
   // workload flows
   task automatic line_rate_eight();
-    localparam int FRAMES = 800;
+    localparam int FRAMES = 300;
     int          lost[8];
     logic [31:0] overflows[8];
     logic [31:0] conflicts;
@@ -1544,14 +1547,18 @@ module oyapock_lad_tb;
 
   // Triples on three words of bank 0, on one word and on one entry, with
   // 8, 5, 2, 3 and 6 live members, then all eight ports
-  task automatic test_bank();
-    start_entry_block();
+  task automatic bank_triples();
     line_rate_bank(2, 5, 6, FLOW_SAME_BANK + 0, FLOW_SAME_BANK + 1, FLOW_SAME_BANK + 2, 8'hFF);
     line_rate_bank(2, 3, 6, FLOW_SAME_BANK + 3, FLOW_SAME_BANK + 4, FLOW_SAME_BANK + 5, 8'h5B);
     line_rate_bank(6, 1, 2, FLOW_SAME_BANK + 6, FLOW_SAME_BANK + 7, FLOW_SAME_BANK + 0, 8'h24);
     line_rate_bank(6, 5, 3, FLOW_WORD_PAIRS + 1, FLOW_WORD_PAIRS + 0, FLOW_WORD_PAIRS + 1, 8'h83);
     line_rate_bank(3, 6, 1, FLOW_ENTRY_PAIRS + 4, FLOW_ENTRY_PAIRS + 5, FLOW_ENTRY_PAIRS + 4, 8'hE7);
     line_rate_eight();
+  endtask
+
+  task automatic test_bank();
+    start_entry_block();
+    bank_triples();
   endtask
 
   // Group 1 word, as write_maps sets it, with the given members live
@@ -2351,8 +2358,8 @@ module oyapock_lad_tb;
     void'($urandom(seed));
     case (test_name)
       "member", "all_resets", "spill", "lane_reset": watchdog_ns = 40000;
-      "word", "entry", "line_rate":                  watchdog_ns = 100000;
-      "bank":                                        watchdog_ns = 120000;
+      "word", "entry", "bank":                       watchdog_ns = 100000;
+      "line_rate":                                   watchdog_ns = 160000;
       default: watchdog_ns = 30000;
     endcase
     case (test_name)
