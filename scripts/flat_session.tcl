@@ -133,10 +133,11 @@ if {$level eq "flat"} {
             set_false_path -hold -from $lane_clock -to [get_clocks core_clk]
             set_false_path -hold -from [get_clocks core_clk] -to $lane_clock
         }
+        # Only the write pointers cross, four bits in each of four lanes
         if {$mode eq "func"} {
             set first_stages [get_pins -of_objects [get_cells u_port$port/*_gray_sync.meta*] -filter "lib_pin_name == D"]
-            if {[llength $first_stages] != 32} {
-                error "u_port$port has [llength $first_stages] Gray synchronizer inputs, 32 expected"
+            if {[llength $first_stages] != 16} {
+                error "u_port$port has [llength $first_stages] Gray synchronizer inputs, 16 expected"
             }
             set_max_delay 160 -ignore_clock_latency -to $first_stages
         }

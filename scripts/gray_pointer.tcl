@@ -53,7 +53,10 @@ foreach partition $partitions {
         # Arrival at each first-stage D against that flop's own clock
         # arrival, because the four flops can sit on different leaves of
         # the tree. The skew is the latest late arrival less the earliest
-        # early one, rise or fall, over the bits of the bus.
+        # early one, rise or fall, over the bits of the bus. Both are taken
+        # against the clock's late arrival: against its early one the derates
+        # of a long flat tree (about 55 ps at the top) would be subtracted
+        # from the spread and could make it negative.
         set late {}
         set early {}
         set delays {}
@@ -63,7 +66,7 @@ foreach partition $partitions {
             lappend late [expr {max([pin_time $data arrival_max_rise], [pin_time $data arrival_max_fall]) \
                                 - [clock_time $clock arrival_max_rise]}]
             lappend early [expr {min([pin_time $data arrival_min_rise], [pin_time $data arrival_min_fall]) \
-                                 - [clock_time $clock arrival_min_rise]}]
+                                 - [clock_time $clock arrival_max_rise]}]
 
             # Source to synchronizer: the worst path into D, less the
             # clock arrival at the source flop
@@ -81,6 +84,9 @@ foreach partition $partitions {
             lappend delays [expr {[get_property [lindex $points end] arrival] - [clock_time $source_clock arrival_max_rise]}]
         }
         set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+        if {$skew < 0.0} {
+            error "$bus reads a negative skew, $skew ps"
+        }
         set delay [tcl::mathfunc::max {*}$delays]
         set worst_bit [lsearch $delays $delay]
         incr buses
