@@ -372,43 +372,6 @@ if {[string match routed* $source]} {
 # Bump source points
 # ----------------------------------------------------------------------------
 
-# Bumps stand 40 um apart on each rail, with VSS offset by half a pitch in
-# both directions. Each bump feeds every M9 strap of its rail under its 16 um pad.
-set bump_pitch 40.0
-set pad_size   16.0
-set die        [$block getDieArea]
-set die_width  [expr {[$die xMax] / double($micron)}]
-set die_height [expr {[$die yMax] / double($micron)}]
-
-set sources [open $reports/power_sources.toml w]
-puts $sources "\[power.sources\]"
-foreach net {VDD VSS} start {10.0 30.0} {
-  set strap_x {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
-    }
-  }
-  set strap_x [lsort -unique -real $strap_x]
-  set points {}
-  for {set y $start} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-    for {set x $start} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-      foreach strap $strap_x {
-        if {abs($strap - $x) <= $pad_size / 2.0} {
-          foreach dy {-6.0 0.0 6.0} {
-            set point_y [expr {$y + $dy}]
-            if {$point_y > 0 && $point_y < $die_height} {
-              lappend points [format {["M9", %.3f, %.3f]} $strap $point_y]
-            }
-          }
-        }
-      }
-    }
-  }
-  puts $sources "$net = \[\n  [join $points ",\n  "]\n\]"
-  puts "$net: [llength $points] source points"
-}
-close $sources
+source $::env(FLOW_DIR)/power_sources.tcl
 
 save_stage pdn
