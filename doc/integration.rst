@@ -15,72 +15,65 @@ enter, each port's four lanes below its own partition. The egress crossbar,
 the packet buffer's spill port and the AXI4-Lite master face the north edge,
 and the packet-buffer bus runs through the block from west to east.
 
-The outline below is that of top runs 021 to 023, which share their
-floorplan. The die area goal of 160,000 um2 is not met: four floorplans at
-the goal did not reach global route without overflow (top run 020), and the
-block keeps run 019's area with a lower south strip. The partition's
-figures are those of partition run 013.
-
-These notes describe the block of top run 023 and partition run 013, on the
-RTL before the mends of the elastic buffer, the marker rounds, the lane path
-and the lookup arbitration. The current partition (partition run 015) signs
-off with a die of 16,215 um2 against run 013's 16,429 um2, pins placed by
-the same floorplan stage, and 22.43 mW in sign-off's power check; the block
-is not yet finished on the current RTL (top run 026), so its outline, pins
-and figures below are still run 023's.
+These notes describe the block of top run 027 on the partition of
+partition run 015, both on the current RTL. Figures taken from earlier runs
+name their run. The die area goal of 160,000 um2 is not met: four floorplans
+at the goal did not reach global route without overflow (top run 020), and
+the block keeps the floorplan of runs 021 to 023, placed around the current
+partition's outline.
 
 ================================== ============================ ===============
 figure                             value                        source
 ================================== ============================ ===============
-block outline                      619.344 x 291.600 um         top run 023
-block area                         180,601 um2                  top run 023
-partition row                      y 2.970 to 246.750 um        top run 023
-partitions ``u_port0`` to 3        x 3.024 to 272.592 um,       top run 023
+block outline                      615.888 x 293.490 um         top run 027
+block area                         180,757 um2                  top run 027
+partition row                      y 2.970 to 245.130 um        top run 027
+partitions ``u_port0`` to 3        x 3.024 to 270.864 um,       top run 027
                                    mirrored (MY)
-central block                      x 272.592 to 346.752 um      top run 023
-partitions ``u_port4`` to 7        x 346.752 to 616.320 um, R0  top run 023
-north band                         44.85 um high                top run 023
-south strip, end strips            2.97 um, 3.024 um            top run 023
-partition outline                  67.392 x 243.780 um          partition 013
-partition feed-over corridor       top 24 um of the partition   partition 013
+central block                      x 270.864 to 345.024 um      top run 027
+partitions ``u_port4`` to 7        x 345.024 to 612.864 um, R0  top run 027
+north band                         48.36 um high                top run 027
+south strip, end strips            2.97 um, 3.024 um            top run 027
+partition outline                  66.96 x 242.16 um            partition 015
+partition feed-over corridor       top 24 um of the partition   partition 015
 ================================== ============================ ===============
 
 2 Pins
 ======
 
 Every signal pin lies on the block's edge, and each interface keeps to one
-edge. The counts below were read from the hand-off abstract of top run 023
+edge. The counts below were read from the hand-off abstract of top run 027
 (``make check-views``, section 10), which also showed every pin at the same
 place and on the same layer as its label in the GDS.
 
 =================================== ====== ======= ======= ======= ======= ========
 interface                           edge   M4      M5      M6      M7      total
 =================================== ====== ======= ======= ======= ======= ========
-lanes: block, valid, clock, reset   south          1,376           832     2,208
-egress and spill, eight ports       north          936             504     1,440
+lanes: block, valid, clock, reset   south          1,373           835     2,208
+egress and spill, eight ports       north          875             565     1,440
 AXI4-Lite, ``csr_phase``            north          121                     121
 core clock, resets, test and scan   north          83              64      147
-pass-through in, ``pbuf_clk``       west   322             207             529
-pass-through out                    east   279             249             528
+pass-through in, ``pbuf_clk``       west   330             199             529
+pass-through out                    east   256             272             528
 =================================== ====== ======= ======= ======= ======= ========
 
 Each port's 276 lane pins lie under its own partition, and its egress and
 spill pins and its eight scan chains above it. The AXI4-Lite pins stand
-above the central block (x 308.4 to 346.7 um), and ``core_clk``,
+above the central block (x 306.6 to 345.0 um), and ``core_clk``,
 ``core_rst_n``, ``test_mode``, ``scan_en`` and the top's own chains beside
-them at its east edge (x 345.7 to 346.3 um). ``pt_in``, ``pt_out`` and
-``pbuf_clk`` lie within the height of the partitions' corridor (y 223.8 to
-247.8 um), because the bus runs through it.
+them at its east edge (x 344.0 to 344.5 um). ``pt_in``, ``pt_out`` and
+``pbuf_clk`` lie within the height of the partitions' corridor (y 221.1 to
+245.1 um), because the bus runs through it.
 
 The partition's own pins are listed by edge and layer below, from its
-hand-off abstract (partition run 013). Its lane pins face south and its
+hand-off abstract (partition run 015). Its lane pins face south and its
 lookup, decision, register, egress, spill and scan pins face north.
 
 ====== ======= ======= =======
 edge   M3      M5      total
 ====== ======= ======= =======
-north  135     201     336
-south  218     58      276
+north  286     50      336
+south  162     114     276
 ====== ======= ======= =======
 
 3 Power
@@ -103,10 +96,10 @@ level     share        measured                                source
 ========= ============ ======================================= ===================
 partition 1.0%         0.25% (1.6 mV), ideal supply at its M6  partition sign-off,
                        pins                                    run record 017
-top       2.0%         ``VDD`` 1.80%, ``VSS`` 1.42%            top run 023
+top       2.0%         ``VDD`` 1.82%, ``VSS`` 2.06% (fails)    top run 027
 ========= ============ ======================================= ===================
 
-Sign-off's power check reads 22.15 mW for one partition (partition run 013)
+Sign-off's power check reads 22.43 mW for one partition (partition run 015)
 and 283.32 mW for the block with the eight partitions (top run 023), both on
 the block bench's workload at the signed-off period. The IR drop analysis
 adds 4 mW for each 256x64 SRAM and 2.5 mW for each 128x64 SRAM.
@@ -123,25 +116,25 @@ outside that samples the AXI4-Lite port follows its phase by ``csr_phase``
 clock              frequency         entry        note
 ================== ================= ============ =============================
 ``core_clk``       1.171875 GHz      north, M5,   from the switch PLL, three
-                                     x 346.2 um   times the nominal lane rate
+                                     x 344.5 um   times the nominal lane rate
 ``pP_laneL_clk``   390.625 MHz       south, under recovered clock of each lane,
                    +-100 ppm         partition P  asynchronous to all others
 ``pbuf_clk``       1.0 GHz           west, M4,    the packet buffer's clock,
-                                     y 224.8 um   asynchronous
+                                     y 224.3 um   asynchronous
 ================== ================= ============ =============================
 
 The insertion delays and skews below were measured on the flat finished
-block of top run 023 at SS with extracted parasitics
+block of top run 027 at SS with extracted parasitics
 (``scripts/clock_tree.tcl``), from each block pin to the registers. The lane
 figures are the worst of the 32 lane clocks.
 
 ============== ================ ============= ============== =============
 clock          insertion (ps)   limit (ps)    skew (ps)      limit (ps)
 ============== ================ ============= ============== =============
-``core_clk``   582.9            595           239.8 (fails)  100
-``csr_clk``    435.8 (fails)    420           17.9           80
-lane clocks    167.4            350           31.4           80
-``pbuf_clk``   549.2            none          36.7           none
+``core_clk``   566.8            595           129.0 (fails)  100
+``csr_clk``    405.5            420           4.8            80
+lane clocks    166.7            350           29.8           80
+``pbuf_clk``   416.4            none          12.6           none
 ============== ================ ============= ============== =============
 
 5 Resets
@@ -227,22 +220,21 @@ far end's marker interval on every port.
 
 The 71 scan chains are numbered in the interface and register map, section
 2.7, and each partition's eight chains pass straight through the top to
-block ports. The chain lengths below were traced in the routed netlist of
-top run 019, where every chain shifted in simulation
-(``scripts/scan_shift.py``); on the finished netlist of top run 023 the same
-71 chains and 99,782 flops shift again.
+block ports. The chain lengths below were traced in the finished netlist of
+top run 027, where all 71 chains and their 99,546 flops shifted in
+simulation (``scripts/scan_shift.py``).
 
 ===================== ======== =================== ============
 chains                count    flops a chain       clock
 ===================== ======== =================== ============
-partition, lane       32       614                 lane clock
-partition, core       32       2,311 or 2,312      ``core_clk``
-top, core             4        1,238 to 1,241      ``core_clk``
+partition, lane       32       604                 lane clock
+partition, core       32       2,309 or 2,310      ``core_clk``
+top, core             4        1,275 to 1,278      ``core_clk``
 top, CSR              1        157                 ``csr_clk``
 top, pass-through     2        528                 ``pbuf_clk``
 ===================== ======== =================== ============
 
-A full load of the longest chain takes 2,376 shift cycles in that
+A full load of the longest chain takes 2,374 shift cycles in that
 simulation, 11.9 us at 200 MHz.
 
 10 Hand-off views
@@ -280,19 +272,19 @@ abstract whose obstructions are cut back around the partition's pins for
 the top's router. Both SDCs source the sign-off command's ``sdc.tcl``, which
 works out the mean clock arrival at the registers.
 
-The view check passes on the partition's views (partition run 013) and on
-the top's views of the finished database of top run 023 (``final``, after
+The view check passes on the partition's views (partition run 015) and on
+the top's views of the finished database of top run 027 (``final``, after
 its ECO), with 614 and 4,975 pins.
 
 11 Open
 =======
 
-* The top is not signed off. On top run 023's finished database, sign-off
-  passes LVS, routing, IR drop and slew, and fails setup at SS by 33.6 ps
-  on ``u_slice1.dec_valid`` into ``u_port1``, hold at FF by 16.1 ps from
-  ``p3_sp_credit`` into ``u_port3`` and by 11.3 ps in shift on the table's
-  scan paths, and the port skew and clock slew of ``csr_phase``'s register;
-  the flat core clock skew of 239.8 ps exceeds its 100 ps limit (run record
-  023). The flow holds a fix for the register's clock, not yet run.
+* The top is not signed off. On top run 027's finished database, sign-off
+  passes LVS, routing and 21 other checks, and fails setup at SS by 12.9 ps
+  on the engines' forwarding path, hold at FF by 12.0 ps from
+  ``p2_sp_credit`` into ``u_port2`` and by 4.2 ps in shift at a member-map
+  SRAM, slew at FF on 12 pins, the clock slew at 3 clock pins and the
+  ``VSS`` drop (run record 027). The flat core clock skew of 129.0 ps
+  exceeds its 100 ps limit.
 * The outline misses the die area goal of 160,000 um2 (top run 020).
 * Every figure that rests on the SRAMs' typical-only view is an estimate.

@@ -12,7 +12,7 @@ clock tree on.
 Overflow is the global placer's final routing overflow estimate (GPL-0041),
 or the global router's total overflow for a routed stage (the top's runs 008 and 009 give its first pass), and the area is the standard-cell area with taps. Runs are numbered per level;
 the top's run 001 used a stand-in netlist made before its lookup units
-existed, and its TNS adds the ``core_clk`` and ``pbuf_clk`` totals. Run 003 failed legalization and gives its slack at the end of repair. The top's runs 007, 010 and 011 read hold at SS, because only slow views of the partition existed. Partition runs 010 to 013 give sign-off's own figures (run 010 before its ECO, run 011 after the ECO and a new route, run 012 from its slack and electrical checks only, run 013 after the threshold swaps, SIGNOFF PASS), with hold the worst of both modes (removal in shift), and the DRC count of the detailed router. The top's run 010 gives its detail row's overflow from the router's first pass. Top run 012 combines the floorplan of run 010 with the trees of run 011 on the routed partition's views; its global route did not converge. Top run 013's global route row is before the stage's repair, which had not ended when this table was written. Top run 014's global route row is after the stage's two repair rounds, on the global route's estimates, with hold at SS; its detail route row gives the router's count after iteration 13 of a route that had not finished. Top run 015's rows are on the partition built again from an empty build folder, whose sign-off equalled run 013's; its detail route row gives the count after iteration 10, where the route was stopped. Top run 016 is recorded in run 015's record; its detailed route had not ended when the table was written. Top run 017 is a trial on views written from the partition's first detailed route, before its ECO, in a scratch work tree; its global route row gives setup at SS on the global route's estimates and hold at FF read with placement parasitics in a session of that corner alone. Top run 018 is on the hand-off views of the partition built a fourth time (record 017), with the rows cut before the grid; its global route row gives setup at SS on the global route's estimates and hold as the last line of the stage's hold repair, on placement parasitics with SS and FF in one session; its detail route row gives the route stage's own extraction at SS and the router's final count, and its sign-off row gives sign-off's figures for that route finished before the ECO (``route_final``), with hold the worst of both modes and all corners and the cell area without taps; its ECO row gives sign-off's slack checks on the ECO's finished database and the ECO router's count. Top run 019 is built from the floorplan on the same partition views; its rows read as run 018's, and its ECO row gives the ECO router's count after iteration 8, where the stage was stopped. Top run 020's rows are four floorplans at the die area goal (A to D), each read after its global route and before the stage's repair, on the global route's estimates; none was routed in detail. Top run 021 is at run 019's outline with the other changes of that round, on the partition's merged views; its rows read as run 019's, and its detail route row gives the router's last count, in iteration 19, where the route was stopped. Top run 022 is run 021 with the end strips' new grid; its rows read as run 019's, with the ECO row's count from the ECO's route of the whole block and its sign-off row from the finished database after the ECO. Top run 023 is run 022's floorplan with the changes of record 022 and the clock tree's leaf balance; its rows read as run 022's. Top run 024 starts from run 023's detailed placement with the trunk's repeaters, the phase register's leaf and the threshold-swap ECO stage; its rows read as run 022's. Top run 025 builds the mended RTL from synthesis on partition run 014's signed-off views; its rows are the stages' own reports, its clock tree row before repair, its global route row after the stage's repair, on its estimates, and its detail route row on the route stage's own extraction at SS with the router's final count. Top run 026 builds the lookup forwarding from synthesis on views of partition run 015's first finished database; its rows read as run 025's, and its detailed route was ended by the kernel for lack of memory. Partition run 015 builds the RTL with the filling lane path with run 014's flow from an empty build folder; its rows read as run 014's. Partition run 014 builds the mended RTL with run 013's flow from an empty build folder; its rows are the flow's own reports, with hold at FF, and its area includes taps; its ECO row is the ECO's route of the whole block, on its own extraction, in the functional mode, and its sign-off row gives sign-off's figures on the finished database after the hold, slew and swap stages (SIGNOFF PASS), with hold the worst of both modes and the cell area without taps. The DRC count of partition runs 008 and 009 is the detailed router's
+existed, and its TNS adds the ``core_clk`` and ``pbuf_clk`` totals. Run 003 failed legalization and gives its slack at the end of repair. The top's runs 007, 010 and 011 read hold at SS, because only slow views of the partition existed. Partition runs 010 to 013 give sign-off's own figures (run 010 before its ECO, run 011 after the ECO and a new route, run 012 from its slack and electrical checks only, run 013 after the threshold swaps, SIGNOFF PASS), with hold the worst of both modes (removal in shift), and the DRC count of the detailed router. The top's run 010 gives its detail row's overflow from the router's first pass. Top run 012 combines the floorplan of run 010 with the trees of run 011 on the routed partition's views; its global route did not converge. Top run 013's global route row is before the stage's repair, which had not ended when this table was written. Top run 014's global route row is after the stage's two repair rounds, on the global route's estimates, with hold at SS; its detail route row gives the router's count after iteration 13 of a route that had not finished. Top run 015's rows are on the partition built again from an empty build folder, whose sign-off equalled run 013's; its detail route row gives the count after iteration 10, where the route was stopped. Top run 016 is recorded in run 015's record; its detailed route had not ended when the table was written. Top run 017 is a trial on views written from the partition's first detailed route, before its ECO, in a scratch work tree; its global route row gives setup at SS on the global route's estimates and hold at FF read with placement parasitics in a session of that corner alone. Top run 018 is on the hand-off views of the partition built a fourth time (record 017), with the rows cut before the grid; its global route row gives setup at SS on the global route's estimates and hold as the last line of the stage's hold repair, on placement parasitics with SS and FF in one session; its detail route row gives the route stage's own extraction at SS and the router's final count, and its sign-off row gives sign-off's figures for that route finished before the ECO (``route_final``), with hold the worst of both modes and all corners and the cell area without taps; its ECO row gives sign-off's slack checks on the ECO's finished database and the ECO router's count. Top run 019 is built from the floorplan on the same partition views; its rows read as run 018's, and its ECO row gives the ECO router's count after iteration 8, where the stage was stopped. Top run 020's rows are four floorplans at the die area goal (A to D), each read after its global route and before the stage's repair, on the global route's estimates; none was routed in detail. Top run 021 is at run 019's outline with the other changes of that round, on the partition's merged views; its rows read as run 019's, and its detail route row gives the router's last count, in iteration 19, where the route was stopped. Top run 022 is run 021 with the end strips' new grid; its rows read as run 019's, with the ECO row's count from the ECO's route of the whole block and its sign-off row from the finished database after the ECO. Top run 023 is run 022's floorplan with the changes of record 022 and the clock tree's leaf balance; its rows read as run 022's. Top run 024 starts from run 023's detailed placement with the trunk's repeaters, the phase register's leaf and the threshold-swap ECO stage; its rows read as run 022's. Top run 025 builds the mended RTL from synthesis on partition run 014's signed-off views; its rows are the stages' own reports, its clock tree row before repair, its global route row after the stage's repair, on its estimates, and its detail route row on the route stage's own extraction at SS with the router's final count. Top run 026 builds the lookup forwarding from synthesis on views of partition run 015's first finished database; its rows read as run 025's, and its detailed route was ended by the kernel for lack of memory. Top run 027 builds the current RTL from synthesis on partition run 015's hand-off views; its rows read as run 025's, its ECO row is the threshold-swap stage's own report on its finished database (setup at SS, hold at FF), and its sign-off row gives sign-off's figures, with hold the worst of the functional mode (shift -4.2 ps). Partition run 015 builds the RTL with the filling lane path with run 014's flow from an empty build folder; its rows read as run 014's. Partition run 014 builds the mended RTL with run 013's flow from an empty build folder; its rows are the flow's own reports, with hold at FF, and its area includes taps; its ECO row is the ECO's route of the whole block, on its own extraction, in the functional mode, and its sign-off row gives sign-off's figures on the finished database after the hold, slew and swap stages (SIGNOFF PASS), with hold the worst of both modes and the cell area without taps. The DRC count of partition runs 008 and 009 is the detailed router's
 violation count when it was stopped, and run 009's slacks (GR) are those of
 its global route.
 
@@ -106,6 +106,12 @@ run   level      stage         WNS (ps)   TNS (ps)      hold (ps) overflow DRC  
 026   top        detail place  -44.7      -615.5        not read  --       --    not read     026_top_lookup_forwarding.rst
 026   top        clock tree    -30.9      -383.6        not read  --       --    not read     026_top_lookup_forwarding.rst
 026   top        global route  +0.2       0             not read  0        --    not read     026_top_lookup_forwarding.rst
+027   top        detail place  -67.8      -701.8        not read  --       --    not read     027_top_finished_current_rtl.rst
+027   top        clock tree    -31.7      -487.2        not read  --       --    not read     027_top_finished_current_rtl.rst
+027   top        global route  -27.1      -147.3        not read  0        --    not read     027_top_finished_current_rtl.rst
+027   top        detail route  -53.3      -1,808.5      not read  0        0     not read     027_top_finished_current_rtl.rst
+027   top        ECO           -12.9      -41.2         -12.0     0        0     not read     027_top_finished_current_rtl.rst
+027   top        sign-off      -12.9      -41.2         -12.0     0        0     not read     027_top_finished_current_rtl.rst
 ===== ========== ============= ========== ============= ========= ======== ===== ============ ==============================
 
 2 Sign-off figures
